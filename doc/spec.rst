@@ -1,0 +1,171 @@
+Ilmenite-DSC specification
+==========================
+
+Ilmenite-DSC is the scan converter of the row-column-array 3D ultrasound SoC. It resamples two families of beamformed fan slices onto one Cartesian volume. Family A comes from the row transmit orientation and has one fan in the x-z plane for each slice position y. Family B comes from the column transmit orientation and has one fan in the y-z plane for each slice position x. For each voxel the block finds its slice, angle and range coordinates in both families, interpolates each family trilinearly, and blends the two results by their coherence factors.
+
+The block is one flat level, ``dsc``, with one instance in the SoC. It runs on ``core_clk`` (128 MHz in the base revision, 133.3 MHz after the timing ECO), reads the frame buffer over a 64-bit AXI4 read port on ``axi_clk`` (100 MHz), and streams 16-bit voxels to the volume renderer. The ports, packets and registers are in the interface description (``doc/interface.rst``). This page defines the arithmetic bit by bit, the window ring and its rules, and the clocking and floorplan. The reference model (``model/dsc_model.py``) follows this page and is bit-exact with the RTL.
+
+Samples and frame buffer
+------------------------
+
+A sample is 16 bits: the detected amplitude in bits 11:0 and the coherence factor in bits 15:12, both unsigned.
+
+Each family is stored quad-interleaved. A quad is the 2 x 2 group of samples at slices 2qs + i and angles 2qa + j (i, j in {0, 1}) at one range r. One 64-bit word holds a quad, with the sample (i, j) in lane 2i + j (bits 16(2i + j) + 15 down to 16(2i + j)). The quad line of quad (qs, qa) holds NR such words, one per range, starting at byte address
+
+    FRAME_BASE + ((qs x NQA + qa) x NR + r) x 8
+
+So one AXI beat carries exactly one sample for each of the family's four window banks.
+
+Geometry
+--------
+
+A voxel has indices (i, j, k), 0 <= i < nx, 0 <= j < ny, 0 <= k < nz, and position
+
+    x = VOL_X0 + i dx,  y = VOL_Y0 + j dy,  z = VOL_Z0 + k dz
+
+x and y are 16-bit two's complement and z is a 15-bit unsigned value, each computed modulo its width. The scan order is x fastest, then y, then z.
+
+For family A the voxel lies on slice position y, and its fan coordinates are the angle and radius of the point (x, z + d_A) seen from the virtual source at depth d_A behind the array:
+
+    s_A = (y - y0_A) / slice pitch
+    a_A = (atan2(x, z + d_A) - theta0_A) / angle pitch
+    r_A = (sqrt(x^2 + (z + d_A)^2) - rho0_A) / range pitch
+
+Family B is the same with x and y swapped. Since d > 0 and z >= 0, the point always lies in the right half-plane and the CORDIC needs no quadrant fold.
+
+Arithmetic
+----------
+
+F is the width of every coordinate fraction (the RTL parameter ``F``, 8 in this revision). All shifts written >>> are arithmetic, that is floor division by a power of two.
+
+CORDIC
+~~~~~~
+
+Each family has a vectoring CORDIC of N = F + 8 iterations. For family A the inputs are the 16-bit signed lateral offset L = x and the 16-bit unsigned sum z + d_A; for family B, L = y and z + d_B. The registers are 21-bit signed for X and Y and 18-bit signed for Z:
+
+    X_0 = (z + d) << 2,  Y_0 = L << 2,  Z_0 = 0
+    for n = 0 .. N - 1:
+        if Y_n >= 0:  X_{n+1} = X_n + (Y_n >>> n),  Y_{n+1} = Y_n - (X_n >>> n),  Z_{n+1} = Z_n + T_n
+        else:         X_{n+1} = X_n - (Y_n >>> n),  Y_{n+1} = Y_n + (X_n >>> n),  Z_{n+1} = Z_n - T_n
+
+with T_n = floor(atan(2^-n) x 2^16 + 0.5): 51472, 30386, 16055, 8150, 4091, 2047, 1024, 512, 256, 128, 64, 32, 16, 8, 4, 2, 1, 0. The outputs are the radius rho = X_N, in CORDIC units of 4K LU with the gain K = 1.64676, and the angle theta = Z_N in units of 2^-16 rad. rho is below 2^20 and |theta| below 2^17 for every input, so no register overflows. The gain is not removed in the datapath: the sequencer gives RANGE_ORIGIN and RANGE_RECIP in CORDIC units.
+
+Coordinate scaling
+~~~~~~~~~~~~~~~~~~
+
+Each coordinate is a difference times a 16-bit reciprocal, cut to F fraction bits:
+
+    s = ((S - SLICE_ORIGIN) x SLICE_RECIP) >>> (16 - F)
+    a = ((theta - ANGLE_ORIGIN) x ANGLE_RECIP) >>> (24 - F)
+    r = ((rho - RANGE_ORIGIN) x RANGE_RECIP) >>> (20 - F)
+
+where S is the voxel's slice position (y for family A, x for family B). The differences are exact (17, 19 and 21 bits signed) and the products are exact. Each coordinate splits into an integer index and a fraction: s_i = s >>> F and s_f = s mod 2^F, and likewise a_i, a_f, r_i, r_f.
+
+Field test
+~~~~~~~~~~
+
+A voxel is in a family's field when all eight of its taps lie in the family's footprint and range line:
+
+    2 qs0 <= s_i <= 2 (qs0 + QS) - 2
+    2 qa0 <= a_i <= 2 (qa0 + QA) - 2
+    0 <= r_i <= NR - 2
+
+A family outside its field has no weight in the blend and needs no window hit. The footprint is given by the volume descriptor and lies inside the frame (see Volume descriptor in the interface description).
+
+Trilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight taps are t[ds][da][dr], the sample at slice s_i + ds, angle a_i + da and range r_i + dr. Amplitude (12 bits) and coherence (4 bits) are interpolated separately with the same seven steps. One step is
+
+    lerp(p0, p1, f) = p0 + (((p1 - p0) x f + 2^(F-1)) >>> F)
+
+which lies between p0 and p1, so every result keeps the width of its inputs. Range is interpolated first, then angle, then slice:
+
+    v[ds][da] = lerp(t[ds][da][0], t[ds][da][1], r_f)
+    u[ds]     = lerp(v[ds][0], v[ds][1], a_f)
+    out       = lerp(u[0], u[1], s_f)
+
+Blend
+~~~~~
+
+With amplitudes A_a, A_b and coherences C_a, C_b from the two interpolators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In field
+     - Amplitude
+     - Coherence
+   * - neither
+     - 0
+     - 0
+   * - A only
+     - A_a
+     - C_a
+   * - B only
+     - A_b
+     - C_b
+   * - both, C_a + C_b = 0
+     - (A_a + A_b + 1) >> 1
+     - 0
+   * - both, C_a + C_b > 0
+     - floor((C_a A_a + C_b A_b + floor((C_a + C_b) / 2)) / (C_a + C_b))
+     - (C_a + C_b + 1) >> 1
+
+The weighted mean is rounded to nearest and never exceeds the larger amplitude, so it fits 12 bits. The divider never sees a zero divisor. The voxel is ``{coherence, amplitude}``.
+
+Window ring
+-----------
+
+Each family's window holds a band of D range words for every quad of its footprint, in four two-port 256 x 32 SRAMs. Bank (i, j) holds the samples of slice parity i and angle parity j. A range word w (0 <= w <= NR - 2) of a quad holds ``{sample(w + 1), sample(w)}``, sample w in bits 15:0, so one read of each bank gives the eight taps. The quad line has W = NR - 1 words.
+
+Bank addresses
+~~~~~~~~~~~~~~
+
+The footprint quads are numbered q = (qs - qs0) x QA + (qa - qa0). Word w of quad q lies at bank address q x D + (w mod D). For a voxel, bank (i, j) reads the tap whose slice has parity i and whose angle has parity j: slice s_i if s_i mod 2 = i, else s_i + 1, and likewise for the angle. A two-level parity swap then puts the eight taps in order. The slot w mod D is kept incrementally, so no divide is needed per voxel.
+
+Ring floor
+~~~~~~~~~~
+
+Every voxel of plane k needs range words at or above the floor lo(k) of its plane. The floor comes from the plane's nearest point to the virtual source. For family A that is the lateral offset
+
+    m_A = 0 if VOL_X0 <= 0 <= x_last, else min(|VOL_X0|, |x_last|),  x_last = VOL_X0 + (nx - 1) dx
+
+(the smallest |x| of the volume, taken as 0 when the rows cross x = 0) and for family B the same in y. The scan generator sends one probe for each plane ahead of its voxels, with lateral offset m and the plane's z. The probe passes the CORDIC and the range scaling like a voxel, and
+
+    lo(k) = min(max(r_i(probe) - 1, 0), W)
+
+The subtraction of one covers the CORDIC's rounding, which is far below the smallest range pitch of 16 CORDIC units, so a voxel of the plane never needs a word below lo(k). The clamp at zero keeps the first fill inside the frame buffer for a volume at the array face. lo never falls from one plane to the next, since z never falls.
+
+Chunks and fill
+~~~~~~~~~~~~~~~
+
+The ring of a volume starts at S = lo(0). It is filled in chunks. A chunk is k range words for every quad of the footprint, clipped at the end of the line: chunk n covers the words from b_n to b_{n+1} - 1 with
+
+    b_n = min(S + n k, W)
+
+Each quad's part of a chunk is fetched as one burst of b_{n+1} - b_n + 1 beats, from range b_n, because each word also needs the next sample. The ring's upper bound hi is the top of the chunks written so far: it starts at S and moves to b_{n+1} once every burst of chunk n has been written.
+
+A word can be rewritten only once no voxel still needs its old content. So chunk n may be requested only when
+
+    b_{n+1} - lo_old <= D
+
+where lo_old is the floor of the oldest voxel that has not yet passed the window read stage, or of the plane at the lookup when no voxel is in flight. A chunk is requested only while b_n < W. The scheduler gives the next burst to the family whose requested top leads its current floor by less, and to family A on a tie.
+
+Hit and overflow
+~~~~~~~~~~~~~~~~
+
+A voxel in a family's field needs range word w = r_i. It hits when w < hi. The lookup holds the front end while an in-field family misses.
+
+A voxel of plane k can only be served when its word lies in the ring of its own plane:
+
+    lo(k) <= w < B(k),  B(k) = the largest b_n with b_n <= lo(k) + D
+
+A voxel that fails this for a family in its field is an overflow: its volume's range band is wider than the ring. The block sets ``cmd_error`` and sends this voxel and every later voxel of the volume as zero, with their markers, so the stream stays framed. The test depends only on the voxel's own plane, so the model and the RTL decide it the same way whatever the timing. Note that the last, shorter chunk counts as a boundary, so a voxel near the end of the line is served and does not wait for a chunk that could never be fetched.
+
+There is no deadlock. A voxel that passes the test and misses waits at the lookup. The back end never stalls and the output credits were taken at issue, so older voxels drain and lo_old rises to lo(k). Every boundary up to B(k) then satisfies the fetch test, so the fill reaches the voxel's word.
+
+Volumes
+~~~~~~~
+
+A START is acted on only when the previous volume has retired: its last voxel has passed the read stage, every burst it requested has returned, and the read master reports idle through a synchronizer. Both rings are then emptied and the shadow configuration is copied, so no word and no pitch of an earlier volume reaches a later one. A family whose descriptor is illegal fails its volume at the start, and the whole volume is sent as zeros.
