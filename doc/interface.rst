@@ -210,7 +210,7 @@ The command link is a 32-bit valid/ready stream. A word is transferred on a risi
      -
      - none; the header is dropped and ``cmd_error`` is set
 
-A WRITE with a count of zero writes nothing and is not an error. A data word for an index that has no register (0x05 to 0x0F, 0x1B to 0x1F, 0x2B and above) is dropped and sets ``cmd_error``.
+A WRITE with a count of zero writes nothing and is not an error. The register index of a WRITE counts modulo 256. A data word for an index that has no register (0x05 to 0x0F, 0x1B to 0x1F, 0x2B and above) is dropped and sets ``cmd_error``.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,7 +374,7 @@ A voxel has the same format as an input sample, so the renderer can treat blende
 Error flag
 ----------
 
-``cmd_error`` is sticky. It is set by an illegal header or register index, an illegal descriptor, a window overflow, a read response other than OKAY, and a fabric reset during a volume. It is cleared by a CLEAR packet and by a core reset. When a CLEAR meets a new error in the same cycle, the error wins and the flag stays set.
+``cmd_error`` is sticky. It is set by an illegal header or register index, an illegal descriptor, a window overflow, a read response other than OKAY, and a fabric reset during a volume. It is cleared by a CLEAR packet and by a core reset. A CLEAR is accepted while a volume runs, so software that needs the flag per volume reads it after the volume's last voxel and only then sends the next CLEAR. When a CLEAR meets a new error in the same cycle, the error wins and the flag stays set.
 
 .. list-table::
    :header-rows: 1

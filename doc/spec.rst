@@ -25,7 +25,7 @@ A voxel has indices (i, j, k), 0 <= i < nx, 0 <= j < ny, 0 <= k < nz, and positi
 
 x and y are 16-bit two's complement and z is a 15-bit unsigned value, each computed modulo its width. The scan order is x fastest, then y, then z.
 
-For family A the voxel lies on slice position y, and its fan coordinates are the angle and radius of the point (x, z + d_A) seen from the virtual source at depth d_A behind the array:
+For family A the voxel lies on slice position y, and its fan coordinates are the angle and radius of the point (x, z + d_A) seen from the virtual source at depth d_A behind the array::
 
     s_A = (y - y0_A) / slice pitch
     a_A = (atan2(x, z + d_A) - theta0_A) / angle pitch
@@ -41,19 +41,19 @@ F is the width of every coordinate fraction (the RTL parameter ``F``, 8 in this 
 CORDIC
 ~~~~~~
 
-Each family has a vectoring CORDIC of N = F + 8 iterations. For family A the inputs are the 16-bit signed lateral offset L = x and the 16-bit unsigned sum z + d_A; for family B, L = y and z + d_B. The registers are 21-bit signed for X and Y and 18-bit signed for Z:
+Each family has a vectoring CORDIC of N = F + 8 iterations. For family A the inputs are the signed lateral offset L = x (17 bits, because a probe's offset can be 32,768) and the 16-bit unsigned sum z + d_A; for family B, L = y and z + d_B. The registers are 21-bit signed for X and Y and 18-bit signed for Z::
 
     X_0 = (z + d) << 2,  Y_0 = L << 2,  Z_0 = 0
     for n = 0 .. N - 1:
         if Y_n >= 0:  X_{n+1} = X_n + (Y_n >>> n),  Y_{n+1} = Y_n - (X_n >>> n),  Z_{n+1} = Z_n + T_n
         else:         X_{n+1} = X_n - (Y_n >>> n),  Y_{n+1} = Y_n + (X_n >>> n),  Z_{n+1} = Z_n - T_n
 
-with T_n = floor(atan(2^-n) x 2^16 + 0.5): 51472, 30386, 16055, 8150, 4091, 2047, 1024, 512, 256, 128, 64, 32, 16, 8, 4, 2, 1, 0. The outputs are the radius rho = X_N, in CORDIC units of 4K LU with the gain K = 1.64676, and the angle theta = Z_N in units of 2^-16 rad. rho is below 2^20 and |theta| below 2^17 for every input, so no register overflows. The gain is not removed in the datapath: the sequencer gives RANGE_ORIGIN and RANGE_RECIP in CORDIC units.
+with T_n = floor(atan(2^-n) x 2^16 + 0.5): 51472, 30386, 16055, 8150, 4091, 2047, 1024, 512, 256, 128, 64, 32, 16, 8, 4, 2, 1, 0. The outputs are the radius rho = X_N, in CORDIC units of 4K LU with the gain K = 1.64676, and the angle theta = Z_N in units of 2^-16 rad. rho is below 2^20 and the magnitude of theta below 2^17 for every input, so no register overflows. The gain is not removed in the datapath: the sequencer gives RANGE_ORIGIN and RANGE_RECIP in CORDIC units.
 
 Coordinate scaling
 ~~~~~~~~~~~~~~~~~~
 
-Each coordinate is a difference times a 16-bit reciprocal, cut to F fraction bits:
+Each coordinate is a difference times a 16-bit reciprocal, cut to F fraction bits::
 
     s = ((S - SLICE_ORIGIN) x SLICE_RECIP) >>> (16 - F)
     a = ((theta - ANGLE_ORIGIN) x ANGLE_RECIP) >>> (24 - F)
@@ -64,7 +64,7 @@ where S is the voxel's slice position (y for family A, x for family B). The diff
 Field test
 ~~~~~~~~~~
 
-A voxel is in a family's field when all eight of its taps lie in the family's footprint and range line:
+A voxel is in a family's field when all eight of its taps lie in the family's footprint and range line::
 
     2 qs0 <= s_i <= 2 (qs0 + QS) - 2
     2 qa0 <= a_i <= 2 (qa0 + QA) - 2
@@ -79,7 +79,7 @@ The eight taps are t[ds][da][dr], the sample at slice s_i + ds, angle a_i + da a
 
     lerp(p0, p1, f) = p0 + (((p1 - p0) x f + 2^(F-1)) >>> F)
 
-which lies between p0 and p1, so every result keeps the width of its inputs. Range is interpolated first, then angle, then slice:
+which lies between p0 and p1, so every result keeps the width of its inputs. Range is interpolated first, then angle, then slice::
 
     v[ds][da] = lerp(t[ds][da][0], t[ds][da][1], r_f)
     u[ds]     = lerp(v[ds][0], v[ds][1], a_f)
@@ -129,13 +129,13 @@ Ring floor
 
 Every voxel of plane k needs range words at or above the floor lo(k) of its plane. The floor comes from the plane's nearest point to the virtual source. For family A that is the lateral offset
 
-    m_A = 0 if VOL_X0 <= 0 <= x_last, else min(|VOL_X0|, |x_last|),  x_last = VOL_X0 + (nx - 1) dx
+    m_A = 0 if VOL_X0 <= 0 <= x_last, else min(abs(VOL_X0), abs(x_last)),  x_last = VOL_X0 + (nx - 1) dx
 
-(the smallest |x| of the volume, taken as 0 when the rows cross x = 0) and for family B the same in y. The scan generator sends one probe for each plane ahead of its voxels, with lateral offset m and the plane's z. The probe passes the CORDIC and the range scaling like a voxel, and
+(the smallest abs(x) of the volume, taken as 0 when the rows cross x = 0) and for family B the same in y. The scan generator sends one probe for each plane ahead of its voxels, with lateral offset m and the plane's z. The probe passes the CORDIC and the range scaling like a voxel, and
 
     lo(k) = min(max(r_i(probe) - 1, 0), W)
 
-The subtraction of one covers the CORDIC's rounding, which is far below the smallest range pitch of 16 CORDIC units, so a voxel of the plane never needs a word below lo(k). The clamp at zero keeps the first fill inside the frame buffer for a volume at the array face. lo never falls from one plane to the next, since z never falls.
+The subtraction of one covers the CORDIC's rounding. The radius can come out up to about 12 CORDIC units low, and rho(-m) up to 12 units below rho(m), because every shift rounds down. That is less than the smallest range pitch of 16 CORDIC units, so a voxel of the plane never needs a word below lo(k). The clamp at zero keeps the first fill inside the frame buffer for a volume at the array face. lo never falls from one plane to the next, since z never falls. This holds only while no coordinate wraps, so the sequencer must keep VOL_Z0 + (nz - 1) dz below 2^15 and every x and y of the volume inside the 16-bit range. A volume that breaks this is computed as the arithmetic above gives, and its floor can be wrong, which shows as an overflow.
 
 Chunks and fill
 ~~~~~~~~~~~~~~~
@@ -157,7 +157,7 @@ Hit and overflow
 
 A voxel in a family's field needs range word w = r_i. It hits when w < hi. The lookup holds the front end while an in-field family misses.
 
-A voxel of plane k can only be served when its word lies in the ring of its own plane:
+A voxel of plane k can only be served when its word lies in the ring of its own plane::
 
     lo(k) <= w < B(k),  B(k) = the largest b_n with b_n <= lo(k) + D
 
@@ -169,3 +169,126 @@ Volumes
 ~~~~~~~
 
 A START is acted on only when the previous volume has retired: its last voxel has passed the read stage, every burst it requested has returned, and the read master reports idle through a synchronizer. Both rings are then emptied and the shadow configuration is copied, so no word and no pitch of an earlier volume reaches a later one. A family whose descriptor is illegal fails its volume at the start, and the whole volume is sent as zeros.
+
+Throughput and envelope
+-----------------------
+
+The figures in this section come from the throughput model (``python3 -m model.throughput``). It runs the lookup hold and the fill scheduler cycle by cycle on the floors and range words that the reference model computes for every voxel. The fetch test, the burst arbitration and the hit test are those of section Window ring. The rest of the block is reduced to fixed latencies, and the read latency is assumed to be 150 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value in the model
+   * - Read latency, AR handshake to first R beat
+     - 150 ns
+   * - Read data
+     - one 8-byte beat per 10 ns, in order, shared by both families
+   * - Outstanding bursts
+     - 8
+   * - Request crossing
+     - 30 ns
+   * - Data crossing and fill write
+     - 4 core cycles
+   * - START header and descriptor
+     - 5 cycles
+   * - Scan, CORDIC, scaling and lookup
+     - 23 cycles
+   * - Plane probe
+     - 2 lookup cycles per plane
+   * - Lookup to window read stage
+     - 3 cycles
+   * - Window read stage to voxel handshake
+     - 18 cycles
+
+Workload
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core period
+     - Read latency 100 ns
+     - 150 ns
+     - 300 ns
+   * - 7.8125 ns
+     - 1.146
+     - 1.148
+     - 1.162
+   * - 7.5 ns
+     - 1.151
+     - 1.154
+     - 1.168
+
+The figures are cycles per voxel as defined for ``FIGURE cycles_per_voxel``. Each plane of the workload needs range words lo(k) to lo(k) + 3, and the floor rises by two words a plane. With D = 7 and k = 3 the chunk that the next plane needs passes the fetch test during the current plane on only two planes in three. On every third plane the front end holds at the first voxel until one chunk of each family (2 x 36 bursts of 4 beats, about 2.9 us) has been read, because the fetch test lets that chunk go only when the last voxel of the previous plane has passed the read stage. These holds cost about 0.15 cycles per voxel. With k = 2 the same workload runs at 1.02.
+
+Envelope
+~~~~~~~~
+
+Two figures of a volume decide whether the ring keeps up. The band b of a plane is the number of range words it needs, counted from its floor (the largest w - lo(k) + 1), and the advance a is the rise of the floor from one plane to the next. The chunk for the next plane can be fetched while the current plane is scanned when
+
+    D >= b + a + k - 1
+
+and the block then runs at 1.01 to 1.04 cycles per voxel for 32 x 32 planes. When the rule fails, each plane boundary waits for one chunk of both families, about 2 Q (k + 1) beats, so the penalty grows with the footprint. The table gives the best figure over k for a 32 x 32 x 32 volume at 7.5 ns, with the chunk lengths that stay at or under 1.3 cycles per voxel. D is the largest ring the footprint allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Footprint
+     - D
+     - Band
+     - Advance 1
+     - Advance 2
+     - Advance 3
+     - Advance 4
+   * - 4 x 4 quads
+     - 16
+     - 4
+     - 1.01 (k 1 to 13)
+     - 1.01 (k 1 to 14)
+     - 1.01 (k 1 to 13)
+     - 1.01 (k 1 to 14)
+   * - 5 x 5 quads
+     - 10
+     - 4
+     - 1.01 (k 1 to 7)
+     - 1.01 (k 1 to 8)
+     - 1.01 (k 1 to 7)
+     - 1.01 (k 1 to 6)
+   * - 5 x 5 quads
+     - 10
+     - 5
+     - 1.02 (k 1 to 6)
+     - 1.02 (k 1 to 6)
+     - 1.02 (k 1 to 6)
+     - 1.02 (k 1 to 3, 5)
+   * - 6 x 6 quads
+     - 7
+     - 4
+     - 1.02 (k 1 to 4)
+     - 1.02 (k 1 to 4)
+     - 1.03 (k 1, 2)
+     - 1.20 (k 1)
+   * - 6 x 6 quads
+     - 7
+     - 5
+     - 1.03 (k 1 to 3)
+     - 1.04 (k 1, 3)
+     - 1.21 (k 1)
+     - 1.44
+   * - 7 x 7 quads
+     - 5
+     - 4
+     - 1.04 (k 1, 2)
+     - 1.33
+     - 1.57
+     - 1.67
+   * - 8 x 8 quads
+     - 4
+     - 4
+     - 1.42
+     - 1.55
+     - 2.08
+     - 1.86
+
+In the rows with a band of 5 the advance is 1.2, 2, 3.2 and 4 words. So the full-rate envelope for 32 x 32 planes is a footprint of at most 36 quads with b + a <= 7, or 49 quads with b + a <= 5. The bandwidth of the read port is not the limit inside this envelope, since even 6 x 6 quads with k = 1 and an advance of 3 use about 56% of the read port. The bench's envelope run is the largest footprint inside it: 7 x 7 quads, D = 5, k = 1, a band of 4 words and an advance of 1 word, at 1.04 cycles per voxel in this model (1.07 at a read latency of 300 ns).

@@ -1,0 +1,132 @@
+Ilmenite-DSC verification
+=========================
+
+The top-level testbench drives the command link, answers the read port from a model of the frame buffer, and compares every voxel, its markers and the error flag with a case file. The case files are written by the reference model (``python3 -m model.make_cases``), which follows the specification bit for bit, so the bench itself needs no arithmetic. Each bench run reads one case file and plays its volumes in order.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Voxels
+     - Content
+     - How the bench drives it
+   * - ``workload``
+     - 32,768
+     - The throughput workload: a centred 32 x 32 x 32 volume over 6 x 6 quads of each family and about 64 ranges, D = 7, k = 3.
+     - ``vox_tready`` held high. Prints ``FIGURE cycles_per_voxel``, which must be at most 1.3 at 7.8125 ns and at 7.5 ns.
+   * - ``envelope``
+     - 32,768
+     - A volume at the edge of the full-rate envelope: 7 x 7 quads, D = 5, k = 1, the floor rising one word a plane.
+     - As ``workload``. Reports its own figure.
+   * - ``random1``, ``random2``
+     - 17,427 and 23,872
+     - 24 random geometries each, with random footprints, D and k, partial fields, single-family volumes, some lane masks and a few overflows.
+     - Random ``vox_tready`` and read latency.
+   * - ``reset_core``
+     - 12,928
+     - Six small volumes that fit their rings.
+     - A core reset of minimum length while bursts are outstanding under a long read latency, then the next volume's first command word in the first cycle after release.
+   * - ``back_to_back``
+     - 12,323
+     - A one-voxel volume with a deep ring, a 32 x 32 x 8 volume, two more one-voxel volumes and two others, each with its own seed.
+     - Command words offered without a gap, so each START waits for the previous volume to retire. A stale beat shows up as a wrong sample.
+   * - ``resets``
+     - 7,872
+     - Five small volumes.
+     - Fabric resets mid-volume and between volumes, both resets together, resets from random start states, each at minimum length. A volume is replayed after its reset.
+   * - ``ring_edges``
+     - 7,808
+     - The ring rules: a plane-boundary voxel that needs the top word of its ring, a real overflow, an off-axis volume with a plane floor above the axis floor, a ring that ends in the shorter last chunk, and a plane whose top boundary is the end of the line.
+     - Random ``vox_tready``.
+   * - ``corners``
+     - 6,752
+     - All-zero coherence, each family out of field, a volume at the array face with the valid addresses starting at its frame base, a SLVERR beat on a word in use, illegal descriptors, an illegal header and register index, and a WRITE of count zero with reserved registers.
+     - Random ``vox_tready``.
+
+Every volume's note in its case file says what it covers and whether ``cmd_error`` is expected. The expected voxels of an abandoned or reset volume are a prefix of the listed ones, and after a fabric reset the bench expects zero voxels from a point it cannot predict, so it checks that the split comes after the reset and that the flag is set.
+
+The error flag is sampled after the last voxel of each volume. The next volume's CLEAR is sent only after that, because a CLEAR accepted while the volume still runs could come before a late overflow. In ``back_to_back`` no volume sets the flag, so the words can be sent without a gap.
+
+Case files
+----------
+
+A case file holds one 32-bit word per line in hex (``$readmemh``), with ``//`` comments. Word 0 is the number of volumes, followed by one record per volume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - r + 0
+     - 0x5D5C0000 plus flags. Bit 0 is set when ``cmd_error`` is expected high after the last voxel of the volume. Bit 1 is left for the bench.
+   * - r + 1
+     - Nc, the number of command words
+   * - r + 2
+     - Nv, the number of voxels
+   * - r + 3
+     - Frame seed
+   * - r + 4
+     - Lane masks, AND mask in bits 15:0 and OR mask in bits 31:16
+   * - r + 5
+     - Lowest valid byte address
+   * - r + 6
+     - End of the valid addresses (exclusive)
+   * - r + 7
+     - Byte address of the one beat that answers SLVERR, or 0xFFFFFFFF for none
+   * - r + 8
+     - Nc command words: CLEAR, the register WRITEs, any extra packets, the START and its four data words
+   * - r + 8 + Nc
+     - Nv voxels, ``vox_tdata`` in bits 15:0, ``vox_tlast`` in bit 16 and ``vox_tuser`` in bit 17
+
+Every volume writes all its registers, so it can be replayed after a core reset. A volume's seed, masks, valid window and SLVERR address apply from its START handshake, when the previous volume has retired and no burst of it is left.
+
+Frame content
+~~~~~~~~~~~~~
+
+The frame buffer is not stored. The bench computes each beat from its byte address A, with 64-bit arithmetic modulo 2^64:
+
+.. code-block:: text
+
+   x = A >> 3
+   z = x * 0x9E3779B97F4A7C15 + seed
+   z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9
+   z = (z ^ (z >> 27)) * 0x94D049BB133111EB
+   z = z ^ (z >> 31)
+   lane l = ((z >> 16 l) & 0xFFFF & and_mask) | or_mask,  l = 0 .. 3
+
+For A = 8 and a seed of zero, z is 0xE220A8397B1DCDAF. A beat outside the valid window answers DECERR (RRESP 3) and the SLVERR beat answers RRESP 2, both with zero data.
+
+Error beats
+~~~~~~~~~~~
+
+Which chunks the scheduler reads ahead depends on timing. A chunk that holds a word some in-field voxel needs is always read before that voxel leaves, but any chunk up to the top boundary of the last plane may be read as well. The model places SLVERR beats and the edges of the valid window so that every error beat lies in a chunk that is always read, or outside every chunk that can be read. It refuses any other case, so the flag never depends on timing.
+
+Model checks
+------------
+
+``python3 -m unittest model.test_model`` checks the model against floating-point geometry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reference
+   * - CORDIC angle and radius
+     - atan2 and hypot, scaled. Radius within 12 CORDIC units, angle within 12 units of the input's own resolution.
+   * - Probe bound
+     - A voxel at the probe's offset, or beyond it on either side, never has a radius a whole range pitch below the probe's.
+   * - Coordinate scaling
+     - The exact quotient, floored to F fraction bits
+   * - Interpolation
+     - The mean of the eight taps at the middle of a quad, the first tap at zero fractions, and floating-point trilinear weights within 2 LSB
+   * - Blend
+     - The table of the specification, and the float weighted mean within half an LSB
+   * - Frame hash
+     - The first splitmix64 output
+   * - Whole volume
+     - A constant frame gives a constant voxel with the right markers, and the fan coordinates agree with floating-point geometry within the CORDIC bound
+
+``python3 -m model.throughput --sweep`` prints the throughput figures and the envelope given in the specification, section Throughput and envelope.
