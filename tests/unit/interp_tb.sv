@@ -1,0 +1,72 @@
+// Unit testbench for dsc_interp
+module interp_tb;
+  parameter int F = 8;
+
+  localparam int LATENCY = dsc_pkg::INTERP_LATENCY;
+  localparam int LINE_BITS = 129 + 3 * F;
+  localparam int SIDE = 21;
+  localparam int MAX_LINES = 1 << 16;
+
+  logic                clk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic [7:0][15:0]    taps;
+  logic [F-1:0]        s_frac;
+  logic [F-1:0]        a_frac;
+  logic [F-1:0]        r_frac;
+  logic [SIDE-1:0]     side_in;
+  logic [11:0]         amplitude;
+  logic [3:0]          coherence;
+  logic [SIDE-1:0]     side_out;
+
+  logic [LINE_BITS-1:0] stimulus [MAX_LINES];
+  int                   applied_at [MAX_LINES];
+  int                   count;
+  int                   out_file;
+  int                   errors;
+  string                stimulus_name;
+  string                output_name;
+
+  dsc_interp #(.F(F), .SIDE(SIDE)) dut (.*);
+
+  always #5 clk = !clk;
+
+  initial begin
+    if (!$value$plusargs("count=%d", count) || !$value$plusargs("stimulus=%s", stimulus_name) ||
+        !$value$plusargs("output=%s", output_name))
+      $fatal(1, "missing plusargs");
+    $readmemh(stimulus_name, stimulus);
+    out_file = $fopen(output_name, "w");
+    errors = 0;
+
+    side_in = '1;
+    {taps, s_frac, a_frac, r_frac} = '0;
+    repeat (LATENCY + 2) begin
+      @(negedge clk);
+      if (side_out != '0)
+        errors++;
+    end
+    side_in = '0;
+    rst_n = 1'b1;
+
+    for (int cycle = 0; cycle < count + LATENCY + 2; cycle++) begin
+      @(negedge clk);
+      if (side_out[SIDE-1]) begin
+        $fwrite(out_file, "%0d %h %h\n", side_out[SIDE-2:0], amplitude, coherence);
+        if (applied_at[side_out[SIDE-2:0]] + LATENCY != cycle)
+          errors++;
+      end
+      if (cycle < count) begin
+        {side_in[SIDE-1], taps, s_frac, a_frac, r_frac} = stimulus[cycle];
+        side_in[SIDE-2:0] = (SIDE - 1)'(cycle);
+        applied_at[cycle] = cycle;
+      end else begin
+        side_in = '0;
+      end
+    end
+
+    $fwrite(out_file, "errors %0d\n", errors);
+    $fclose(out_file);
+    $finish;
+  end
+
+endmodule

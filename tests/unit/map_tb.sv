@@ -1,0 +1,82 @@
+// Unit testbench for dsc_map
+module map_tb;
+  parameter int F = 8;
+
+  localparam int LATENCY = dsc_pkg::MAP_LATENCY;
+  localparam int LINE_BITS = 157;
+  localparam int SIDE = 21;
+  localparam int MAX_LINES = 1 << 16;
+
+  logic                clk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic signed [15:0]  slice_pos;
+  logic [19:0]         rho;
+  logic signed [17:0]  theta;
+  logic signed [15:0]  slice_origin;
+  logic [15:0]         slice_recip;
+  logic signed [17:0]  angle_origin;
+  logic [15:0]         angle_recip;
+  logic [19:0]         range_origin;
+  logic [15:0]         range_recip;
+  logic [SIDE-1:0]     side_in;
+  logic signed [16:0]  s_int;
+  logic [F-1:0]        s_frac;
+  logic signed [10:0]  a_int;
+  logic [F-1:0]        a_frac;
+  logic signed [16:0]  r_int;
+  logic [F-1:0]        r_frac;
+  logic [SIDE-1:0]     side_out;
+
+  logic [LINE_BITS-1:0] stimulus [MAX_LINES];
+  int                   applied_at [MAX_LINES];
+  int                   count;
+  int                   out_file;
+  int                   errors;
+  string                stimulus_name;
+  string                output_name;
+
+  dsc_map #(.F(F), .SIDE(SIDE)) dut (.*);
+
+  always #5 clk = !clk;
+
+  initial begin
+    if (!$value$plusargs("count=%d", count) || !$value$plusargs("stimulus=%s", stimulus_name) ||
+        !$value$plusargs("output=%s", output_name))
+      $fatal(1, "missing plusargs");
+    $readmemh(stimulus_name, stimulus);
+    out_file = $fopen(output_name, "w");
+    errors = 0;
+
+    side_in = '1;
+    {slice_pos, rho, theta, slice_origin, slice_recip, angle_origin, angle_recip, range_origin, range_recip} = '0;
+    repeat (LATENCY + 2) begin
+      @(negedge clk);
+      if (side_out != '0)
+        errors++;
+    end
+    side_in = '0;
+    rst_n = 1'b1;
+
+    for (int cycle = 0; cycle < count + LATENCY + 2; cycle++) begin
+      @(negedge clk);
+      if (side_out[SIDE-1]) begin
+        $fwrite(out_file, "%0d %h %h %h %h %h %h\n", side_out[SIDE-2:0], s_int, s_frac, a_int, a_frac, r_int, r_frac);
+        if (applied_at[side_out[SIDE-2:0]] + LATENCY != cycle)
+          errors++;
+      end
+      if (cycle < count) begin
+        {side_in[SIDE-1], slice_pos, rho, theta, slice_origin, slice_recip, angle_origin, angle_recip,
+         range_origin, range_recip} = stimulus[cycle];
+        side_in[SIDE-2:0] = (SIDE - 1)'(cycle);
+        applied_at[cycle] = cycle;
+      end else begin
+        side_in = '0;
+      end
+    end
+
+    $fwrite(out_file, "errors %0d\n", errors);
+    $fclose(out_file);
+    $finish;
+  end
+
+endmodule
