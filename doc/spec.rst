@@ -36,7 +36,7 @@ Family B is the same with x and y swapped. Since d > 0 and z >= 0, the point alw
 Arithmetic
 ----------
 
-F is the width of every coordinate fraction (the RTL parameter ``F``, 8 in this revision). All shifts written >>> are arithmetic, that is floor division by a power of two.
+F is the width of every coordinate fraction (the RTL parameter ``F``). It is 6 in this revision. Trial synthesis gave 38,812 cells at F = 6, 42,202 at F = 8 and 46,195 at F = 10 (Yosys with ABC on the slow library, every cell counted), so the smallest accepted width comes nearest the planned 31,000 cells. A 6-bit fraction steps the interpolation weights by 1/64 of a sample pitch. All shifts written >>> are arithmetic, that is floor division by a power of two.
 
 CORDIC
 ~~~~~~
@@ -292,3 +292,112 @@ and the block then runs at 1.01 to 1.04 cycles per voxel for 32 x 32 planes. Whe
      - 1.86
 
 In the rows with a band of 5 the advance is 1.2, 2, 3.2 and 4 words. So the full-rate envelope for 32 x 32 planes is a footprint of at most 36 quads with b + a <= 7, or 49 quads with b + a <= 5. The bandwidth of the read port is not the limit inside this envelope, since even 6 x 6 quads with k = 1 and an advance of 3 use about 56% of the read port. The bench's envelope run is the largest footprint inside it: 7 x 7 quads, D = 5, k = 1, a band of 4 words and an advance of 1 word, at 1.04 cycles per voxel in this model (1.07 at a read latency of 300 ns).
+
+Pipeline and control
+--------------------
+
+The core is one pipeline on ``core_clk``. The front end, from the scan generator to the lookup, runs on gated copies of the clock and stops as a whole when the lookup holds. The back end, from the window read to the output FIFO, never stalls and carries a valid bit. The stages at F = 6 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Cycles
+     - Clock
+     - Content
+   * - Scan generator
+     - 2
+     - gated
+     - position counters, token registers
+   * - CORDIC
+     - 14 (F + 8)
+     - gated
+     - one iteration a stage
+   * - Coordinate scaling
+     - 3
+     - gated
+     - products and the integer and fraction split
+   * - Lookup
+     - 2
+     - gated
+     - field test and bank base addresses, then the slot
+   * - Window read
+     - 3
+     - core
+     - bank address registers, macro, tap registers
+   * - Interpolation
+     - 6
+     - core
+     - trilinear, both families side by side
+   * - Blend
+     - 7
+     - core
+     - weighted mean and its divider
+   * - Output FIFO
+     - 18 entries
+     - core
+     - voxel stream
+
+So a token needs F + 15 cycles (21 at F = 6) from the scan generator to the lookup slot, and a voxel issued from the slot is written into the output FIFO 16 cycles later, where it shows as ``vox_tvalid`` in the next cycle.
+
+Front end and hold
+~~~~~~~~~~~~~~~~~~
+
+The front end has seven clock gates with one enable, one each for the scan generator, the two CORDICs, the two scaling units and the two lookups. They tick together, so a register under any of them can follow a token on another. We use this for the slice positions. They do not travel through the CORDIC stages. The scan generator rebuilds them at the CORDIC outputs from the markers of the token leaving (y steps by dy after a row's last voxel, x steps by dx after every voxel, and both return to the volume origin after a probe), which saves 512 flops.
+
+The lookup slot is the second lookup stage. Its registers and the ring registers give the hold directly:
+
+    hold = voxel and (no_credit or (not zero and (miss_A or miss_B)))
+           or probe and not failed and not settled
+
+where miss_f is an in-field family with w >= hi, zero is a failed volume or a voxel that fails the overflow test for an in-field family, and settled means that both rings have taken the probe. The compare operands are all registers, so the enable path is a 10-bit compare, a few gates and the gate enables.
+
+A probe in the slot sets the plane floor of both rings in its first cycle. Each ring then steps its top boundary B(k) by one chunk a cycle while the next boundary is at or below lo(k) + D, so a probe stays in the slot for 3 cycles plus one per boundary step. The first probe of a volume also sets S, hi and the first chunk to lo(0), and finds S mod D with a 10-cycle restoring remainder. Every later slot comes from adding chunk lengths, and the slot of a word w in the lookup is (B mod D) - (B - w), plus D if negative, since a served word lies at most D below B(k).
+
+Issue and credits
+~~~~~~~~~~~~~~~~~
+
+A voxel leaves the slot when the hold is low. It then takes one of 18 output credits, and the credit returns when the voxel leaves on the stream. A credit is held for 17 cycles at full rate (16 to the FIFO write, one in the FIFO) and the credit flag is a register, so 18 entries keep the lookup issuing one voxel a cycle with ``vox_tready`` high. A zero voxel goes down the back end with both in-field flags cleared and no bank read, so the blend sends zero with the voxel's markers.
+
+The lookup also keeps the plane floor of the voxel in the bank address registers. This is lo_old for the fetch test, and the floor of the plane at the lookup stands in for it when those registers are empty.
+
+Fill path
+~~~~~~~~~
+
+When no chunk is being requested and the chunk queue has room, the scheduler starts the next chunk of a family that passes the fetch test, and of the two it takes the family whose next chunk start b_n leads its lo_old by less, family A on a tie. A started chunk sends one burst per footprint quad in quad order, two cycles a burst, and stops early only for a fabric reset. The burst for quad (qs, qa) starts at FRAME_BASE + (line + b_n) x 8, with line = (qs x NQA + qa) x NR. line starts each chunk at (qs0 x NQA + qa0) x NR and steps by NR along the angle axis and by (NQA - QA + 1) x NR to the next slice row. A shift-add multiplier forms these two products for each family in the 72 cycles after the START's last data word, while the descriptor is checked and the scan begins. Chunks are started only while the volume has voxels left to issue, and never for a failed volume.
+
+Each chunk leaves an entry (family, slot of b_n, beats) in a four-entry chunk queue. The read path returns the bursts in request order, so the fill writer only counts. It keeps the previous beat and, from the second beat of a burst on, writes the word of the previous beat into all four banks of the family at q x D + slot, then steps the slot modulo D. The quad base q x D steps by D per burst, and the burst that brings it to QS x QA x D ends the chunk, pops the queue and moves hi to b_{n+1} in the same cycle as its last write. A voxel that hits on the new hi reads the macro two cycles later, so a word is never read in the cycle it is written.
+
+Volume start and retire
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``cmd_ready`` is a register, because the link's input and output delays leave no time for a path from ``cmd_data`` to it. It is high in the data words of a packet and while a START could be accepted. Otherwise a header is looked at for one cycle and taken in the next if it is not a START, so a WRITE or CLEAR during a volume costs one idle cycle. The START copies the shadow set into the active set with its first data word, one cycle after the last WRITE has reached the shadow set. The descriptor words go straight to the active set, and the check then takes 25 cycles (two small products per family, QA x D and QS x QA x D), during which ``cmd_ready`` is low. An illegal descriptor sets ``cmd_error`` before the next command can be taken, so a CLEAR that follows the START always clears it.
+
+The volume starts in the first cycle after the check in which the previous volume has retired. A volume has retired when its last voxel has left the bank address registers (the macro has read it), no chunk is being requested, the chunk queue is empty, ``fabric_idle`` is high and ``fabric_reset`` is low. The volume start empties both rings and starts the scan generator, which first walks x and y to the far corner of the volume to find m_A and m_B. A START that is taken before the read path reports idle waits in the same way. The only such case is a START offered in the first cycle after a core reset, since ``cmd_ready`` must be high then. With an idle block the volume starts 26 cycles after the START's last data word, the scan's first token follows max(nx, ny) + 3 cycles later and reaches the lookup slot after another 21 cycles, and the first probe settles in 13 to 29 cycles. After that the first voxel waits for its chunks. For the workload this is 82 cycles to the first probe and, with a read latency of 150 ns, about 880 cycles from the START header to the first ``vox_tvalid``.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - When ``cmd_error`` is set
+     - Effect on the volume
+   * - Illegal header or register index
+     - with the word's transfer
+     - none
+   * - Illegal descriptor
+     - at the end of the check
+     - failed from its first voxel, no burst
+   * - Overflow
+     - when the failing voxel is issued
+     - failed from that voxel on
+   * - Read response not OKAY
+     - when the beat reaches the fill writer
+     - the beat's samples are written as zero
+   * - Fabric reset
+     - in the first cycle of ``fabric_reset`` while the volume has voxels left to issue
+     - failed for every voxel issued after that cycle, no further bursts
+
+A fabric reset also clears the chunk queue, the fill writer and the chunk being requested, whether a volume is running or not. A fabric reset that comes after the volume's last voxel has been issued is not an error, since no voxel is affected. A core reset clears the whole core, including the shadow and active sets and ``cmd_error``, and the stream stops where it is.

@@ -4,6 +4,9 @@ import math
 
 # Arithmetic
 
+# Fraction width, the default of the RTL parameter F
+FRACTION_BITS = 6
+
 ANGLE_STEPS = [math.floor(math.atan(2.0 ** -n) * 65536 + 0.5) for n in range(18)]
 
 CORDIC_XY_BITS = 21
@@ -21,7 +24,7 @@ def check_width(value, bits, name):
     return value
 
 
-def cordic(lateral, axial, F=8):
+def cordic(lateral, axial, F=FRACTION_BITS):
     """Vectoring CORDIC. lateral is signed (17 bits), axial unsigned (16 bits).
 
     Returns (rho, theta): rho in units of 4K LU, theta in 2^-16 rad.
@@ -40,27 +43,27 @@ def cordic(lateral, axial, F=8):
     return x, z
 
 
-def scale_slice(position, origin, recip, F=8):
+def scale_slice(position, origin, recip, F=FRACTION_BITS):
     return ((position - origin) * recip) >> (16 - F)
 
 
-def scale_angle(theta, origin, recip, F=8):
+def scale_angle(theta, origin, recip, F=FRACTION_BITS):
     return ((theta - origin) * recip) >> (24 - F)
 
 
-def scale_range(rho, origin, recip, F=8):
+def scale_range(rho, origin, recip, F=FRACTION_BITS):
     return ((rho - origin) * recip) >> (20 - F)
 
 
-def split(value, F=8):
+def split(value, F=FRACTION_BITS):
     return value >> F, value & ((1 << F) - 1)
 
 
-def lerp(p0, p1, f, F=8):
+def lerp(p0, p1, f, F=FRACTION_BITS):
     return p0 + (((p1 - p0) * f + (1 << (F - 1))) >> F)
 
 
-def interpolate(taps, fs, fa, fr, F=8):
+def interpolate(taps, fs, fa, fr, F=FRACTION_BITS):
     """taps[4 ds + 2 da + dr] are 16-bit samples. Returns (amplitude, coherence)."""
     result = []
     for shift, mask in ((0, 0xFFF), (12, 0xF)):
@@ -249,7 +252,7 @@ class VolumeResult:
 # Block
 
 class DscModel:
-    def __init__(self, F=8):
+    def __init__(self, F=FRACTION_BITS):
         self.F = F
         self.reset()
 

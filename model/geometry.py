@@ -2,14 +2,14 @@
 
 import math
 
-from .dsc_model import DscModel, Memory
+from .dsc_model import FRACTION_BITS, DscModel, Memory
 
 CLEAR = 0x30000000
 START = 0x20000000
 BASE_A_B = (0x10000000, 0x10400000)
 
 
-def cordic_gain(F=8):
+def cordic_gain(F=FRACTION_BITS):
     gain = 1.0
     for n in range(F + 8):
         gain *= math.sqrt(1.0 + 4.0 ** -n)

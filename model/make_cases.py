@@ -241,7 +241,7 @@ def last_chunk_volume():
 def last_boundary_volume():
     # the second plane lies far down the line, so its top boundary is W itself
     geometry = Geometry(-336, -8, 0, 44, 4, 595, 16, 4, 2)
-    geometry.fit_family(0, 4000, (12, 12, 4, 4), 102.0, 4.0, 7, 3, BASE_A)
+    geometry.fit_family(0, 4000, (12, 12, 4, 4), 102.1, 4.0, 7, 3, BASE_A)
     geometry.fit_family(1, 4000, (12, 12, 4, 4), 40.3, 4.0, 7, 3, BASE_B)
     entry = record("", geometry, 0x1A57C5)
     result = entry.result

@@ -10,12 +10,13 @@ import unittest
 from . import dsc_model as model
 from .geometry import CORDIC_UNITS_PER_LU, Geometry, default_memory, simulate
 
-F = 8
+F = model.FRACTION_BITS
 
 
 class CordicTest(unittest.TestCase):
     def test_angle_and_radius(self):
-        # angle error grows as the input shrinks, so the bound is in units of the input's own resolution
+        # angle error grows as the input shrinks, so the bound is in units of the input's own resolution,
+        # plus the last rotation step, which the F + 8 iterations leave unresolved
         generator = random.Random(7)
         for _ in range(3000):
             axial = generator.randint(256, 65535)
@@ -23,7 +24,7 @@ class CordicTest(unittest.TestCase):
             rho, theta = model.cordic(lateral, axial, F)
             radius = math.hypot(lateral, axial)
             angle_error = abs(theta - math.atan2(lateral, axial) * 65536)
-            self.assertLessEqual(angle_error, 12 * 65536 / (4 * radius) + 2, (lateral, axial))
+            self.assertLessEqual(angle_error, 12 * 65536 / (4 * radius) + model.ANGLE_STEPS[F + 7] + 2, (lateral, axial))
             self.assertLessEqual(abs(rho - CORDIC_UNITS_PER_LU * radius), 12, (lateral, axial))
 
     def test_probe_bound(self):

@@ -4,7 +4,7 @@ import argparse
 import collections
 import heapq
 
-from .dsc_model import (FAMILY_OFFSETS, Family, Volume, cordic, lateral_offset, scale_angle,
+from .dsc_model import (FRACTION_BITS, FAMILY_OFFSETS, Family, Volume, cordic, lateral_offset, scale_angle,
                         scale_range, scale_slice, split)
 from .geometry import BASE_A_B, Geometry
 
@@ -24,7 +24,7 @@ START_WORDS = 5
 ENVELOPE_EDGE = dict(side=7, step=4, pitch=4.0, ring_depth=5, chunk=1)
 
 
-def trace_volume(geometry, F=8):
+def trace_volume(geometry, F=FRACTION_BITS):
     """Floors and per-voxel needs of both families, without the samples."""
     commands = geometry.commands()
     registers = [0] * 0x2B

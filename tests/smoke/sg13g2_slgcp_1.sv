@@ -1,0 +1,20 @@
+// Behavioural model of the kit's clock gate cell, for the smoke bench only.
+// The enable is latched while CLK is low, as in the cell.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
