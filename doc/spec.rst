@@ -401,3 +401,75 @@ Errors
      - failed for every voxel issued after that cycle, no further bursts
 
 A fabric reset also clears the chunk queue, the fill writer and the chunk being requested, whether a volume is running or not. A fabric reset that comes after the volume's last voxel has been issued is not an error, since no voxel is affected. A core reset clears the whole core, including the shadow and active sets and ``cmd_error``, and the stream stops where it is.
+
+Clock-domain crossings and resets
+---------------------------------
+
+The read path carries chunk requests from the core to the AXI read master and the returned beats back. Each direction has its own dual-clock FIFO with Gray-coded pointers. The request crossing holds four requests (byte address bits 31:3 and the beat count), and the data crossing holds eight beats (64 data bits and an error bit). Every level and pointer that crosses goes through a two-flop synchronizer. The FIFO storage is the only other thing read across, and a side only reads an entry once the synchronized pointer shows it.
+
+Read master
+~~~~~~~~~~~
+
+The read master takes one request at a time. A request of n beats (1 to 17) at word offset w (address bits 11:3) stays one burst when w + n <= 512. Otherwise it is split into 512 - w beats up to the 4 KB boundary and the rest from the start of the next page. For example, 17 beats at 0x1FC8 (w = 505) become 7 beats at 0x1FC8 (ARLEN 6) and 10 beats at 0x2000 (ARLEN 9).
+
+A burst is counted as outstanding from the cycle its address is presented until its RLAST, and no address is presented while eight are counted. A beat whose RRESP is not OKAY (EXOKAY included) enters the data crossing with zero data and the error bit set. ``m_axi_rready`` is low while the data crossing is full. The core side takes one beat per core cycle and registers it, so ``rd_valid`` comes one cycle after the beat leaves the crossing.
+
+``fabric_idle`` is high when the core side is running, every beat requested has been delivered, and the read master reports through a synchronizer that it counts no burst and is not blocked. For the first condition the core side counts the beats it still expects (at most 228, from four queued requests, eight bursts, a split second half and a full data crossing). The flag therefore falls in the cycle a request is accepted and cannot rise before the last beat has been delivered.
+
+Flushing the crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset flushes both crossings as a whole. The two halves of the handshake exchange three levels: req from the core half, want and ack from the fabric half. The core half leads, and a flush runs as follows:
+
+1. A core reset, or want seen from the fabric half, blocks the core side and raises req. A fabric reset blocks the fabric side and raises want.
+2. When the fabric half sees req, it blocks its side and clears its pointers. Once the fabric reset has ended, it raises ack and drops want.
+3. When the core half sees ack, it clears its pointers and the count of expected beats. Once the core reset has ended, it drops req.
+4. When the fabric half sees req fall, it drops ack and unblocks. A fabric reset that came during step 3 keeps it blocked with want raised, which starts another flush.
+5. When the core half sees ack fall, it unblocks, unless a core reset or want asks for another flush.
+
+So a side clears its pointers only when the other side is blocked, and neither side runs again before both have cleared. A blocked side neither pushes nor pops. Each half changes its pointers at least one of its own cycles before it changes the level that lets the other half go on, so the other half sees the cleared pointers no later than that level. This needs the skew between crossing paths to stay below one period. Every path into the first stage of a synchronizer, and every path from FIFO storage to the reading side, must therefore be constrained to 5 ns (a datapath-only maximum delay).
+
+The handshake cannot deadlock for any overlap of the two resets, because every wait is either for the next step of the other half or for the end of the half's own reset, and a reset that has been seen is kept in req or want until a flush has covered it. It also does not depend on the reset length. The flops of the crossings (pointers, their synchronizers, the handshake and the count of expected beats) are reset asynchronously only while both resets are asserted, through a reset synchronizer in each domain. Their reset state is a flush in progress, so a flush always follows power-up. A reset of one domain alone never clears a flop that the other domain reads. Note that when one reset ends just as the other is asserted, the crossing reset can be a runt pulse. Both sides are blocked or in reset at that moment, and the flush that follows clears the pointers again. In ``test_mode`` these two synchronizers are bypassed like the port synchronizers.
+
+Core and fabric resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read master is reset by the fabric reset only. When a core reset blocks the fabric side, every burst then counted is marked for discard. Its beats are taken with ``m_axi_rready`` high and dropped until its RLAST, and the read master reports idle only after the last of them. A presented address stays valid until ARREADY and is counted among them. A pending second half of a split request is cancelled. A request that the read master took before the block (up to 4 T_c + 4 T_f after the core reset is asserted) can still be issued, and its beats are dropped in the same way.
+
+A fabric reset clears the read master, and the interconnect is reset with it. ``fabric_reset`` rises when the core half sees want and stays high until the core side runs again, which is after the fabric reset has ended. While it is high, ``req_ready`` and ``rd_valid`` are low, and ``rd_valid`` is also low in the cycle it rises.
+
+The bounds below assume that a synchronizer shows a change within three edges of the receiving clock and that the state machine acts on the next edge. T_c is the core period and T_f the fabric period. The release times run from the reset port and include its two-edge synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Bound
+     - 133.3 MHz core
+     - 128 MHz core
+   * - Core reset asserted to both sides blocked
+     - 4 T_c + 4 T_f
+     - 70 ns
+     - 71.3 ns
+   * - Core reset asserted to both sides cleared
+     - 8 T_c + 5 T_f
+     - 110 ns
+     - 112.5 ns
+   * - Core reset released to both sides running
+     - 10 T_c + 4 T_f
+     - 115 ns
+     - 118.1 ns
+   * - Fabric reset asserted to both sides blocked
+     - 4 T_f + 4 T_c
+     - 70 ns
+     - 71.3 ns
+   * - Fabric reset asserted to fabric side cleared
+     - 8 T_f + 4 T_c
+     - 110 ns
+     - 111.3 ns
+   * - Fabric reset released to both sides running
+     - 10 T_f + 9 T_c
+     - 167.5 ns
+     - 170.3 ns
+
+Every step taken while a reset is asserted fits in the minimum reset of 160 ns. The core side clears its pointers only after a fabric reset has ended, which is safe because both sides stay blocked until then. After a core reset the core must still wait for ``fabric_idle``, which also covers the beats of the dropped bursts.

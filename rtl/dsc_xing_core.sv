@@ -60,8 +60,10 @@ module dsc_xing_core (
         end
       end
       RELEASE: begin
-        if (!ack_seen) begin
-          state_next = flush ? REQUEST : RUN;
+        if (!ack_seen && flush) begin
+          state_next = REQUEST;
+        end else if (!ack_seen) begin
+          state_next = RUN;
         end
       end
     endcase

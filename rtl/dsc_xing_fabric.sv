@@ -59,8 +59,10 @@ module dsc_xing_fabric (
         end
       end
       ACK: begin
-        if (!req_seen) begin
-          state_next = want_next ? WAIT : RUN;
+        if (!req_seen && want_next) begin
+          state_next = WAIT;
+        end else if (!req_seen) begin
+          state_next = RUN;
         end
       end
     endcase
