@@ -410,7 +410,7 @@ Both resets are asserted asynchronously and released through two-stage synchroni
    * - ``core_rst_n`` alone
      - Clears every core register, the shadow configuration and ``cmd_error``. A volume in progress is abandoned: the voxel stream stops without its remaining voxels. The read master keeps its count of outstanding bursts, completes a presented address, and discards read data until every burst issued before the reset has ended with RLAST. Only then does it report idle, and no START is accepted before that.
    * - ``axi_rst_n`` alone
-     - Clears the read master and both crossings; the interconnect is reset with it. The core side clears its burst queue and ring state. A volume in progress continues with zero voxels and sets ``cmd_error``. Between volumes the core side is not affected.
+     - Clears the read master and both crossings; the interconnect is reset with it. The core side clears its burst queue and ring state. A volume in progress continues with zero voxels and sets ``cmd_error``. Between volumes the burst queue is cleared as well, because the interconnect drops the bursts it held, and no error is set.
    * - Both
      - As both rows above.
 

@@ -130,3 +130,58 @@ Model checks
      - A constant frame gives a constant voxel with the right markers, and the fan coordinates agree with floating-point geometry within the CORDIC bound
 
 ``python3 -m model.throughput --sweep`` prints the throughput figures and the envelope given in the specification, section Throughput and envelope.
+
+Ring model checking
+-------------------
+
+Two Murphi models in ``model/murphi`` check the window ring rules of the specification with rumur. ``make model`` builds every configuration below, runs it with four threads and fails on any error, on a missing result and on a run longer than five minutes. The same target also runs four known-bad variants of the rules, and each of them must be caught with its own message, so we know the checks can fail.
+
+The message model (``ring_messages.m``) is one family's ring with the scheduler, the core's burst queue, both crossings, the read master and an interconnect that returns bursts in order. Requests and beats are messages, and a START, a core reset and a fabric reset can happen between any two of them. It uses two quads, so two bursts make up every chunk, and a voxel's plane floor and word are chosen freely among the words that its plane can serve. Every beat carries the volume, quad and range it was really read for, and the fill writer checks them against the head of its burst queue. A beat that arrives with no burst queued, a request that reaches the read master while it discards, and a beat of another volume are errors. The model checks that no slot is rewritten while a voxel at the lookup or in flight still needs its word, that every voxel reads the word of its own volume and quad and is served once and in order, and that no state is stuck before both volumes have retired.
+
+The pipeline model (``ring_pipeline.m``) runs the lookup and the read stage cycle by cycle. It keeps hi, the requested top, lo_old, the plane floor lo(k), the plane bound B(k), three in-flight stages and the ring slots, and lets the fill write one word in any cycle. A new plane holds the lookup while B(k) advances one boundary a cycle. The voxels form a short scan of words with non-decreasing plane floors, in or out of field, and the words reach one past the ring so that real overflows occur. The model checks that a flagged voxel cannot be served by any chunk boundary above its word and within D of its plane floor, that no word is read in the cycle its slot is rewritten, and that the lookup never waits for a word while nothing is in flight, no chunk is outstanding and the fetch test fails. Since the fill can always make progress, that last check is the deadlock check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - States
+     - Time
+   * - ``messages_k2``
+     - 2 quads, D = 4, k = 2, W = 6, ring from 0 or 1
+     - 10,864,256
+     - 133 s
+   * - ``messages_k3``
+     - 2 quads, D = 4, k = 3, W = 7, ring from 0 (last chunk of one word) or 1
+     - 7,757,847
+     - 122 s
+   * - ``pipeline_d4``
+     - D = 4, k = 1 to 4, W = 9, ring from 0 to 2
+     - 2,431,682
+     - 49 s
+   * - ``pipeline_d7``
+     - D = 7, k = 3, W = 11, ring from 0 to 2
+     - 2,178,122
+     - 62 s
+   * - ``pipeline_d8``
+     - D = 8, k = 4, W = 12, ring from 0 to 2
+     - 3,025,336
+     - 87 s
+
+Both message configurations run two volumes of up to two voxels, with a pipeline of two voxels and crossings one entry deep. A run starts with a budget of zero or one reset, and a reset spends it. A reset can always unstick a state, so a deadlock after a reset is found in the run that started with exactly that budget. The pipeline runs use four voxels and a plane floor that rises by up to three words a voxel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Known-bad variant
+     - Caught as
+   * - START without waiting for the synchronized idle
+     - a request reaches the read master while it discards
+   * - Idle synchronizer reset to idle
+     - a request reaches the read master while it discards
+   * - Overflow when a miss finds no room for the next chunk
+     - a flagged voxel can be served
+   * - Fetch test with the last chunk unclipped
+     - the lookup waits for a word that is never fetched
+
+The models leave some things out. The message model has one family, so the arbitration between families is not checked, and it keeps no overflow, out-of-field voxel or split at 4 KB. Its crossings and pipeline are shallower than the RTL, it allows one reset a run, and a crossing is cleared in one step, so the reset handshake itself is left to the read-path unit bench and the ``resets`` run. The pipeline model has a single quad, and fills from an abstract queue of chunks with any latency. Neither model computes a probe, so the plane floors are taken as given and the off-axis floor is covered by ``ring_edges`` alone.

@@ -1,0 +1,86 @@
+Ilmenite-DSC design review
+==========================
+
+The block was reviewed twice against its requirements. The first pass (R1 to R9) looked at ordinary operation, at limits, errors and mode changes, and at the area, timing and throughput budgets. The second pass (C1 to C4) went through the window ring and the interfaces again with concrete cases. Every fix is now in the specification or the interface description, and each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 40 ns core reset with four 5-beat bursts outstanding and 200 ns of read latency ended before the old beats returned, so returning bursts were credited four queue places early, and clearing the request FIFO could drop ARVALID before ARREADY.
+     - serious
+     - The read master keeps its outstanding count through a core reset, holds a presented request until it is accepted, and discards beats until that many RLASTs have passed. It reports idle through a synchronizer, and no descriptor is accepted before idle.
+     - ``reset_core``
+   * - R2
+     - A new volume could start while the previous one's bursts and voxels were in flight, for example a one-voxel volume that leaves with its second chunk still due, whose beats then land in the new ring.
+     - serious
+     - A descriptor acts only after the last voxel has passed the read stage, every burst has returned and the read master is idle. A fabric reset clears the burst queue with the crossing.
+     - ``back_to_back``
+   * - R3
+     - With D = 8, k = 4 and lo rising 3 words a plane, the first voxel of a plane that needs the top word of the ring was flagged as overflow in a legal volume.
+     - serious
+     - Overflow is a fixed test on the voxel's own plane. The floor of the oldest voxel is used for write safety only.
+     - Murphi pipeline model, ``ring_edges``
+   * - R4
+     - A centred footprint has 36 quads, not 25, and a power-of-two ring gave 1.29 cycles per voxel (1.38 for a 12 x 12 footprint).
+     - serious
+     - D is any integer from 4 to 16 with Q x D <= 256, the slot is kept incrementally, and the workload is the centred case (36 quads, D = 7, k = 3).
+     - ``workload`` at both core periods, ``envelope``
+   * - R5
+     - The west column and the macro channels were over-filled while the south band was nearly empty.
+     - serious
+     - The channels are 210 um wide with 15 to 20 um halos, the scaling stages sit in the west third of the south band, and every region is at 60% or less at the floorplan.
+     - ``scripts/check_floorplan.py`` (region density), placed-density map in the first placement run record
+   * - R6
+     - The blend divided zero by zero in dark regions, and a restoring divider returned 4095.
+     - minor
+     - Blend rules as in the specification, section Blend.
+     - ``corners``, model vectors
+   * - R7
+     - The macro inputs (A_DIN, B_ADDR) need about 1.0 ns of hold at the slow corner, so 416 pins failed by 0.7 ns with a repair at the fast corner only.
+     - minor
+     - The macro clock pins are clocked early, about 800 hold delay cells are budgeted, and hold is repaired at both corners.
+     - Hold slack at the slow and fast corners in every sign-off run
+   * - R8
+     - Tie cells were missing from the area (254 constant pins per macro and the reset pin of every IHP flop).
+     - minor
+     - Utilization counts all cells after scan and tie insertion, and the core is about 3.0 mm2.
+     - ``scripts/check_floorplan.py`` (utilization, 53%)
+   * - R9
+     - A volume at the array face (rho0 = d, lo = -1) had its first fill read below the family base.
+     - minor
+     - The floor and the first fill are clamped at range word 0.
+     - ``corners`` (DECERR slave below the buffer)
+   * - C1
+     - With d = rho0 = 50 pitches and D = 16, a voxel 30 degrees off axis needs word 180 while lo + D = 165, so the axis-only floor could never serve it.
+     - serious
+     - The floor of each plane comes from the volume's nearest lateral offset (specification, section Ring floor), through a probe in the same CORDIC.
+     - ``ring_edges``
+   * - C2
+     - One domain's reset cleared flops that fed running logic in the other, so idle was reported one burst early and stale beats reached the next volume.
+     - serious
+     - The other domain's reset is synchronized and stops pushes and pops before the pointers clear, by handshake.
+     - ``resets`` (a reset at every cycle offset of a transfer), read-path unit bench
+   * - C3
+     - With NR = 256, D = 7, k = 3, the ring from 101 and lo = 249, word 254 passed the overflow test but the shorter last chunk was never fetched, so the block hung.
+     - serious
+     - Chunk ends are clipped at the line end W, and that one value is used in the fetch test, the hi update, the overflow test and the model.
+     - Murphi pipeline model, ``ring_edges``
+   * - C4
+     - The 16-bit output voxel format was not defined.
+     - minor
+     - ``vox_tdata`` is ``{coherence, amplitude}``, the input sample format, with the coherence blend in the specification, section Blend. It still has to be confirmed by the owner of the renderer, so it stays an open interface item.
+     - Every bench run (bit-exact against the model)
+
+Noted, no change
+----------------
+
+The initial fill by the room rule is one chunk, not two, so the start-up figure first estimated for the block was pessimistic.
+
+Setup uncertainty at 7.5 ns stays at 0.234 ns, which is 3% of the base period, because the locked limit is shared by both revisions. That is 9 ps stricter than 3% of 7.5 ns.
