@@ -65,11 +65,11 @@
       "+test=workload",
       "+test=workload +core_ns=7.5",
       "+test=envelope",
-      "+test=random1 +seed=1",
-      "+test=random2 +seed=2",
+      "+test=random1 +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=random2 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_core",
       "+test=back_to_back",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring_edges",
       "+test=corners"
     ],

@@ -374,7 +374,7 @@ A voxel has the same format as an input sample, so the renderer can treat blende
 Error flag
 ----------
 
-``cmd_error`` is sticky. It is set by an illegal header or register index, an illegal descriptor, a window overflow, a read response other than OKAY, and a fabric reset during a volume. It is cleared by a CLEAR packet and by a core reset. A CLEAR is accepted while a volume runs, so software that needs the flag per volume reads it after the volume's last voxel and only then sends the next CLEAR. When a CLEAR meets a new error in the same cycle, the error wins and the flag stays set.
+``cmd_error`` is sticky. It is set by an illegal header or register index, an illegal descriptor, a window overflow, a read response other than OKAY, and a fabric reset while a volume still has voxels to issue (a fabric reset after its last voxel has been issued sets no error). It is cleared by a CLEAR packet and by a core reset. A CLEAR is accepted while a volume runs, so software that needs the flag per volume reads it once the volume has retired (its last voxel sent and the read port quiet) and only then sends the next CLEAR. Read data can still return after the last voxel, and an error response in it sets the flag then. When a CLEAR meets a new error in the same cycle, the error wins and the flag stays set.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ Error flag
 Read port
 ---------
 
-The read master issues INCR bursts of 8-byte beats. A burst never crosses a 4 KB boundary: a chunk fetch that would cross one is split into two bursts. At most eight bursts are outstanding. Responses must return in order. ``m_axi_rready`` is low while the read-data crossing is full, which the core side drains at one beat per core cycle. ``m_axi_arvalid`` never falls before ``m_axi_arready`` has taken the address, in reset too.
+The read master issues INCR bursts of 8-byte beats. A burst never crosses a 4 KB boundary: a chunk fetch that would cross one is split into two bursts. At most eight bursts are outstanding. Responses must return in order. ``m_axi_rready`` is low while the read-data crossing is full, which the core side drains at one beat per core cycle. ``m_axi_arvalid`` never falls before ``m_axi_arready`` has taken the address, also through a core reset. A fabric reset clears it, since the interconnect is reset with it.
 
 Resets
 ------
@@ -408,10 +408,10 @@ Both resets are asserted asynchronously and released through two-stage synchroni
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Clears every core register, the shadow configuration and ``cmd_error``. A volume in progress is abandoned: the voxel stream stops without its remaining voxels. The read master keeps its count of outstanding bursts, completes a presented address, and discards read data until every burst issued before the reset has ended with RLAST. Only then does it report idle, and no START is accepted before that.
+     - Clears every core register, the shadow configuration and ``cmd_error``. A volume in progress is abandoned: the voxel stream stops without its remaining voxels. The read master keeps its count of outstanding bursts, completes a presented address, and discards read data and responses until every burst issued before the reset has ended with RLAST. Only then does it report idle, and no START is accepted before that.
    * - ``axi_rst_n`` alone
      - Clears the read master and both crossings; the interconnect is reset with it. The core side clears its burst queue and ring state. A volume in progress continues with zero voxels and sets ``cmd_error``. Between volumes the burst queue is cleared as well, because the interconnect drops the bursts it held, and no error is set.
    * - Both
      - As both rows above.
 
-While ``core_rst_n`` is low, and until its synchronizer releases, ``cmd_ready`` and ``vox_tvalid`` are low. While ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. A crossing is cleared as a whole. Each side first stops pushing and popping, and its pointers are cleared only when the other side has stopped too, so a side never reads pointers of the other that are partly cleared. A command word offered in the first cycle after the core synchronizer releases is accepted in that cycle.
+While ``core_rst_n`` is low, and until its synchronizer releases, ``cmd_ready`` and ``vox_tvalid`` are low. While ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. A crossing is cleared as a whole. Each side first stops pushing and popping, and its pointers are cleared only when the other side has stopped too, so a side never reads pointers of the other that are partly cleared. A command word offered in the first cycle after the core synchronizer releases is accepted at the next rising edge. ``cmd_ready`` comes from a register, so outside reset a word that nothing blocks is taken at the second rising edge after ``cmd_valid`` rises, and back-to-back words then stream at one a cycle. A fabric reset does not stop the command link. There is no minimum time between resets: a reset that arrives while a crossing is still being cleared starts another clear.
