@@ -69,6 +69,7 @@
       "+test=random2 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=reset_core",
       "+test=back_to_back",
+      "+test=back_to_back +axi_ns=5",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring_edges",
       "+test=corners"

@@ -395,7 +395,7 @@ Error flag
 Read port
 ---------
 
-The read master issues INCR bursts of 8-byte beats. A burst never crosses a 4 KB boundary: a chunk fetch that would cross one is split into two bursts. At most eight bursts are outstanding. Responses must return in order. ``m_axi_rready`` is low while the read-data crossing is full, which the core side drains at one beat per core cycle. ``m_axi_arvalid`` never falls before ``m_axi_arready`` has taken the address, also through a core reset. A fabric reset clears it, since the interconnect is reset with it.
+The read master issues INCR bursts of 8-byte beats. A burst never crosses a 4 KB boundary: a chunk fetch that would cross one is split into two bursts. At most eight bursts are outstanding. Responses must return in order. ``m_axi_rready`` is low while the read-data crossing is full, which the core side drains at one beat per core cycle. At the functional clocks the crossing never fills, but the two clocks may have any ratio, and with a fabric clock faster than the core the ready falls and no beat is lost. ``m_axi_arvalid`` never falls before ``m_axi_arready`` has taken the address, also through a core reset. A fabric reset clears it, since the interconnect is reset with it.
 
 Resets
 ------

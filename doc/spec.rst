@@ -229,7 +229,7 @@ Two figures of a volume decide whether the ring keeps up. The band b of a plane 
 
     D >= b + a + k - 1
 
-and the block then runs at 1.01 to 1.04 cycles per voxel for 32 x 32 planes. When the rule fails, each plane boundary waits for one chunk of both families, about 2 Q (k + 1) beats, so the penalty grows with the footprint. The table gives the best figure over k for a 32 x 32 x 32 volume at 7.5 ns, with the chunk lengths that stay at or under 1.3 cycles per voxel. D is the largest ring the footprint allows.
+and the block then runs at 1.01 to 1.04 cycles per voxel for 32 x 32 planes. The envelope bench run holds the block to at most 1.06 cycles per voxel at the edge of this envelope, which leaves room over the model's 1.04 for a pipeline change of a few cycles a plane. When the rule fails, each plane boundary waits for one chunk of both families, about 2 Q (k + 1) beats, so the penalty grows with the footprint. The table gives the best figure over k for a 32 x 32 x 32 volume at 7.5 ns, with the chunk lengths that stay at or under 1.3 cycles per voxel. D is the largest ring the footprint allows.
 
 .. list-table::
    :header-rows: 1

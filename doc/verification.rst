@@ -16,11 +16,11 @@ Bench runs
    * - ``workload``
      - 32,768
      - The throughput workload: a centred 32 x 32 x 32 volume over 6 x 6 quads of each family and about 64 ranges, D = 7, k = 3.
-     - ``vox_tready`` held high. Prints ``FIGURE cycles_per_voxel``, which must be at most 1.3 at 7.8125 ns and at 7.5 ns.
+     - ``vox_tready`` held high. Prints ``FIGURE cycles_per_voxel`` and fails above 1.3, at 7.8125 ns and at 7.5 ns.
    * - ``envelope``
      - 32,768
      - A volume at the edge of the full-rate envelope: 7 x 7 quads, D = 5, k = 1, the floor rising one word a plane.
-     - As ``workload``. Reports its own figure.
+     - As ``workload``. Reports its own figure and fails above 1.06, the bar the specification sets for the edge of the envelope.
    * - ``random1``, ``random2``
      - 17,427 and 23,872
      - 24 random geometries each, with random footprints, D and k, partial fields, single-family volumes, some lane masks and a few overflows.
@@ -30,9 +30,13 @@ Bench runs
      - Six small volumes that fit their rings.
      - A core reset of minimum length while bursts are outstanding under a long read latency, then the next volume's first command word in the first cycle after release.
    * - ``back_to_back``
-     - 12,323
-     - A one-voxel volume with a deep ring, a 32 x 32 x 8 volume, two more one-voxel volumes and two others, each with its own seed.
+     - 12,324
+     - A one-voxel volume with a deep ring, a 32 x 32 x 8 volume, two more one-voxel volumes and three others, each with its own seed. One of them is a single voxel in a smaller frame, with family B two quads along the slice axis, so its first chunk is due as soon as the burst address products of the volume are formed.
      - Command words offered without a gap, so each START waits for the previous volume to retire. A stale beat shows up as a wrong sample.
+   * - ``back_to_back`` at ``+axi_ns=5``
+     - 12,324
+     - As ``back_to_back``.
+     - A 5 ns fabric clock, so the read data arrive faster than the core drains them. The run fails unless ``m_axi_rready`` holds back a beat before the first reset.
    * - ``resets``
      - 7,872
      - Five small volumes.
@@ -42,13 +46,34 @@ Bench runs
      - The ring rules: a plane-boundary voxel that needs the top word of its ring, a real overflow, an off-axis volume with a plane floor above the axis floor, a ring that ends in the shorter last chunk, and a plane whose top boundary is the end of the line.
      - Random ``vox_tready``.
    * - ``corners``
-     - 6,752
-     - All-zero coherence, each family out of field, a volume at the array face with the valid addresses starting at its frame base, a SLVERR beat on a word in use, illegal descriptors, an illegal header and register index, and a WRITE of count zero with reserved registers.
+     - 7,264
+     - All-zero coherence, each family out of field, a volume at the array face with the valid addresses starting at its frame base, a SLVERR beat on a word in use, illegal descriptors, an illegal header and register index, a WRITE of count zero with reserved registers, FRAME_SIZE of family A written before the rest of the family, and a 64 x 2 x 2 volume.
      - Random ``vox_tready``.
 
 Every volume's note in its case file says what it covers and whether ``cmd_error`` is expected. The expected voxels of an abandoned or reset volume are a prefix of the listed ones, and after a fabric reset the bench expects zero voxels from a point it cannot predict, so it checks that the split comes after the reset and that the flag is set.
 
 The error flag is sampled after the last voxel of each volume. The next volume's CLEAR is sent only after that, because a CLEAR accepted while the volume still runs could come before a late overflow. In ``back_to_back`` no volume sets the flag, so the words can be sent without a gap.
+
+Every run uses a 10 ns fabric clock and the core period that sign-off passes in ``+period_ns``, unless ``+axi_ns`` or ``+core_ns`` gives another. At the stated clocks the core drains the data crossing faster than the read port fills it, so the 5 ns fabric run is the only one in which ``m_axi_rready`` falls for a full crossing.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Four mutants of the standing draw survive, because none of them changes what the specification defines at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run can see it
+   * - ``dsc_ring`` of family A, bit 0 of the bound slot inverted when the ring is cleared
+     - The first probe of every volume finds the slot again with its remainder before any voxel of the volume reads the ring. A failed volume reads no bank.
+   * - ``dsc_ring`` of family B, the bound slot not held by the clear
+     - The ring is idle whenever a volume starts, so the slot holds anyway, and the first probe finds it again.
+   * - ``dsc_fill``, the previous beat loaded in every cycle
+     - ``rd_data`` changes only with ``rd_valid``, and every beat with ``rd_valid`` is accepted. No beat arrives without a queued chunk, and ``rd_valid`` is low during a fabric reset.
+   * - Reset synchronizer of the fabric half of the crossings, first stage stuck high
+     - The fabric half leaves a reset of both domains one fabric cycle earlier. The flush handshake does not depend on that, and the specification bounds the flush only from above. The second stage is there against metastability, which an RTL simulation never shows.
 
 Case files
 ----------

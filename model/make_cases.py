@@ -6,7 +6,7 @@ import os
 import random
 
 from .dsc_model import AmbiguousError
-from .geometry import BASE_A_B, Geometry, default_memory, simulate, write
+from .geometry import BASE_A_B, CLEAR, START, Geometry, default_memory, simulate, write
 from .throughput import ENVELOPE_EDGE, sweep_geometry, workload_geometry
 
 RECORD_TAG = 0x5D5C0000
@@ -252,6 +252,18 @@ def last_boundary_volume():
     return entry
 
 
+def early_chunk_volume():
+    """A single voxel, so the first chunk is due early, in a smaller frame than the volume before."""
+    geometry = Geometry(0, 0, 40, 8, 8, 8, 1, 1, 1)
+    geometry.fit_family(0, 900, (3, 5, 1, 1), 60.5, 4.0, 4, 4, BASE_A, frame=(8, 8, 128))
+    geometry.fit_family(1, 900, (3, 5, 2, 1), 60.5, 4.0, 8, 4, BASE_B, frame=(8, 8, 128))
+    entry = record("", geometry, 0xB2B0000A)
+    assert not entry.result.error and entry.result.in_field_counts[3] == 1
+    entry.note = ("1x1x1, family A one quad, family B 2 x 1 quads in an 8 x 8 x 128 frame, "
+                  "so its second burst needs this volume's row step")
+    return entry
+
+
 # Corner cases
 
 def corner_records():
@@ -345,6 +357,25 @@ def corner_records():
     assert not entry.result.error
     records.append(entry)
 
+    # FRAME_SIZE_A is written first. The WRITE of the rest of family A then
+    # leaves the register index at 0x18 while the next packet comes in.
+    geometry = small_volume(8, 8, 4)
+    registers = geometry.family_registers(0)
+    commands = ([CLEAR] + write(0x00, geometry.volume_registers()) + write(0x18, registers[8:])
+                + write(0x10, registers[:8]) + write(0x20, geometry.family_registers(1))
+                + [START] + geometry.descriptor_words())
+    memory = default_memory(geometry, 0xC0FFEE0C)
+    entry = Record("FRAME_SIZE_A written on its own before the rest of family A, no error",
+                   commands, memory, simulate(commands, memory))
+    assert not entry.result.error and entry.result.voxels == record(
+        "", geometry, 0xC0FFEE0C).result.voxels
+    records.append(entry)
+
+    geometry = small_volume(64, 2, 2, step=4)
+    entry = record("64 x 2 x 2, the longest row, vox_tlast only on i = 63", geometry, 0xC0FFEE0D)
+    assert not entry.result.error
+    records.append(entry)
+
     return records
 
 
@@ -397,6 +428,7 @@ def build(directory):
         records.append(entry)
     records[0].note += ", one voxel with up to 8 chunks outstanding, then a full volume"
     records[1].note += ", full volume driven right behind the one-voxel volume"
+    records.insert(5, early_chunk_volume())
     totals["back_to_back"] = write_case(
         directory, "back_to_back", "R2: volumes driven back to back, each with its own seed.",
         records)

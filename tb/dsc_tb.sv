@@ -12,6 +12,8 @@ module dsc_tb;
   localparam int QUIET_CYCLES = 32;
   localparam int SETTLE_CYCLES = 16;
   localparam logic [31:0] RESERVED_WRITE = 32'h1001_0019;
+  localparam real WORKLOAD_LIMIT = 1.3;
+  localparam real ENVELOPE_LIMIT = 1.06;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -78,6 +80,7 @@ module dsc_tb;
   real    period_ns = 7.8125;
   real    core_ns = 0.0;
   bit     have_core_ns = 1'b0;
+  real    axi_ns = 10.0;
 
   // Traffic profile
   int cmd_gap_percent = 0;
@@ -203,6 +206,7 @@ module dsc_tb;
   int     voxels_checked = 0;
   int     core_resets = 0;
   int     fabric_resets = 0;
+  int     beats_held_back = 0;
 
   assign cmd_valid = cmd_pause ? probe_valid : fsm_valid;
   assign cmd_data = cmd_pause ? probe_data : fsm_data;
@@ -603,6 +607,12 @@ module dsc_tb;
     ar_held = axi_rst_n && m_axi_arvalid && !m_axi_arready;
   end
 
+  // Beats held back by a full data crossing, counted up to the first reset
+  always @(posedge axi_clk)
+    if (checks_on && axi_rst_n && core_rst_n && core_resets == 0 && fabric_resets == 0
+        && m_axi_rvalid && !m_axi_rready)
+      beats_held_back++;
+
   // Scenario steps. They act between clock edges to stay clear of the
   // bench's own edge-triggered logic.
   task automatic between_edges();
@@ -787,11 +797,13 @@ module dsc_tb;
   endtask
 
   // Tests
-  task automatic test_throughput(string figure);
+  task automatic test_throughput(string figure, real limit);
     real cycles;
     run_all(1'b0);
     cycles = real'(job_end_cycle[0] - job_start_cycle[0]) / real'(vol_vox_count[0]);
     $display("FIGURE %s %0.4f", figure, cycles);
+    if (cycles > limit)
+      fail($sformatf("%s is %0.4f, above its limit of %0.2f", figure, cycles, limit));
   endtask
 
   task automatic test_reset_core();
@@ -955,6 +967,12 @@ module dsc_tb;
       $finish;
     end
     core_period = int'(period * 1000.0);
+    void'($value$plusargs("axi_ns=%f", axi_ns));
+    if (axi_ns < 1.0 || axi_ns > 100.0) begin
+      $display("BENCH FAIL fabric period %f ns out of range", axi_ns);
+      $finish;
+    end
+    axi_period = int'(axi_ns * 1000.0);
     core_rng = 64'h9E3779B97F4A7C15 ^ longint'(seed);
     slave_seed = 64'hC2B2AE3D27D4EB4F ^ longint'(seed);
 
@@ -1006,9 +1024,9 @@ module dsc_tb;
                              int'($floor((core_ns - $floor(core_ns)) * 10.0 + 0.5)));
         else
           figure = "cycles_per_voxel";
-        test_throughput(figure);
+        test_throughput(figure, WORKLOAD_LIMIT);
       end
-      "envelope": test_throughput("envelope_cycles_per_voxel");
+      "envelope": test_throughput("envelope_cycles_per_voxel", ENVELOPE_LIMIT);
       "random1", "random2", "ring_edges", "corners": run_all(1'b1);
       "reset_core": test_reset_core();
       "back_to_back": test_back_to_back();
@@ -1028,6 +1046,12 @@ module dsc_tb;
              voxels_checked, core_resets, fabric_resets);
     $display("BENCH INFO %0d bursts, %0d beats, %0d error beats, %0d beats to be discarded", slave_ar_count,
              slave_beat_count, slave_error_beats, slave_stale_beats);
+    // Full data crossing
+    if (axi_period < core_period) begin
+      $display("BENCH INFO m_axi_rready held back a beat in %0d fabric cycles", beats_held_back);
+      if (beats_held_back == 0)
+        fail("fabric clock faster than the core, but the data crossing never filled");
+    end
     if (addresses_at_reset + late_addresses > 0)
       $display("BENCH INFO read addresses around a core reset: %0d raised before it, %0d within two cycles after it",
                addresses_at_reset, late_addresses);

@@ -20,6 +20,7 @@ runs=(
   "+test=random2 +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +verilator+quiet"
   "+test=reset_core +verilator+quiet"
   "+test=back_to_back +verilator+quiet"
+  "+test=back_to_back +axi_ns=5 +verilator+quiet"
   "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +verilator+quiet"
   "+test=ring_edges +verilator+quiet"
   "+test=corners +verilator+quiet"
