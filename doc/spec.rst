@@ -366,6 +366,8 @@ Fill path
 
 When no chunk is being requested and the chunk queue has room, the scheduler starts the next chunk of a family that passes the fetch test, and of the two it takes the family whose next chunk start b_n leads its lo_old by less, family A on a tie. A started chunk sends one burst per footprint quad in quad order, two cycles a burst, and stops early only for a fabric reset. The burst for quad (qs, qa) starts at FRAME_BASE + (line + b_n) x 8, with line = (qs x NQA + qa) x NR. line starts each chunk at (qs0 x NQA + qa0) x NR and steps by NR along the angle axis and by (NQA - QA + 1) x NR to the next slice row. A shift-add multiplier forms these two products for each family in the 72 cycles after the START's last data word, while the descriptor is checked and the scan begins. Chunks are started only while the volume has voxels left to issue, and never for a failed volume.
 
+The fetch test and the choice between the families are registered one after the other, so a chunk starts two cycles after lo_old has risen far enough at the earliest. A stale lo_old can only be lower than the current one, because lo_old never falls during a volume. Each ring holds the beats of chunk n and the start b_{n+1} of the chunk after it, with its slot, in registers. A start only copies these and works out the next ones, and the same family can start again three cycles later at the earliest, which is no sooner than a one-quad chunk ends anyway. The burst address is kept as two 15-bit halves whose carry is settled in the first of the burst's two cycles.
+
 Each chunk leaves an entry (family, slot of b_n, beats) in a four-entry chunk queue. The read path returns the bursts in request order, so the fill writer only counts. It keeps the previous beat and, from the second beat of a burst on, writes the word of the previous beat into all four banks of the family at q x D + slot, then steps the slot modulo D. The quad base q x D steps by D per burst, and the burst that brings it to QS x QA x D ends the chunk, pops the queue and moves hi to b_{n+1} in the same cycle as its last write. A voxel that hits on the new hi reads the macro two cycles later, so a word is never read in the cycle it is written.
 
 Volume start and retire

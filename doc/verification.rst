@@ -161,6 +161,9 @@ Ring model checking
 
 Two Murphi models in ``model/murphi`` check the window ring rules of the specification with rumur. ``make model`` builds every configuration below, runs it with four threads and fails on any error, on a missing result and on a run longer than five minutes. The same target also runs four known-bad variants of the rules, and each of them must be caught with its own message, so we know the checks can fail.
 
+The pipeline model applies the fetch test to the current lo_old. The RTL registers the test and acts on lo_old from two cycles earlier. Since lo_old never falls within a volume, the older value can only be lower, so the RTL's test is the stricter of the two and every state it reaches is one the model allows.
+
+
 The message model (``ring_messages.m``) is one family's ring with the scheduler, the core's burst queue, both crossings, the read master and an interconnect that returns bursts in order. Requests and beats are messages, and a START, a core reset and a fabric reset can happen between any two of them. It uses two quads, so two bursts make up every chunk, and a voxel's plane floor and word are chosen freely among the words that its plane can serve. Every beat carries the volume, quad and range it was really read for, and the fill writer checks them against the head of its burst queue. A beat that arrives with no burst queued, a request that reaches the read master while it discards, and a beat of another volume are errors. The model checks that no slot is rewritten while a voxel at the lookup or in flight still needs its word, that every voxel reads the word of its own volume and quad and is served once and in order, and that no state is stuck before both volumes have retired.
 
 The pipeline model (``ring_pipeline.m``) runs the lookup and the read stage cycle by cycle. It keeps hi, the requested top, lo_old, the plane floor lo(k), the plane bound B(k), three in-flight stages and the ring slots, and lets the fill write one word in any cycle. A new plane holds the lookup while B(k) advances one boundary a cycle. The voxels form a short scan of words with non-decreasing plane floors, in or out of field, and the words reach one past the ring so that real overflows occur. The model checks that a flagged voxel cannot be served by any chunk boundary above its word and within D of its plane floor, that no word is read in the cycle its slot is rewritten, and that the lookup never waits for a word while nothing is in flight, no chunk is outstanding and the fetch test fails. Since the fill can always make progress, that last check is the deadlock check.

@@ -144,6 +144,7 @@ module dsc_sched #(
   logic [1:0][4:0]  fetch_beats;
   logic [1:0][3:0]  fetch_slot;
   logic [1:0]       fetch_taken;
+  logic             chunk_start;
 
   for (genvar f = 0; f < 2; f++) begin : g_family
     dsc_lookup #(
@@ -306,28 +307,31 @@ module dsc_sched #(
   logic [2:0]       setup_step;
   logic [3:0]       setup_count;
   logic             setup_done;
-  logic [25:0]      product;
-  logic [25:0]      multiplicand;
-  logic [10:0]      multiplier;
-  logic [25:0]      product_next;
   logic             setup_family;
-  logic [15:0]      quad_line;
+  logic [15:0]      multiplicand;
+  logic [26:0]      product;
+  logic [16:0]      product_sum;
+  logic [26:0]      product_next;
   logic [1:0][25:0] first_line;
   logic [1:0][18:0] row_jump;
 
-  assign setup_family = setup_step >= 3'd3;
-  assign product_next = product + (multiplier[0] ? multiplicand : 26'd0);
+  // The product shifts right and the multiplier bits leave at the bottom,
+  // so the adder is only as wide as the multiplicand.
+  assign product_sum  = {1'b0, product[26:11]} + (product[0] ? {1'b0, multiplicand} : 17'd0);
+  assign product_next = {product_sum, product[10:1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_state <= SETUP_IDLE;
-      setup_step  <= '0;
-      setup_count <= '0;
-      setup_done  <= 1'b0;
+      setup_state  <= SETUP_IDLE;
+      setup_step   <= '0;
+      setup_family <= 1'b0;
+      setup_count  <= '0;
+      setup_done   <= 1'b0;
     end else if (descriptor_ready) begin
-      setup_state <= SETUP_LOAD;
-      setup_step  <= '0;
-      setup_done  <= 1'b0;
+      setup_state  <= SETUP_LOAD;
+      setup_step   <= '0;
+      setup_family <= 1'b0;
+      setup_done   <= 1'b0;
     end else begin
       case (setup_state)
         SETUP_LOAD: begin
@@ -338,6 +342,9 @@ module dsc_sched #(
           setup_count <= setup_count + 4'd1;
           if (setup_count == 4'd10) begin
             setup_step <= setup_step + 3'd1;
+            if (setup_step == 3'd2) begin
+              setup_family <= 1'b1;
+            end
             if (setup_step == 3'd5) begin
               setup_state <= SETUP_IDLE;
               setup_done  <= 1'b1;
@@ -351,36 +358,52 @@ module dsc_sched #(
     end
   end
 
-  // Steps per family: qs0 x NQA + qa0, that times NR for the first quad
+  // Steps per family: qs0 x NQA, then (that + qa0) x NR for the first quad
   // line, and (NQA - QA + 1) x NR to jump to the next footprint row.
   always_ff @(posedge clk) begin
     if (setup_state == SETUP_LOAD) begin
-      product <= '0;
       case (setup_step)
         3'd0, 3'd3: begin
-          multiplicand <= {18'd0, nqa[setup_family]};
-          multiplier   <= {3'd0, qs0[setup_family]};
+          multiplicand <= {8'd0, nqa[setup_family]};
+          product      <= {19'd0, qs0[setup_family]};
         end
         3'd1, 3'd4: begin
-          multiplicand <= {10'd0, quad_line};
-          multiplier   <= nr[setup_family];
+          multiplicand <= product[15:0] + {8'd0, qa0[setup_family]};
+          product      <= {16'd0, nr[setup_family]};
         end
         default: begin
-          multiplicand <= {18'd0, nqa[setup_family] - {4'd0, qa_last[setup_family]}};
-          multiplier   <= nr[setup_family];
+          multiplicand <= {8'd0, nqa[setup_family] - {4'd0, qa_last[setup_family]}};
+          product      <= {16'd0, nr[setup_family]};
         end
       endcase
     end else if (setup_state == SETUP_RUN) begin
-      product      <= product_next;
-      multiplicand <= {multiplicand[24:0], 1'b0};
-      multiplier   <= {1'b0, multiplier[10:1]};
+      product <= product_next;
       if (setup_count == 4'd10) begin
         case (setup_step)
-          3'd0, 3'd3: quad_line <= product_next[15:0] + {8'd0, qa0[setup_family]};
-          3'd1, 3'd4: first_line[setup_family] <= product_next;
-          default:    row_jump[setup_family] <= product_next[18:0];
+          3'd1, 3'd4: first_line[setup_family] <= product_next[25:0];
+          3'd2, 3'd5: row_jump[setup_family] <= product_next[18:0];
+          default: ;
         endcase
       end
+    end
+  end
+
+  // Next chunk. The choice between the families is registered from the
+  // registered fetch tests. It is dropped in the cycle of a start, because
+  // the taken ring needs a cycle to show its following chunk.
+  logic pick_ready;
+  logic pick_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_ready <= 1'b0;
+      pick_b     <= 1'b0;
+    end else if (volume_start | chunk_start) begin
+      pick_ready <= 1'b0;
+    end else begin
+      pick_ready <= |fetch_ready;
+      pick_b     <= fetch_ready[1]
+                  & (!fetch_ready[0] | ($signed(fetch_lead[1]) < $signed(fetch_lead[0])));
     end
   end
 
@@ -392,25 +415,19 @@ module dsc_sched #(
   } request_state_t;
 
   request_state_t request_state;
-  logic           choose_b;
-  logic           chunk_start;
   logic           request_family;
-  logic [9:0]     request_base;
   logic [4:0]     request_beats;
   logic [3:0]     quad_slice;
   logic [3:0]     quad_angle;
-  logic [25:0]    line;
   logic           last_quad;
   logic           queue_full;
   logic           queue_empty;
   logic           push;
 
   // A chunk, once started, sends every burst unless the fabric is reset.
-  assign choose_b    = fetch_ready[1] &
-                       (!fetch_ready[0] | ($signed(fetch_lead[1]) < $signed(fetch_lead[0])));
   assign chunk_start = request_state == REQUEST_IDLE & scanning & !failed & setup_done
-                     & !fabric_reset & !queue_full & (|fetch_ready);
-  assign fetch_taken = chunk_start ? (choose_b ? 2'b10 : 2'b01) : 2'b00;
+                     & !fabric_reset & !queue_full & pick_ready;
+  assign fetch_taken = chunk_start ? (pick_b ? 2'b10 : 2'b01) : 2'b00;
   assign last_quad   = quad_slice == qs_last[request_family]
                      & quad_angle == qa_last[request_family];
   assign req_valid   = request_state == REQUEST_ISSUE;
@@ -429,7 +446,7 @@ module dsc_sched #(
       case (request_state)
         REQUEST_IDLE: begin
           if (chunk_start) begin
-            request_family <= choose_b;
+            request_family <= pick_b;
             quad_slice     <= '0;
             quad_angle     <= '0;
             request_state  <= REQUEST_ADDRESS;
@@ -458,21 +475,46 @@ module dsc_sched #(
     end
   end
 
+  // The burst address is kept in two halves, and the carry between them
+  // waits for the address cycle of the burst. That keeps every add at 15 bits
+  // or less. Each family has its next chunk's first address ready in
+  // registers, FRAME_BASE plus the first quad line plus b_n.
+  logic [1:0][16:0] origin_low;
+  logic [1:0][13:0] origin_high;
+  logic [14:0]      line_low;
+  logic [13:0]      line_high;
+  logic [1:0]       line_carry;
+  logic [18:0]      line_step;
+  logic [15:0]      step_low;
+
+  assign step_low = {1'b0, line_low} + {1'b0, line_step[14:0]};
+
   always_ff @(posedge clk) begin
-    if (chunk_start) begin
-      request_base  <= fetch_base[choose_b];
-      request_beats <= fetch_beats[choose_b];
-      line          <= first_line[choose_b];
-    end else if (push) begin
-      if (quad_angle == qa_last[request_family]) begin
-        line <= line + {7'd0, row_jump[request_family]};
-      end else begin
-        line <= line + {15'd0, nr[request_family]};
-      end
+    for (int f = 0; f < 2; f++) begin
+      origin_low[f]  <= {2'd0, first_line[f][14:0]} + {2'd0, frame_base[f][14:0]}
+                      + {7'd0, fetch_base[f]};
+      origin_high[f] <= {3'd0, first_line[f][25:15]} + frame_base[f][28:15];
     end
-    if (request_state == REQUEST_ADDRESS) begin
-      req_addr <= {frame_base[request_family], 3'b000}
-                + {3'd0, line + {16'd0, request_base}, 3'b000};
+
+    if (quad_angle == qa_last[request_family]) begin
+      line_step <= row_jump[request_family];
+    end else begin
+      line_step <= {8'd0, nr[request_family]};
+    end
+
+    if (chunk_start) begin
+      request_beats <= fetch_beats[pick_b];
+      line_low      <= origin_low[pick_b][14:0];
+      line_carry    <= origin_low[pick_b][16:15];
+      line_high     <= origin_high[pick_b];
+    end else if (request_state == REQUEST_ADDRESS) begin
+      line_high  <= line_high + {12'd0, line_carry};
+      line_carry <= '0;
+      req_addr   <= {line_high + {12'd0, line_carry}, line_low, 3'b000};
+    end else if (push) begin
+      line_low   <= step_low[14:0];
+      line_carry <= {1'b0, step_low[15]};
+      line_high  <= line_high + {10'd0, line_step[18:15]};
     end
   end
 
@@ -505,7 +547,7 @@ module dsc_sched #(
 
   always_ff @(posedge clk) begin
     if (chunk_start) begin
-      queue[queue_write[1:0]] <= {choose_b, fetch_slot[choose_b], fetch_beats[choose_b]};
+      queue[queue_write[1:0]] <= {pick_b, fetch_slot[pick_b], fetch_beats[pick_b]};
     end
   end
 
