@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl
 
 .PHONY: all synth floorplan place cts route final views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad bench cases model signoff ci picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad bench cases model signoff ci picture clean
 
 all: final
 
@@ -102,23 +102,32 @@ bench:
 	tb/run_bench.sh
 
 cases:
-	$(PYTHON) model/make_cases.py
+	$(PYTHON) -m model.make_cases
 
 model:
 	$(MAKE) -C model/murphi
+
+# Four-state netlist check, and its failure on a netlist without resets
+xcheck: $(RESULTS)/1_synth.odb
+	tests/xcheck/run.sh $(RESULTS)/1_2_yosys.v
+
+xcheck-bad: $(RESULTS)/1_synth.odb
+	tests/xcheck/run_bad.sh $(RESULTS)/1_2_yosys.v
 
 # Sign-off from a clean checkout
 signoff:
 	$(MAKE) cases
 	$(MAKE) final
 	$(MAKE) floorplan-check floorplan-check-bad
-	signoff run signoff/dsc.toml
+	$(MAKE) xcheck xcheck-bad
+	signoff run signoff/dsc.toml -j $(NUM_CORES)
 
 ci:
-	signoff run signoff/dsc.toml --only lock,design,bench
+	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) ci-flow
-	signoff run signoff/dsc.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dsc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early
 	$(MAKE) floorplan-check floorplan-check-bad
+	$(MAKE) xcheck xcheck-bad
 
 clean:
 	rm -rf build/orfs build/views

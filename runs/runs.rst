@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup and hold at the slow corner, 7.8125 ns, with 5% OCV; overflow is global-routing overflow; area is the standard-cell area from the flow's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - R01
+     - c88db6d
+     - Trial synthesis (Yosys, outside the flow)
+     -
+     -
+     -
+     -
+     -
+     - 0.658 (F = 6)
+     - r01_trial_synthesis.rst
+   * - R02a
+     - ba514ce
+     - Detailed placement
+     - -9.84
+     - -12,436
+     - not read
+     - not run
+     - not run
+     - 0.846 at the floorplan
+     - r02_first_placement.rst
+   * - R02b
+     - cad4f1f
+     - Detailed placement, then a repair trial
+     - -4.34 (-1.66 after repair)
+     - -1,109 (-28.4)
+     - -0.44 (0.00)
+     - not run
+     - not run
+     - 0.846 at the floorplan
+     - r02_first_placement.rst

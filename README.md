@@ -1,0 +1,76 @@
+# Ilmenite-DSC
+
+Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
+
+![Placed block](runs/r02/placement.png)
+
+The picture is the placed database of run R02b (commit `cad4f1f`): the two window sandwiches in the north-east corner, the keep-out in the south-west.
+
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow through placement are in place, and CI holds them. The block has not been routed with timing met, and `signoff run` has not judged a routed database. What is open is listed below and in `signoff/pending`.
+
+## Targets and measured results
+
+| Target | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup WNS -1.66 ns after placement and repair (not routed) | R02b, `cad4f1f` |
+| Core clock, after ECO | 7.5 ns | not started | |
+| Fabric clock | 10 ns | -0.02 ns after placement and repair | R02b, `cad4f1f` |
+| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns | bench, `cad4f1f` |
+| Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, `cad4f1f` |
+| Utilization at the floorplan | 53% | 53.5% | R02b, `cad4f1f` |
+| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west | 2203.2 x 1470.4 um, keep-out 440.6 x 367.6 um | R02b, `cad4f1f` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R02b, `cad4f1f` |
+| Static IR drop | 3% per rail | not measured | |
+| Port budgets, exceptions | as the specification's limits | sign-off early run passes (lock, sdc, constrained, exceptions) | R02b, `cad4f1f` |
+| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, coverage 90% bars met, mutants 29 of 30 and 17 of 20 | `6f53893` |
+
+## What is closed and what is open
+
+Closed:
+- The specification (`doc/spec.rst`, `doc/interface.rst`) with the arithmetic defined bit by bit, the window ring rules, resets and crossings.
+- The reference model (`model/`), bit-exact with the RTL on every case, and its throughput model.
+- Murphi models of the window ring (`make model`, outside CI), which pass.
+- The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
+- The flow through placement with scan chains, the floorplan check and sign-off's early run, all in CI.
+
+Open:
+- Setup at placement: the coordinate-scaling multiply misses by 1.66 ns.
+- Clock tree, routing, GDS, and the whole `signoff run` on a routed database.
+- Hold at the SRAM inputs with a real clock tree (review finding R7), static IR drop, DRC and LVS.
+- The 133.3 MHz timing ECO and its sign-off configuration `dsc_eco`.
+- The hand-off views (`make views`) from a signed-off database.
+- The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
+- The block is over the planned size (about 45,000 logic cells against 31,000) at the smallest accepted fraction width.
+
+The block is flat, so the flat-timing check across a hierarchy does not apply.
+
+## Building and testing
+
+The project needs these tools on the machine: `signoff` (the sign-off command, which judges every check), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, sign-off's early run, the floorplan check and the four-state netlist check, each with a run on a bad input. `.ci/run` calls it. |
+| `make bench` | The testbench alone (`tb/run_bench.sh`, about 18 s). |
+| `make cases` | Regenerates the bench's case files from the reference model. |
+| `make model` | The Murphi models of the window ring (about 9 minutes). |
+| `make final` | The flow to GDS. |
+| `make signoff` | Everything from a clean checkout: cases, the flow to GDS, the project's own checks and `signoff run signoff/dsc.toml`. |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views/`. |
+
+Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count.
+
+## Layout of the repository
+
+| Folder | Content |
+| --- | --- |
+| `doc/` | Specification, interface, verification plan, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Reference model, case generator, throughput model, Murphi models |
+| `tests/` | Case files, unit benches, the four-state netlist check |
+| `constraints/` | SDC for the functional and shift modes |
+| `flow/` | ORFS configuration and the floorplan, grid, pin, scan and repair scripts |
+| `scripts/` | Floorplan and log checks |
+| `signoff/` | Sign-off configuration, the specification's locked limits, open items |
+| `runs/` | Run table and run records |
