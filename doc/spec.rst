@@ -314,9 +314,9 @@ The core is one pipeline on ``core_clk``. The front end, from the scan generator
      - gated
      - one iteration a stage
    * - Coordinate scaling
-     - 3
+     - 4
      - gated
-     - products and the integer and fraction split
+     - difference, Booth rows to sum and carry, half sums, index and fraction split
    * - Lookup
      - 2
      - gated
@@ -338,7 +338,7 @@ The core is one pipeline on ``core_clk``. The front end, from the scan generator
      - core
      - voxel stream
 
-So a token needs F + 15 cycles (21 at F = 6) from the scan generator to the lookup slot, and a voxel issued from the slot is written into the output FIFO 16 cycles later, where it shows as ``vox_tvalid`` in the next cycle.
+So a token needs F + 16 cycles (22 at F = 6) from the scan generator to the lookup slot, and a voxel issued from the slot is written into the output FIFO 16 cycles later, where it shows as ``vox_tvalid`` in the next cycle.
 
 Front end and hold
 ~~~~~~~~~~~~~~~~~~
@@ -375,7 +375,7 @@ Volume start and retire
 
 ``cmd_ready`` is a register, because the link's input and output delays leave no time for a path from ``cmd_data`` to it. It is high in the data words of a packet and while a START could be accepted. Otherwise a header is looked at for one cycle and taken in the next if it is not a START, so a WRITE or CLEAR during a volume costs one idle cycle. The START copies the shadow set into the active set with its first data word, one cycle after the last WRITE has reached the shadow set. The descriptor words go straight to the active set, and the check then takes 25 cycles (two small products per family, QA x D and QS x QA x D), during which ``cmd_ready`` is low. An illegal descriptor sets ``cmd_error`` before the next command can be taken, so a CLEAR that follows the START always clears it.
 
-The volume starts in the first cycle after the check in which the previous volume has retired. A volume has retired when its last voxel has left the bank address registers (the macro has read it), no chunk is being requested, the chunk queue is empty, ``fabric_idle`` is high and ``fabric_reset`` is low. The volume start empties both rings and starts the scan generator, which first walks x and y to the far corner of the volume to find m_A and m_B. A START that is taken before the read path reports idle waits in the same way. The only such case is a START offered in the first cycle after a core reset, since ``cmd_ready`` must be high then. With an idle block the volume starts 26 cycles after the START's last data word, the scan's first token follows max(nx, ny) + 3 cycles later and reaches the lookup slot after another 21 cycles, and the first probe settles in 13 to 29 cycles. After that the first voxel waits for its chunks. For the workload this is 82 cycles to the first probe and, with a read latency of 150 ns, about 880 cycles from the START header to the first ``vox_tvalid``.
+The volume starts in the first cycle after the check in which the previous volume has retired. A volume has retired when its last voxel has left the bank address registers (the macro has read it), no chunk is being requested, the chunk queue is empty, ``fabric_idle`` is high and ``fabric_reset`` is low. The volume start empties both rings and starts the scan generator, which first walks x and y to the far corner of the volume to find m_A and m_B. A START that is taken before the read path reports idle waits in the same way. The only such case is a START offered in the first cycle after a core reset, since ``cmd_ready`` must be high then. With an idle block the volume starts 26 cycles after the START's last data word, the scan's first token follows max(nx, ny) + 3 cycles later and reaches the lookup slot after another 22 cycles, and the first probe settles in 13 to 29 cycles. After that the first voxel waits for its chunks. For the workload this is 83 cycles to the first probe and, with a read latency of 150 ns, about 880 cycles from the START header to the first ``vox_tvalid``.
 
 Errors
 ~~~~~~

@@ -37,7 +37,6 @@ module dsc_axi_rd (
   logic [28:0] ar_word;
   logic [4:0]  ar_len;
   logic        tail_valid;
-  logic [19:0] tail_page;
   logic [3:0]  tail_len;
 
   logic [28:0] req_word;
@@ -85,17 +84,19 @@ module dsc_axi_rd (
     end
   end
 
+  // A tail issues straight after its head, while ar_word still holds the
+  // head's address. Stepping the page there keeps the increment off the path
+  // from the request crossing.
   always_ff @(posedge clk) begin
     if (issue_tail) begin
-      ar_word <= {tail_page, 9'd0};
+      ar_word <= {ar_word[28:9] + 20'd1, 9'd0};
       ar_len  <= {1'b0, tail_len};
     end else if (req_pop) begin
       ar_word <= req_word;
       ar_len  <= split ? {1'b0, ~req_word[3:0]} : req_beats - 5'd1;
     end
     if (req_pop) begin
-      tail_page <= req_word[28:9] + 20'd1;
-      tail_len  <= page_end[3:0] - 4'd1;
+      tail_len <= page_end[3:0] - 4'd1;
     end
   end
 

@@ -1,8 +1,9 @@
 // Scales slice position, angle and radius to fan coordinates. Each coordinate
-// is an exact difference times a 16-bit reciprocal. The difference is taken in
-// the first stage. The second stage sums the radix-4 Booth rows of the
-// reciprocal in two groups, and the third adds the groups and cuts the product
-// into index and fraction.
+// is an exact difference times a 16-bit reciprocal. We take the difference in
+// the first stage and reduce its nine radix-4 Booth rows to a sum and a carry
+// vector in the second. The third stage adds the low and high halves of that
+// pair apart, and the fourth adds the low carry into the high half and cuts
+// the product into index and fraction.
 module dsc_map #(
   parameter int F = 8,
   parameter int SIDE = 1
@@ -48,20 +49,25 @@ module dsc_map #(
   // Slice, angle and range differences are 17, 19 and 21 bits wide.
   for (genvar c = 0; c < 3; c++) begin : coordinate
     localparam int W = 17 + 2 * c;
+    localparam int N = W + 16;
+    localparam int SPLIT = (N + 1) / 2;
 
-    // Each Booth row is stored as its sign bit inverted followed by its low
-    // bits. The constant takes back the 2^W that this adds to every row.
-    localparam logic [W+9:0] LOW_CONST = (W + 10)'(-(64'd341 << W));
-    localparam logic [W+7:0] HIGH_CONST = (W + 8)'(-(64'd85 << W));
+    // Every row is kept with its sign bit inverted, which adds 2^W x 4^k, and
+    // row 0 carries the correction 0xAAAB x 2^W modulo 2^N. The low two bits
+    // of the correction fold with the sign of row 0 into {!s, s, s}. The sign
+    // of row 8 falls at 2^N and drops out.
+    localparam logic [N-1:0] ROW0_CONST = N'(64'hAAA8 << W);
 
     logic signed [W-1:0] diff;
     logic [17:-1]        digits;
     logic [8:0][W:0]     row;
-    logic [W+9:0]        low_neg;
-    logic [W+7:0]        high_neg;
-    logic [W+9:0]        low;
-    logic [W+7:0]        high;
-    logic [W+15:0]       product;
+    logic [8:0]          negate;
+    logic [N-1:0]        operand [23];
+    logic [N-1:0]        partial_sum;
+    logic [N-1:0]        partial_carry;
+    logic [SPLIT:0]      low;
+    logic [N-SPLIT-1:0]  high;
+    logic [N-1:0]        product;
 
     // Difference
     always_ff @(posedge clk)
@@ -71,42 +77,44 @@ module dsc_map #(
     assign digits = {2'b00, recip[c], 1'b0};
 
     always_comb begin
-      low_neg = '0;
-      high_neg = '0;
       for (int k = 0; k < 9; k++) begin
         logic one;
         logic two;
-        logic neg;
         one = digits[2*k] ^ digits[2*k-1];
         two = (digits[2*k+1] & !digits[2*k] & !digits[2*k-1]) | (!digits[2*k+1] & digits[2*k] & digits[2*k-1]);
-        neg = digits[2*k+1];
-        row[k] = ((one ? {diff[W-1], diff} : '0) | (two ? {diff, 1'b0} : '0)) ^ {(W+1){neg}};
-        if (k < 5)
-          low_neg[2*k] = neg;
-        else
-          high_neg[2*(k-5)] = neg;
+        negate[k] = digits[2*k+1];
+        row[k] = ((one ? {diff[W-1], diff} : '0) | (two ? {diff, 1'b0} : '0)) ^ {(W+1){negate[k]}};
       end
     end
 
-    // Row groups
+    // The +1 of a negated row goes into the free low bits of the next row.
+    always_comb begin
+      operand[0] = ROW0_CONST | N'({!row[0][W], row[0][W], row[0][W], row[0][W-1:0]});
+      for (int k = 1; k < 9; k++)
+        operand[k] = (N'({!row[k][W], row[k][W-1:0]}) << (2 * k)) | (N'(negate[k-1]) << (2 * k - 2));
+
+      // Carry-save tree
+      for (int i = 0; i < 7; i++) begin
+        operand[9 + 2 * i] = operand[3 * i] ^ operand[3 * i + 1] ^ operand[3 * i + 2];
+        operand[10 + 2 * i] = ((operand[3 * i] & operand[3 * i + 1])
+                             | (operand[3 * i + 2] & (operand[3 * i] ^ operand[3 * i + 1]))) << 1;
+      end
+    end
+
+    // Sum and carry
     always_ff @(posedge clk) begin
-      low <= (W+10)'({!row[0][W], row[0][W-1:0]})
-           + ((W+10)'({!row[1][W], row[1][W-1:0]}) << 2)
-           + ((W+10)'({!row[2][W], row[2][W-1:0]}) << 4)
-           + ((W+10)'({!row[3][W], row[3][W-1:0]}) << 6)
-           + ((W+10)'({!row[4][W], row[4][W-1:0]}) << 8)
-           + low_neg
-           + LOW_CONST;
-      high <= (W+8)'({!row[5][W], row[5][W-1:0]})
-            + ((W+8)'({!row[6][W], row[6][W-1:0]}) << 2)
-            + ((W+8)'({!row[7][W], row[7][W-1:0]}) << 4)
-            + ((W+8)'({!row[8][W], row[8][W-1:0]}) << 6)
-            + high_neg
-            + HIGH_CONST;
+      partial_sum <= operand[21];
+      partial_carry <= operand[22];
+    end
+
+    // Half sums
+    always_ff @(posedge clk) begin
+      low <= {1'b0, partial_sum[SPLIT-1:0]} + {1'b0, partial_carry[SPLIT-1:0]};
+      high <= partial_sum[N-1:SPLIT] + partial_carry[N-1:SPLIT];
     end
 
     // Product
-    assign product = (W+16)'($signed(low)) + ((W+16)'($signed(high)) << 10);
+    assign product = {high + (N-SPLIT)'(low[SPLIT]), low[SPLIT-1:0]};
 
     // Index and fraction
     if (c == 0) begin : slice_cut

@@ -1,7 +1,7 @@
 // Datapath latencies and CORDIC constants
 package dsc_pkg;
 
-  localparam int MAP_LATENCY = 3;
+  localparam int MAP_LATENCY = 4;
   localparam int INTERP_LATENCY = 6;
   localparam int BLEND_LATENCY = 7;
 

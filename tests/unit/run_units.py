@@ -15,7 +15,7 @@ from model import dsc_model  # noqa: E402
 
 UNIT_DIR = Path(__file__).resolve().parent
 MAX_LINES = 1 << 16
-MAP_LATENCY = 3
+MAP_LATENCY = 4
 
 
 def to_signed(value, bits):
