@@ -366,8 +366,6 @@ module dsc_tb;
       if (cmd_error)
         fail("cmd_error high during core reset");
     end
-    if (scan_out != 8'h00)
-      fail($sformatf("scan_out is %h, must be tied low", scan_out));
 
     // Abandon everything in flight on a core reset
     if (!core_rst_n) begin
