@@ -193,7 +193,7 @@ The figures in this section come from the throughput model (``python3 -m model.t
    * - START header and descriptor
      - 5 cycles
    * - Scan, CORDIC, scaling and lookup
-     - 23 cycles
+     - 22 cycles
    * - Plane probe
      - 2 lookup cycles per plane
    * - Lookup to window read stage
