@@ -475,3 +475,69 @@ The bounds below assume that a synchronizer shows a change within three edges of
      - 170.3 ns
 
 Every step taken while a reset is asserted fits in the minimum reset of 160 ns. The core side clears its pointers only after a fabric reset has ended, which is safe because both sides stay blocked until then. After a core reset the core must still wait for ``fabric_idle``, which also covers the beats of the dropped bursts.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - ``core_clk``
+     - ``core_clk``, south edge
+     - 7.8125 ns (128 MHz), 7.5 ns after the timing ECO
+     - 40 ns
+   * - ``axi_clk``
+     - ``axi_clk``, north edge beside the read port
+     - 10 ns, asynchronous to ``core_clk``
+     - 40 ns
+
+The setup uncertainty is 3% of the base core period (0.234 ns) for both revisions and 0.3 ns on ``axi_clk``, the hold uncertainty 50 ps. Timing is signed off at the slow corner (1.08 V, 125 C) and, for hold, also at the fast corner, both with 5% OCV. The front end is clocked through seven ``sg13g2_slgcp_1`` gates that the hold closes, the shadow registers and the output FIFO entries through further gates on their write enables, 53 gates in all. Every gate's test enable is ``test_mode``.
+
+The core clock budget binds on the SRAM read. Clock to B_DOUT is 5.63 ns at the slow corner, so at 7.5 ns with 0.234 ns of uncertainty about 1.3 ns is left for the wire to the tap register and its setup. The tap registers therefore take B_DOUT with no logic in front of them and are placed in the channel beside the macro pins. The SRAM inputs need about 1.0 ns of hold at the slow corner, so after the clock tree is built the macros' clock pins are moved to a tap of the tree about 0.6 ns ahead of the mean register arrival, which also gives the read path that time.
+
+Floorplan
+---------
+
+The die is sized from the cell and macro area after scan and tie insertion. The cells take 0.846 mm2 and the eight macros 0.770 mm2, so 53% utilization needs 3.05 mm2 of core less the keep-out. With the keep-out a twentieth of the die, a 1.5:1 outline of 2203.2 x 1470.4 um gives a core of 2121.1 x 1455.3 um inside a 9.6 x 7.56 um margin and 3.023 mm2 less the keep-out, for 53.5% at the floorplan. The keep-out at the south-west corner is 440.6 x 367.6 um (a fifth of the width by a quarter of the height) and has a placement blockage, routing obstructions on Metal1 to TopMetal1 and no rows or power grid.
+
+Each family's window is a sandwich of four macros: two in R0 facing down over two in MX facing up, across a 210 um channel that holds the tap and write registers, the bank address registers, the parity swap and the family's interpolator. Rows are cut 18 um from the macros' pin edges and 10 um from their sides, which leaves about 174 um of rows in each channel. The two macros of a row stand 60 um apart for vertical routing, and the two sandwiches stand back to back 5 um apart. The stack is 1465.7 x 972.9 um, flush with the north and east core edges, which leaves a west column 718 um wide and a south band about 482 um high.
+
+The data flow places the rest. The read master and crossings sit in the north-west corner under the read-port pins. The command interface, scan generator, CORDICs and the hit compare sit in the west column above the keep-out, next to the command pins, and the scaling units spill into the south band east of the keep-out. The blend and the output FIFO sit in the south-east next to the voxel-stream pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ``m_axi_*``
+     - north
+     - 2% to 27% of the width
+   * - ``axi_clk``, ``axi_rst_n``
+     - north
+     - 27% to 29% of the width
+   * - ``cmd_*``
+     - west
+     - 35% to 90% of the height, above the keep-out
+   * - ``vox_*``
+     - east
+     - 5% to 25% of the height, below the macros
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_*``
+     - south
+     - 24% to 40% of the width, east of the keep-out
+
+Every region is planned at 60% or less at the floorplan. Signals route on Metal1 to Metal5 and TopMetal2 stays empty for the chip.
+
+Power grid
+~~~~~~~~~~
+
+The grid has 0.44 um Metal1 rails and vertical TopMetal1 straps 4 um wide, VDD and VSS alternating every 50.4 um (100.8 um per net), which carry the block's power pins. The rails join the straps through via stacks. Over the macros, horizontal Metal5 straps 2 um wide at a 20 um pitch per net cross the SRAMs' upright Metal4 VDD!, VDDARRAY! and VSS! pins and join the TopMetal1 straps above. The plan had Metal5 straps over the logic too, but there they run parallel to the Metal1 rails and join nothing, so they are left out and Metal5 keeps its tracks for signals. The chip's TopMetal2 straps are expected to cross the TopMetal1 pins every 151.2 um, and those crossings are the feed points for the static drop, at most 3% on each rail.
+
+Scan
+~~~~
+
+The flops are swapped for scan flops after the floorplan and stitched by placement into eight chains: chains 0 to 6 on ``core_clk`` (855 or 856 flops each) and chain 7 on ``axi_clk`` (628 flops). No chain ends on a synchronizer's first stage. ``scan_en`` selects shift and ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
