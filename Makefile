@@ -17,7 +17,7 @@ REPORTS := build/orfs/reports/ihp-sg13g2/dsc/$(FLOW_VARIANT)
 VIEWS := build/views
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SETTINGS := flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl
+SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final views ci-flow ci-flow-checks \
 	floorplan-check floorplan-check-bad xcheck xcheck-bad bench cases model signoff ci picture clean
@@ -31,7 +31,7 @@ $(RESULTS)/1_synth.odb: $(RTL) constraints/dsc_func.sdc $(SETTINGS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_replace.tcl \
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tcl \
 		flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
@@ -47,7 +47,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_repair.tcl
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl
+	$(ORFS) clean_route
 	$(ORFS) route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
