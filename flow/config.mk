@@ -66,6 +66,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+# The layer adjustments are stored at the floorplan for the placer and set again
+# before global routing, so that a change to them needs only the routing rerun.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Decap cells placed before detailed routing break Metal1 rules on this kit.
