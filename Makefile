@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad bench cases model signoff ci picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad power-sources bench cases model signoff ci picture clean
 
 all: final
 
@@ -115,12 +115,17 @@ xcheck: $(RESULTS)/1_synth.odb
 xcheck-bad: $(RESULTS)/1_synth.odb
 	tests/xcheck/run_bad.sh $(RESULTS)/1_2_yosys.v
 
+# Sign-off feed points where the chip's TopMetal2 straps cross the block's pins
+power-sources: $(RESULTS)/6_final.gds
+	DB=$(RESULTS)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
+	git diff --exit-code signoff/dsc_power.toml
+
 # Sign-off from a clean checkout
 signoff:
 	$(MAKE) cases
 	$(MAKE) final
 	$(MAKE) floorplan-check floorplan-check-bad
-	$(MAKE) xcheck xcheck-bad
+	$(MAKE) xcheck xcheck-bad power-sources
 	signoff run signoff/dsc.toml -j $(NUM_CORES)
 
 ci:

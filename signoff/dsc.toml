@@ -1,4 +1,5 @@
-include = "signoff/dsc.limits.toml"
+include = ["signoff/dsc.limits.toml", "signoff/dsc_power.toml"]
+patience = 2
 design = "design.json"
 
 [files]
