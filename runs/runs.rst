@@ -46,3 +46,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - not run
      - 0.846 at the floorplan
      - r02_first_placement.rst
+   * - R03
+     - 3cf1624
+     - Clock tree, then global route (twice)
+     - -0.238 after the tree, -0.683 after global route
+     - -1.2, -13.7
+     - +0.050 after the tree
+     - 3, then 0
+     - not run
+     - 0.99 after the tree (55% utilization)
+     - r03_clock_tree_and_global_route.rst
