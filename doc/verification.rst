@@ -59,7 +59,7 @@ Every run uses a 10 ns fabric clock and the core period that sign-off passes in 
 Mutation check
 ~~~~~~~~~~~~~~
 
-The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Four mutants of the standing draw survive, because none of them changes what the specification defines at the ports.
+The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Five mutants of the standing draw survive (commit ``3cf1624``, after the scheduler and scaling changes moved the draw), and none of them changes what the specification defines at the ports. They are listed here as weaknesses of the bench that no legal stimulus can remove.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,8 @@ The sign-off mutation check draws mutants of the RTL and runs every bench run on
      - Why no run can see it
    * - ``dsc_ring`` of family A, bit 0 of the bound slot inverted when the ring is cleared
      - The first probe of every volume finds the slot again with its remainder before any voxel of the volume reads the ring. A failed volume reads no bank.
+   * - ``dsc_ring`` of family B, bit 0 of the bound slot stuck at 1 when the ring is cleared
+     - As for family A: the first probe of every volume loads the slot before any voxel reads the ring.
    * - ``dsc_ring`` of family B, the bound slot not held by the clear
      - The ring is idle whenever a volume starts, so the slot holds anyway, and the first probe finds it again.
    * - ``dsc_fill``, the previous beat loaded in every cycle
