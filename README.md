@@ -6,23 +6,25 @@ Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-colum
 
 The picture is the placed database of run R02b (commit `cad4f1f`): the two window sandwiches in the north-east corner, the keep-out in the south-west.
 
-**Status: not signed off.** The RTL, its testbench, the reference model and the flow through placement are in place, and CI holds them. The block has not been routed with timing met, and `signoff run` has not judged a routed database. What is open is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow through the clock tree and global routing are in place, and CI holds them through global placement. The block has not been routed in detail, and `signoff run` has not judged a routed database. What is open is listed below and in `signoff/pending`. The figures come from the commits named in the table.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup WNS -1.66 ns after placement and repair (not routed) | R02b, `cad4f1f` |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup WNS -0.238 ns after the clock tree, -0.683 ns after global route (not routed) | R03, `3cf1624` |
 | Core clock, after ECO | 7.5 ns | not started | |
-| Fabric clock | 10 ns | -0.02 ns after placement and repair | R02b, `cad4f1f` |
+| Fabric clock | 10 ns | -0.02 ns after placement and repair; the page path was then shortened | R02b, `cad4f1f` |
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns | bench, `cad4f1f` |
-| Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, `cad4f1f` |
+| Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, R03 |
+| Hold | no negative slack at the slow and fast corners | +0.050 ns after the clock tree, SRAM inputs included | R03, `3cf1624` |
+| Global routing | no overflow | 0 after easing the vertical layers | R03, `3cf1624` |
 | Utilization at the floorplan | 53% | 53.5% | R02b, `cad4f1f` |
 | Outline | 1.5:1, keep-out a fifth by a quarter at the south-west | 2203.2 x 1470.4 um, keep-out 440.6 x 367.6 um | R02b, `cad4f1f` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R02b, `cad4f1f` |
 | Static IR drop | 3% per rail | not measured | |
 | Port budgets, exceptions | as the specification's limits | sign-off early run passes (lock, sdc, constrained, exceptions) | R02b, `cad4f1f` |
-| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, coverage 90% bars met, mutants 29 of 30 and 17 of 20 | `6f53893` |
+| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, coverage bars met, mutants within the bars with five survivors that change nothing at the ports | `0fc76b4` |
 
 ## What is closed and what is open
 
@@ -34,7 +36,8 @@ Closed:
 - The flow through placement with scan chains, the floorplan check and sign-off's early run, all in CI.
 
 Open:
-- Setup at placement: the coordinate-scaling multiply misses by 1.66 ns.
+- Setup: -0.683 ns after global route and repair (R03), to be judged on the routed and extracted database.
+- The scan shift simulation through every chain is not written yet.
 - Clock tree, routing, GDS, and the whole `signoff run` on a routed database.
 - Hold at the SRAM inputs with a real clock tree (review finding R7), static IR drop, DRC and LVS.
 - The 133.3 MHz timing ECO and its sign-off configuration `dsc_eco`.
