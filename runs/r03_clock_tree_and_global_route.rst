@@ -32,7 +32,14 @@ Every vertical wire across the stack passes that gap, while the block as a whole
     Total          1797169        412734           22.97%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 3978036 um
 
-Repair after global routing left setup at -0.683 ns (worst ``interp_a.amplitude[11]``, one violating endpoint, TNS -13.7 ns). Global-route parasitics read pessimistic on this kit, so the routed and extracted figure is the one to judge.
+Setup repair after global routing left -0.683 ns (worst ``interp_a.amplitude[11]``, TNS -13.7 ns), and hold repair then ran 360 iterations, slowly, because each iteration inserted only a few buffers on the scan inputs (SCD) of the window tap registers. The stage's final report::
+
+    global route report_tns
+    tns max -8.07
+    global route report_wns
+    wns max -0.81
+
+The setup path is the interpolator's last lerp, ``interp_a.slice_frac[29]`` to ``interp_a.amplitude[11]``: a 12-bit difference times the 6-bit fraction and the add, about 7.5 ns of logic in one stage behind a 3.1 ns clock insertion. That stage needs a split in the RTL like the scaling multiply's. Hold is worst at -0.11 ns on a scan input, ``interp_b.channel[0].range_base[7]`` to ``window_b.tap_word[76]``, a shift path that the functional SDC of the flow times because it leaves ``scan_en`` free. Global-route parasitics read pessimistic on this kit, so the routed and extracted figure is the one to judge.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +65,7 @@ Repair after global routing left setup at -0.683 ns (worst ``interp_a.amplitude[
      -
      - 3
    * - Global route, second, and repair
-     - -0.683
-     - -13.7
-     - not read
+     - -0.81
+     - -8.07
+     - -0.11
      - 0

@@ -49,9 +49,9 @@ One row per run that decided something. Timing is setup and hold at the slow cor
    * - R03
      - 3cf1624
      - Clock tree, then global route (twice)
-     - -0.238 after the tree, -0.683 after global route
-     - -1.2, -13.7
-     - +0.050 after the tree
+     - -0.238 after the tree, -0.81 after global route
+     - -1.2, -8.07
+     - +0.050 after the tree, -0.11 after global route
      - 3, then 0
      - not run
      - 0.99 after the tree (55% utilization)

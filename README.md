@@ -12,12 +12,12 @@ The picture is the placed database of run R02b (commit `cad4f1f`): the two windo
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup WNS -0.238 ns after the clock tree, -0.683 ns after global route (not routed) | R03, `3cf1624` |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup WNS -0.238 ns after the clock tree, -0.81 ns after global route (not routed) | R03, `3cf1624` |
 | Core clock, after ECO | 7.5 ns | not started | |
 | Fabric clock | 10 ns | -0.02 ns after placement and repair; the page path was then shortened | R02b, `cad4f1f` |
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns | bench, `cad4f1f` |
 | Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, R03 |
-| Hold | no negative slack at the slow and fast corners | +0.050 ns after the clock tree, SRAM inputs included | R03, `3cf1624` |
+| Hold | no negative slack at the slow and fast corners | +0.050 ns after the clock tree, SRAM inputs included; -0.11 ns on a scan input after global route | R03, `3cf1624` |
 | Global routing | no overflow | 0 after easing the vertical layers | R03, `3cf1624` |
 | Utilization at the floorplan | 53% | 53.5% | R02b, `cad4f1f` |
 | Outline | 1.5:1, keep-out a fifth by a quarter at the south-west | 2203.2 x 1470.4 um, keep-out 440.6 x 367.6 um | R02b, `cad4f1f` |
@@ -36,7 +36,7 @@ Closed:
 - The flow through placement with scan chains, the floorplan check and sign-off's early run, all in CI.
 
 Open:
-- Setup: -0.683 ns after global route and repair (R03), to be judged on the routed and extracted database.
+- Setup: -0.81 ns after global route and repair (R03), on the interpolator's last lerp stage, which needs a split in the RTL; the routed and extracted figure is still to come.
 - The scan shift simulation through every chain is not written yet.
 - Clock tree, routing, GDS, and the whole `signoff run` on a routed database.
 - Hold at the SRAM inputs with a real clock tree (review finding R7), static IR drop, DRC and LVS.
