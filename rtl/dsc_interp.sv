@@ -1,7 +1,9 @@
 // Trilinear interpolation of eight taps, amplitude and coherence separately.
-// Every lerp takes two stages. The first forms the difference of the two
-// points, and the second multiplies it by the fraction and adds the base point
-// and the rounding constant in one sum. Range goes first, then angle, then slice.
+// We never form p1 - p0, because a lerp equals (p0 x (2^F - f) + p1 x f + 2^(F-1)) >> F.
+// Row j of that sum is p1 where fraction bit j is set and p0 where it is clear,
+// and one more p0 row makes up the 2^F. Each lerp reduces its rows and the
+// rounding constant to a sum and a carry in one stage and adds them in the next,
+// range first, then angle, then slice.
 module dsc_interp #(
   parameter int F = 8,
   parameter int SIDE = 1
@@ -19,97 +21,84 @@ module dsc_interp #(
 );
 
   localparam int STAGES = dsc_pkg::INTERP_LATENCY;
+  localparam int ROWS = F + 2;
 
-  logic [F-1:0]      range_frac;
-  logic [2:0][F-1:0] angle_frac;
-  logic [4:0][F-1:0] slice_frac;
+  logic [1:0][F-1:0] angle_frac;
+  logic [3:0][F-1:0] slice_frac;
   logic [STAGES-1:0][SIDE-1:0] side_q;
 
-  // Fractions delayed to their multiply stage
+  // Fractions delayed to their row stage
   always_ff @(posedge clk) begin
-    range_frac <= r_frac;
-    angle_frac <= {angle_frac[1:0], a_frac};
-    slice_frac <= {slice_frac[3:0], s_frac};
+    angle_frac <= {angle_frac[0], a_frac};
+    slice_frac <= {slice_frac[2:0], s_frac};
   end
 
   // Amplitude is 12 bits at bit 0, coherence 4 bits at bit 12.
   for (genvar c = 0; c < 2; c++) begin : channel
     localparam int W = (c == 0) ? 12 : 4;
     localparam int LSB = (c == 0) ? 0 : 12;
-    localparam logic [W+F-1:0] ROUND = (W + F)'(1) << (F - 1);
+    localparam int N = W + F;
+    localparam logic [N-1:0] ROUND = N'(1) << (F - 1);
 
-    logic [3:0][W-1:0]        range_base;
-    logic [3:0][W:0]          range_diff;
-    logic [3:0][W-1:0]        range_value;
-    logic [1:0][W-1:0]        angle_base;
-    logic [1:0][W:0]          angle_diff;
-    logic [1:0][W-1:0]        angle_value;
-    logic [W-1:0]             slice_base;
-    logic signed [W:0]        slice_diff;
-    logic [W-1:0]             result;
+    // Lerps 0 to 3 run along range, 4 and 5 along angle, 6 along slice.
+    logic [6:0][W-1:0] p0;
+    logic [6:0][W-1:0] p1;
+    logic [6:0][F-1:0] weight;
+    logic [6:0][W-1:0] value;
 
-    // Range differences
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 4; k++) begin
-        range_base[k] <= taps[2*k][LSB +: W];
-        range_diff[k] <= $signed({1'b0, taps[2*k+1][LSB +: W]}) - $signed({1'b0, taps[2*k][LSB +: W]});
+    // Lerp operands
+    for (genvar k = 0; k < 4; k++) begin : range_operands
+      assign p0[k] = taps[2*k][LSB +: W];
+      assign p1[k] = taps[2*k+1][LSB +: W];
+      assign weight[k] = r_frac;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : angle_operands
+      assign p0[4+k] = value[2*k];
+      assign p1[4+k] = value[2*k+1];
+      assign weight[4+k] = angle_frac[1];
+    end
+
+    assign p0[6] = value[4];
+    assign p1[6] = value[5];
+    assign weight[6] = slice_frac[3];
+
+    for (genvar k = 0; k < 7; k++) begin : lerp
+      logic [N-1:0] operand [3*ROWS-4];
+      logic [N-1:0] partial_sum;
+      logic [N-1:0] partial_carry;
+      logic [N-1:0] total;
+
+      // Rows and carry-save tree
+      always_comb begin
+        for (int j = 0; j < F; j++)
+          operand[j] = N'(weight[k][j] ? p1[k] : p0[k]) << j;
+        operand[F] = N'(p0[k]);
+        operand[F+1] = ROUND;
+
+        for (int i = 0; i < ROWS - 2; i++) begin
+          operand[ROWS + 2 * i] = operand[3 * i] ^ operand[3 * i + 1] ^ operand[3 * i + 2];
+          operand[ROWS + 2 * i + 1] = ((operand[3 * i] & operand[3 * i + 1])
+                                     | (operand[3 * i + 2] & (operand[3 * i] ^ operand[3 * i + 1]))) << 1;
+        end
       end
-    end
 
-    // Range lerps
-    for (genvar k = 0; k < 4; k++) begin : range_lerp
-      logic signed [W+F-1:0] product;
-      logic [W+F-1:0]        total;
-
-      assign product = $signed(range_diff[k]) * $signed({1'b0, range_frac});
-      assign total = {range_base[k], F'(0)} + product + ROUND;
-
-      always_ff @(posedge clk)
-        range_value[k] <= total[W+F-1:F];
-    end
-
-    // Angle differences
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 2; k++) begin
-        angle_base[k] <= range_value[2*k];
-        angle_diff[k] <= $signed({1'b0, range_value[2*k+1]}) - $signed({1'b0, range_value[2*k]});
+      always_ff @(posedge clk) begin
+        partial_sum <= operand[3*ROWS-6];
+        partial_carry <= operand[3*ROWS-5];
       end
-    end
 
-    // Angle lerps
-    for (genvar k = 0; k < 2; k++) begin : angle_lerp
-      logic signed [W+F-1:0] product;
-      logic [W+F-1:0]        total;
-
-      assign product = $signed(angle_diff[k]) * $signed({1'b0, angle_frac[2]});
-      assign total = {angle_base[k], F'(0)} + product + ROUND;
+      // Final add
+      assign total = partial_sum + partial_carry;
 
       always_ff @(posedge clk)
-        angle_value[k] <= total[W+F-1:F];
-    end
-
-    // Slice difference
-    always_ff @(posedge clk) begin
-      slice_base <= angle_value[0];
-      slice_diff <= $signed({1'b0, angle_value[1]}) - $signed({1'b0, angle_value[0]});
-    end
-
-    // Slice lerp
-    if (1) begin : slice_lerp
-      logic signed [W+F-1:0] product;
-      logic [W+F-1:0]        total;
-
-      assign product = slice_diff * $signed({1'b0, slice_frac[4]});
-      assign total = {slice_base, F'(0)} + product + ROUND;
-
-      always_ff @(posedge clk)
-        result <= total[W+F-1:F];
+        value[k] <= total[N-1:F];
     end
 
     if (c == 0) begin : amplitude_out
-      assign amplitude = result;
+      assign amplitude = value[6];
     end else begin : coherence_out
-      assign coherence = result;
+      assign coherence = value[6];
     end
   end
 
