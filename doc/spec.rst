@@ -36,7 +36,7 @@ Family B is the same with x and y swapped. Since d > 0 and z >= 0, the point alw
 Arithmetic
 ----------
 
-F is the width of every coordinate fraction (the RTL parameter ``F``). It is 6 in this revision. Trial synthesis gave 38,812 cells at F = 6, 42,202 at F = 8 and 46,195 at F = 10 (Yosys with ABC on the slow library, every cell counted), so the smallest accepted width comes nearest the planned 31,000 cells. A 6-bit fraction steps the interpolation weights by 1/64 of a sample pitch. All shifts written >>> are arithmetic, that is floor division by a power of two.
+F is the width of every coordinate fraction (the RTL parameter ``F``). It is 6 in this revision. Trial synthesis of the first full RTL (run R01) gave 38,812 cells at F = 6, 42,202 at F = 8 and 46,195 at F = 10 (Yosys with ABC on the slow library, every cell counted), so the smallest accepted width comes nearest the planned 31,000 cells. A 6-bit fraction steps the interpolation weights by 1/64 of a sample pitch. All shifts written >>> are arithmetic, that is floor division by a power of two.
 
 CORDIC
 ~~~~~~

@@ -6,7 +6,7 @@ Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-colum
 
 The picture is the placed database of run R02b (commit `cad4f1f`): the two window sandwiches in the north-east corner, the keep-out in the south-west.
 
-**Status: not signed off.** The RTL, its testbench, the reference model and the flow through the clock tree and global routing are in place, and CI holds them through global placement. The block has not been routed in detail, and `signoff run` has not judged a routed database. What is open is listed below and in `signoff/pending`. The figures come from the commits named in the table.
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow through the clock tree and global routing are in place, and CI holds them through global placement. The block has not been routed in detail, and `signoff run` has not judged a routed database. What is open is listed below and in `signoff/pending`. The figures come from the commits named in the table. The RTL at the head also splits the interpolator's lerps over two stages (commit `4c082cc`, after the routed run had started), so the -0.81 ns path of R03 is not yet measured again.
 
 ## Targets and measured results
 
