@@ -56,3 +56,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - not run
      - 0.99 after the tree (55% utilization)
      - r03_clock_tree_and_global_route.rst
+   * - R04
+     - 3cf1624
+     - Detailed route, GDS, sign-off's layout and timing checks
+     - -1.73 (extracted)
+     - -57.5
+     - -0.020 (fast corner)
+     - 0
+     - 0 router violations, DRC deck not run
+     - 1.013
+     - r04_first_route.rst

@@ -2,22 +2,24 @@
 
 Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
 
-![Placed block](runs/r02/placement.png)
+![Routed block](runs/r04/routed.png)
 
-The picture is the placed database of run R02b (commit `cad4f1f`): the two window sandwiches in the north-east corner, the keep-out in the south-west.
+The picture is the routed database of run R04 (commit `3cf1624`): the two window sandwiches in the north-east corner, the keep-out in the south-west.
 
-**Status: not signed off.** The RTL, its testbench, the reference model and the flow through the clock tree and global routing are in place, and CI holds them through global placement. The block has not been routed in detail, and `signoff run` has not judged a routed database. What is open is listed below and in `signoff/pending`. The figures come from the commits named in the table. The RTL at the head also splits the interpolator's lerps over two stages (commit `4c082cc`, after the routed run had started), so the -0.81 ns path of R03 is not yet measured again.
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The first routed database (R04) has no router violations and passes sign-off's placement, macro, grid, routing, antenna, corner and parasitics checks, but misses setup by 1.73 ns, and the other checks have not judged it yet. What is open is listed below and in `signoff/pending`. The figures come from the commits named in the table. The RTL at the head also splits the interpolator's lerps over two stages (commit `4c082cc`, after the routed run had started), so the -1.73 ns path of R04 is not yet measured again.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup WNS -0.238 ns after the clock tree, -0.81 ns after global route (not routed) | R03, `3cf1624` |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup -1.73 ns, routed and extracted by sign-off (-0.238 after the tree, -0.81 after global route) | R04, `3cf1624` |
 | Core clock, after ECO | 7.5 ns | not started | |
 | Fabric clock | 10 ns | -0.02 ns after placement and repair; the page path was then shortened | R02b, `cad4f1f` |
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns | bench, `cad4f1f` |
 | Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, R03 |
-| Hold | no negative slack at the slow and fast corners | +0.050 ns after the clock tree, SRAM inputs included; -0.11 ns on a scan input after global route | R03, `3cf1624` |
+| Hold | no negative slack at the slow and fast corners | -0.020 ns at the fast corner on three command inputs, routed and extracted | R04, `3cf1624` |
+| Slew, capacitance | Liberty's limits | 624 slew and 49 capacitance misses at the slow corner | R04, `3cf1624` |
+| Routing, antennas | no violation | 0 router violations, 0 antenna violations | R04, `3cf1624` |
 | Global routing | no overflow | 0 after easing the vertical layers | R03, `3cf1624` |
 | Utilization at the floorplan | 53% | 53.5% | R02b, `cad4f1f` |
 | Outline | 1.5:1, keep-out a fifth by a quarter at the south-west | 2203.2 x 1470.4 um, keep-out 440.6 x 367.6 um | R02b, `cad4f1f` |
@@ -36,10 +38,9 @@ Closed:
 - The flow through placement with scan chains, the floorplan check and sign-off's early run, all in CI.
 
 Open:
-- Setup: -0.81 ns after global route and repair (R03), on the interpolator's last lerp stage, which needs a split in the RTL; the routed and extracted figure is still to come.
+- Setup -1.73 ns on the routed database (R04), on the interpolator's lerp stage, now split in the RTL but not yet routed; slew and capacitance misses that need a repair after routing; an unregistered path to `vox_tdata`.
 - The scan shift simulation through every chain is not written yet.
-- Clock tree, routing, GDS, and the whole `signoff run` on a routed database.
-- Hold at the SRAM inputs with a real clock tree (review finding R7), static IR drop, DRC and LVS.
+- The whole `signoff run` on a routed database: equivalence, gate-level simulation of the routed netlist, power, IR drop, DRC and LVS have not been run.
 - The 133.3 MHz timing ECO and its sign-off configuration `dsc_eco`.
 - The hand-off views (`make views`) from a signed-off database.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
