@@ -35,7 +35,7 @@ Closed:
 - The reference model (`model/`), bit-exact with the RTL on every case, and its throughput model.
 - Murphi models of the window ring (`make model`, outside CI), which pass.
 - The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
-- The flow through placement with scan chains, the floorplan check and sign-off's early run, all in CI.
+- The flow to GDS with scan chains and no router violations (R04), and the flow through global placement with the floorplan check and sign-off's early run in CI.
 
 Open:
 - Setup -1.73 ns on the routed database (R04), on the interpolator's lerp stage, now split in the RTL but not yet routed; slew and capacitance misses that need a repair after routing; an unregistered path to `vox_tdata`.
