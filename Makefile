@@ -47,7 +47,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_repair.tcl
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/post_grt.tcl
 	$(ORFS) clean_route
 	$(ORFS) route
 

@@ -64,11 +64,16 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Routed wires came out longer than the estimates in R04 (624 slew misses at the
+# slow corner), so repair_design keeps a fifth of each limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 # The layer adjustments are stored at the floorplan for the placer and set again
 # before global routing, so that a change to them needs only the routing rerun.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Decap cells placed before detailed routing break Metal1 rules on this kit.

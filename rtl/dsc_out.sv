@@ -57,7 +57,25 @@ module dsc_out #(
     end
   end
 
-  // FIFO
+  // FIFO and output register
+  // The voxel stream leaves from a register of its own (head), so that no port
+  // sees the FIFO's read multiplexer. The head is loaded from the FIFO when it
+  // is empty or being taken, and straight from the write port when the FIFO is
+  // empty as well, so a voxel written in one cycle is on the stream in the
+  // next, as without the head. A write always loads the entry at the write
+  // pointer, so that no entry's clock gate waits for vox_tready; the pointer
+  // and the count move only when the voxel stays in the FIFO. The head adds a
+  // place to the DEPTH entries, and the DEPTH credits keep both from filling.
+  logic head_free;
+  logic bypass;
+  logic stored;
+  logic refill;
+
+  assign head_free = !vox_tvalid | vox_tready;
+  assign refill    = head_free & (count != '0);
+  assign bypass    = head_free & (count == '0) & write_valid;
+  assign stored    = write_valid & !bypass;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -65,18 +83,19 @@ module dsc_out #(
       count         <= '0;
       vox_tvalid    <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (stored) begin
         write_pointer <= write_pointer == POINTER'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (refill) begin
         read_pointer <= read_pointer == POINTER'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      if (write_valid & !pop) begin
-        count      <= count + 1'b1;
-        vox_tvalid <= 1'b1;
-      end else if (pop & !write_valid) begin
-        count      <= count - 1'b1;
-        vox_tvalid <= count != (POINTER + 1)'(1);
+      if (stored & !refill) begin
+        count <= count + 1'b1;
+      end else if (refill & !stored) begin
+        count <= count - 1'b1;
+      end
+      if (head_free) begin
+        vox_tvalid <= refill | bypass;
       end
     end
   end
@@ -99,6 +118,20 @@ module dsc_out #(
     assign entry[n] = value;
   end
 
-  assign {vox_tuser, vox_tlast, vox_tdata} = entry[read_pointer];
+  // The head is a plain enabled register with a reset, so that the stream's
+  // outputs are defined from reset and no clock gate waits for vox_tready.
+  logic [17:0] head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (refill) begin
+      head <= entry[read_pointer];
+    end else if (bypass) begin
+      head <= {write_user, write_last, write_data};
+    end
+  end
+
+  assign {vox_tuser, vox_tlast, vox_tdata} = head;
 
 endmodule
