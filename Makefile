@@ -19,46 +19,101 @@ VIEWS := build/views
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
-.PHONY: all synth floorplan place cts route final views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad power-sources bench cases model signoff ci picture clean
+.PHONY: all synth floorplan place cts route repair final eco views ci-flow ci-flow-checks \
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources bench cases model signoff ci picture clean
 
 all: final
 
 # Stages
-# Each stage restarts when its own scripts or anything before it changed; ORFS then
-# carries the change through the later stages by the age of its results.
-$(RESULTS)/1_synth.odb: $(RTL) constraints/dsc_func.sdc $(SETTINGS)
+# A stage restarts when the content of its own inputs changes, or when the stage
+# before it was redone. The inputs are kept as checksums under build/, because a
+# fresh checkout gives every file a new date. ORFS is called through its do-
+# targets only, so that it never judges by dates itself.
+STAMPS := build/stamps/$(FLOW_VARIANT)
+synth_INPUTS := $(RTL) constraints/dsc_func.sdc $(SETTINGS)
+floorplan_INPUTS := flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+	flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl
+place_INPUTS := flow/scan_stitch.tcl flow/global_place.tcl
+cts_INPUTS := flow/cts_repair.tcl
+route_INPUTS := flow/fastroute.tcl flow/post_grt.tcl
+repair_INPUTS := flow/route_repair.tcl flow/route_eco.tcl
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tcl \
-		flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_repair.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/post_grt.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-route
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) finish
+# Repair on extracted parasitics, written as the flow's 6_1_fill.odb. ORFS's run
+# target drops the tool's exit status, so the result is removed first and looked for.
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/repair.sha256
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		CORNERS="slow typ fast"
+	test -f $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+
+# Timing ECO rounds of the 133.3 MHz revision
+# Round N runs eco/roundN.tcl in the flow variant ecoN, from the routed database
+# of the round before (the base for round 1), and ends in its own GDS.
+ECO_ROUNDS := 1
+ECO_LAST := eco$(lastword $(ECO_ROUNDS))
+ECO_RESULTS = build/orfs/results/ihp-sg13g2/dsc/eco$(1)
+ECO_START = $(if $(filter 1,$(1)),$(RESULTS),$(call ECO_RESULTS,$(shell expr $(1) - 1)))
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	FLOW_VARIANT=eco$(1) NUM_CORES=$(NUM_CORES)
+
+define eco_round
+round$(1)_INPUTS := eco/round$(1).tcl flow/route_eco.tcl
+
+$(call ECO_RESULTS,$(1))/6_final.gds: $(call ECO_START,$(1))/6_final.gds $(STAMPS)/round$(1).sha256
+	mkdir -p $(call ECO_RESULTS,$(1))
+	cp $(call ECO_START,$(1))/6_final.odb $(call ECO_RESULTS,$(1))/eco_start.odb
+	cp $(call ECO_START,$(1))/6_final.sdc $(call ECO_RESULTS,$(1))/eco_start.sdc
+	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb
+	$(call ECO_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round$(1).tcl RUN_LOG_NAME_STEM=eco_round$(1) \
+		CORNERS="slow typ fast"
+	test -f $(call ECO_RESULTS,$(1))/6_1_fill.odb
+	cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc
+	$(call ECO_ORFS,$(1)) do-6_report do-gds
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+repair: $(RESULTS)/6_1_fill.odb
 final: $(RESULTS)/6_final.gds
 
 # Hand-off views
@@ -120,13 +175,35 @@ power-sources: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
 	git diff --exit-code signoff/dsc_power.toml
 
+# Scan shift simulation through every chain, and its failure on a broken chain
+scan: $(RESULTS)/6_final.gds
+	tests/scan/run.sh $(RESULTS)/6_final.v
+
+scan-bad: $(RESULTS)/6_final.gds
+	tests/scan/run_bad.sh $(RESULTS)/6_final.v
+
+# The ECO's cell changes against the base, from sign-off's figures, and the
+# check's failure on a round that changes too many cells
+eco-check:
+	$(PYTHON) scripts/check_eco.py --eco build/signoff/dsc_eco/report.json --base build/signoff/dsc/report.json
+
+eco-check-bad:
+	! $(PYTHON) scripts/check_eco.py --eco tests/cases/eco_bad/report.json --base build/signoff/dsc/report.json
+
 # Sign-off from a clean checkout
+# Every level is judged even when one fails, and the target fails at the end.
+# The base is also timed at 7.5 ns, where the ECO starts.
 signoff:
 	$(MAKE) cases
-	$(MAKE) final
-	$(MAKE) floorplan-check floorplan-check-bad
-	$(MAKE) xcheck xcheck-bad power-sources
-	signoff run signoff/dsc.toml -j $(NUM_CORES)
+	$(MAKE) final eco
+	status=0; \
+	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources || status=1; \
+	signoff run signoff/dsc.toml -j $(NUM_CORES) --out build/signoff/dsc || status=1; \
+	signoff run signoff/dsc_eco.toml -j $(NUM_CORES) --out build/signoff/dsc_eco || status=1; \
+	signoff run signoff/dsc_eco.toml -D variant=base --only slack -j $(NUM_CORES) \
+		--out build/signoff/base_7p5 || status=1; \
+	$(MAKE) eco-check eco-check-bad || status=1; \
+	exit $$status
 
 ci:
 	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci

@@ -1,7 +1,7 @@
 Ilmenite-DSC interface
 ======================
 
-The block ``dsc`` has three functional interfaces: the command link from the imaging sequencer, the AXI4 read port into the frame buffer and the AXI4-Stream voxel port to the volume renderer. This page gives everything that can be seen at those ports. The arithmetic that turns samples into voxels is in the specification (``doc/spec.rst``, sections Geometry and Arithmetic).
+The block ``dsc`` has three functional interfaces: the command link from the imaging sequencer, the AXI4 read port into the frame buffer and the AXI4-Stream voxel port to the volume renderer. This page gives everything that can be seen at those ports. The arithmetic that turns samples into voxels is in the specification (Ilmenite-DSC specification, sections Geometry and Arithmetic).
 
 Ports
 -----

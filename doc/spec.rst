@@ -3,7 +3,7 @@ Ilmenite-DSC specification
 
 Ilmenite-DSC is the scan converter of the row-column-array 3D ultrasound SoC. It resamples two families of beamformed fan slices onto one Cartesian volume. Family A comes from the row transmit orientation and has one fan in the x-z plane for each slice position y. Family B comes from the column transmit orientation and has one fan in the y-z plane for each slice position x. For each voxel the block finds its slice, angle and range coordinates in both families, interpolates each family trilinearly, and blends the two results by their coherence factors.
 
-The block is one flat level, ``dsc``, with one instance in the SoC. It runs on ``core_clk`` (128 MHz in the base revision, 133.3 MHz after the timing ECO), reads the frame buffer over a 64-bit AXI4 read port on ``axi_clk`` (100 MHz), and streams 16-bit voxels to the volume renderer. The ports, packets and registers are in the interface description (``doc/interface.rst``). This page defines the arithmetic bit by bit, the window ring and its rules, and the clocking and floorplan. The reference model (``model/dsc_model.py``) follows this page and is bit-exact with the RTL.
+The block is one flat level, ``dsc``, with one instance in the SoC. It runs on ``core_clk`` (128 MHz in the base revision, 133.3 MHz after the timing ECO), reads the frame buffer over a 64-bit AXI4 read port on ``axi_clk`` (100 MHz), and streams 16-bit voxels to the volume renderer. The ports, packets and registers are in the interface description (Ilmenite-DSC interface). This page defines the arithmetic bit by bit, the window ring and its rules, and the clocking and floorplan. The reference model (``model/dsc_model.py``) follows this page and is bit-exact with the RTL.
 
 Samples and frame buffer
 ------------------------
@@ -334,11 +334,13 @@ The core is one pipeline on ``core_clk``. The front end, from the scan generator
      - core
      - weighted mean and its divider
    * - Output FIFO
-     - 18 entries
+     - 18 entries and an output register
      - core
      - voxel stream
 
 So a token needs F + 16 cycles (22 at F = 6) from the scan generator to the lookup slot, and a voxel issued from the slot is written into the output FIFO 16 cycles later, where it shows as ``vox_tvalid`` in the next cycle.
+
+Every stream output (``vox_tvalid``, ``vox_tdata``, ``vox_tlast``, ``vox_tuser``) comes straight from a register, because the port budget leaves no time for the FIFO's read multiplexer (the first routed database missed output setup by 0.23 ns through it). The output register is loaded from the FIFO whenever it is empty or being taken. When the FIFO is empty as well, a voxel that is written goes straight into the output register, so the latency above holds. The register adds one place to the 18 entries, and the 18 credits keep both from overflowing.
 
 Front end and hold
 ~~~~~~~~~~~~~~~~~~
@@ -540,4 +542,11 @@ The grid has 0.44 um Metal1 rails and vertical TopMetal1 straps 4 um wide, VDD a
 Scan
 ~~~~
 
-The flops are swapped for scan flops after the floorplan and stitched by placement into eight chains: chains 0 to 6 on ``core_clk`` (855 or 856 flops each) and chain 7 on ``axi_clk`` (628 flops). No chain ends on a synchronizer's first stage. ``scan_en`` selects shift and ``test_mode`` bypasses the reset synchronizers and opens every clock gate.
+The flops are swapped for scan flops after the floorplan and stitched by placement into eight chains: chains 0 to 6 on ``core_clk`` (855 or 856 flops each) and chain 7 on ``axi_clk`` (628 flops). No chain ends on a synchronizer's first stage. ``scan_en`` selects shift and ``test_mode`` bypasses the reset synchronizers and opens every clock gate. Both reset ports must be held high while the chains shift, since in test mode they act straight on the registers behind the reset synchronizers. A reset before the shift is allowed and is held for at least 16 cycles of each clock, as in functional mode.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The flow repairs timing at two corners (slow and fast) after the clock tree and after global routing, on estimated parasitics. After global routing it repairs slew, capacitance and hold once more behind the antenna repair, because the flow's own hold buffers and diodes come after its last repair_design. Estimates and extraction still part after detailed routing, so a last stage (``flow/route_repair.tcl``) extracts the routed database with the kit's OpenRCX rules, scales the wire capacitance by 1.12 at the slow corner and 0.88 at the fast one as sign-off does, and repairs slew, capacitance, setup and hold at the slow, typical and fast corners. The resizer works on global-route parasitics there, because it estimates every net that it changes. Clock leaves whose far sinks see more than 165 ps at the slow corner get a buffer of their own, which keeps the clock-pin slew at the typical corner under sign-off's 150 ps. Unchanged cells stay locked while the new and resized cells are legalized, and the block is then routed again from its updated global routes.
+
+The 133.3 MHz revision is reached by ECO rounds on the routed base (``eco/roundN.tcl``, ``make eco``). Each round reads the previous round's final database with the core period set to 7.5 ns, and repairs setup and hold with the same steps, so it changes only cell sizes and buffers. Netlist function, pins, outline and the clock tree stay as they are, which the ECO's sign-off configuration (``signoff/dsc_eco.toml``) checks against the base database in its ``[frozen]`` table. At most 4% of the base's cells may be added, removed, resized or moved, which ``scripts/check_eco.py`` holds from sign-off's figures. Every round ends in its own GDS and is signed off with its WNS, TNS and changed-cell count.

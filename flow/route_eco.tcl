@@ -1,0 +1,217 @@
+# Procedures shared by the repair stage and the timing ECO rounds on a routed database
+
+namespace eval eco {
+  variable nets [dict create]
+  variable insts [dict create]
+  variable split 0
+}
+
+# Extraction as sign-off does it, with the kit's OpenRCX rules
+# Sign-off reads the slow corner with 12% more wire capacitance and the fast
+# corner with 12% less (the C_UNIT of its SPEF files), so the same scaling is
+# given to each corner here.
+proc eco::extract {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $scaled
+    exec grep -q "^\\*C_UNIT $scale PF" $scaled
+    log_cmd read_spef -corner $corner $scaled
+  }
+}
+
+proc eco::report {title} {
+  puts "== $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "slew violations [sta::max_slew_violation_count]"
+  puts "capacitance violations [sta::max_capacitance_violation_count]"
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+}
+
+# A net's pins with their cells' masters and places, to find the nets to reroute
+proc eco::signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend items [$bterm getName]
+  }
+  return [lsort $items]
+}
+
+proc eco::snapshot {} {
+  variable nets
+  variable insts
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set insts [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [eco::signature $net]
+  }
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+proc eco::legalize {} {
+  variable insts
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $insts $name]} continue
+    if {[dict get $insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  eco::count_changes
+}
+
+proc eco::count_changes {} {
+  variable insts
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  set moved 0
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $insts $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $insts $name] master location
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    } elseif {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  set removed 0
+  foreach name [dict keys $insts] {
+    if {![dict exists $present $name]} {
+      incr removed
+    }
+  }
+  puts "cells added $added, removed $removed, resized $resized, moved $moved"
+}
+
+# Wires of every signal net are destroyed and the router starts again from the
+# updated guides. It cannot take up its own routing from the database here: it
+# reads its off-track jogs at the SRAM pins and ports as non-orthogonal wires
+# (DRT-1010), and with only those nets and the changed ones rerouted it had
+# 192,000 violations at 60% of its first pass.
+proc eco::destroy_wires {} {
+  variable nets
+  set changed 0
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco::signature $net]} {
+      incr changed
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "nets changed $changed, wires destroyed $destroyed"
+}
+
+proc eco::route {drc_report} {
+  set arguments [list -output_drc $drc_report -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  log_cmd detailed_route {*}$arguments
+
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas
+    log_cmd detailed_route {*}$arguments
+    incr round
+  }
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
+}
+
+# Clock leaves with slow edges
+# A leaf net whose far sinks see more than the given slew (in ns, at the slowest
+# corner loaded) gets a buffer of its own for those sinks, placed at their centre.
+proc eco::split_clock_leaves {limit} {
+  variable split
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      if {[get_property $pin slew_max] > $limit - 0.02} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} continue
+    set worst 0.0
+    foreach iterm $far {
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit} continue
+
+    set driver_master [[$driver getInst] getMaster]
+    if {[string match sg13g2_buf_* [$driver_master getName]]} {
+      set master $driver_master
+    } else {
+      set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+
+    set x 0
+    set y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set count [llength $far]
+    set name "clock_split_$split"
+    incr split
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "clock net [$net getName]: $count sinks up to [format %.3f $worst] ns moved to $name"
+  }
+  global_connect
+  puts "clock leaves split $split"
+}
