@@ -19,7 +19,7 @@ VIEWS := build/views
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
-.PHONY: all synth floorplan place cts route repair final eco views ci-flow ci-flow-checks \
+.PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
 	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources bench cases model signoff ci picture clean
 
 all: final
@@ -35,8 +35,7 @@ floorplan_INPUTS := flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tc
 	flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl
 place_INPUTS := flow/scan_stitch.tcl flow/global_place.tcl
 cts_INPUTS := flow/cts_repair.tcl
-route_INPUTS := flow/fastroute.tcl flow/post_grt.tcl
-repair_INPUTS := flow/route_repair.tcl flow/route_eco.tcl
+route_INPUTS := flow/fastroute.tcl flow/post_grt.tcl flow/drt_repair.tcl flow/route_eco.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
@@ -64,20 +63,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
+# The repair on extracted parasitics runs at the end of the routing session
+# (flow/drt_repair.tcl), where the router can take up its own wires again.
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-route POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/drt_repair.tcl
 
-# Repair on extracted parasitics, written as the flow's 6_1_fill.odb. ORFS's run
-# target drops the tool's exit status, so the result is removed first and looked for.
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/repair.sha256
-	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-		CORNERS="slow typ fast"
-	test -f $@
-
-$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb
-	$(ORFS) do-6_final.sdc do-6_report do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # Timing ECO rounds of the 133.3 MHz revision
 # Round N runs eco/roundN.tcl in the flow variant ecoN, from the routed database
@@ -113,7 +106,6 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-repair: $(RESULTS)/6_1_fill.odb
 final: $(RESULTS)/6_final.gds
 
 # Hand-off views

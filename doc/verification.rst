@@ -77,6 +77,15 @@ The sign-off mutation check draws mutants of the RTL and runs every bench run on
    * - Reset synchronizer of the fabric half of the crossings, first stage stuck high
      - The fabric half leaves a reset of both domains one fabric cycle earlier. The flush handshake does not depend on that, and the specification bounds the flush only from above. The second stage is there against metastability, which an RTL simulation never shows.
 
+Netlist checks
+~~~~~~~~~~~~~~
+
+Two short simulations of the project's own run on netlists, outside sign-off. Both use Icarus with the kit's cell models.
+
+The four-state check (``tests/xcheck/run.sh``, ``make xcheck``) starts the synthesized netlist with every register unknown and holds both resets for 400 ns, more than 16 cycles of each clock. From four core cycles after the release it requires ``cmd_ready``, ``cmd_error``, ``vox_tvalid``, ``m_axi_arvalid`` and ``m_axi_rready`` to be known at every edge, and the stream markers and the read address whenever their valid is high. An illegal header must then set ``cmd_error`` and a CLEAR must clear it. ``tests/xcheck/run_bad.sh`` runs the check on a copy whose flops have lost their resets, where it must fail.
+
+The scan flush (``tests/scan/run.sh``, ``make scan``) first traces every chain in the routed netlist from ``scan_out[k]`` back to ``scan_in[k]`` through buffers and hold cells. A chain fails the trace if it is broken, loops, reaches the wrong port, holds a flop on the other clock or with another scan enable, passes a clock gate whose test enable is not ``test_mode``, or ends on a synchronizer's first stage. Each chain is then shifted with ``scan_en`` and ``test_mode`` high and both resets released. A pseudo-random pattern 100 bits longer than the longest chain goes into every ``scan_in`` at once, and each ``scan_out`` must give it back bit for bit after exactly its chain's length in cycles, with no unknown bit. To keep the run short, each pair of chains is simulated on its own cone of the netlist, in which every functional D input is unknown, so a flop that does not take its scan input shows at the output (``SCAN_WHOLE=1`` simulates the whole netlist). Every scan flop's output is delayed by 100 ps in the bench, because Icarus gives the cell models no clock-to-output delay and a flop on a short branch of the clock tree would otherwise overwrite its successor's input in the same time step. ``tests/scan/run_bad.sh`` breaks copies of the netlist (an open scan input, a flop held in reset, two flops swapped between chains 3 and 7, a synchronizer moved to a chain's end) and requires each to fail. Two flops that change places inside one chain still form a shift register of the same length on the same clock, so a flush cannot see that, and the bad-input run requires that copy to pass.
+
 Case files
 ----------
 

@@ -1,8 +1,10 @@
 # ECO round 1 of the 133.3 MHz revision: setup and hold repair at 7.5 ns
 #
 # The round starts from the routed 128 MHz database and changes only cell sizes,
-# buffers and the places of new or resized cells. Unchanged cells stay locked,
-# and only the nets whose pins changed are routed again.
+# buffers and the places of new or resized cells, with the unchanged cells
+# locked. The router cannot take up its own wires at the SRAM pins in a new
+# session (DRT-1010), so the block is routed again from its global routes, and
+# the repair is then repeated on the extracted block in the routing session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/route_eco.tcl
@@ -14,37 +16,29 @@ read_sdc $::env(DSC_SDC)
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
-eco::extract $::env(RESULTS_DIR)/eco_before.spef
-eco::report "before round 1"
+eco::extract $::env(RESULTS_DIR)/eco_start.spef
+eco::report "base at 7.5 ns"
 
-# Repairs
+# Repair on the base's routing
 remove_fillers
 eco::snapshot
 log_cmd global_route -start_incremental
-
-# The resizer estimates the nets it changes and ignores the extracted ones, so
-# it works on global-route parasitics. Buffer removal is left out, because it
-# leaves long unbuffered wires behind (R04: 558 slew misses on global-route
-# parasitics after the flow's last repair).
+log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 log_cmd estimate_parasitics -global_routing
-
-log_cmd repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffer_removal -verbose
-log_cmd repair_timing -hold -hold_margin 0.03 -verbose
-
+log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 eco::legalize
 eco::destroy_wires
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed routing
-eco::route $::env(REPORTS_DIR)/eco_drc.rpt
+# Routing, then repair rounds in the routing session
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+log_cmd detailed_route {*}$route_arguments
+eco::repair_routed $::env(RESULTS_DIR)/eco 3 $route_arguments 0
 
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-
-eco::extract $::env(RESULTS_DIR)/eco_after.spef
-eco::report "after round 1"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

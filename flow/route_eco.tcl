@@ -13,6 +13,10 @@ namespace eval eco {
 proc eco::extract {spef} {
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $spef
+  eco::load_spef $spef
+}
+
+proc eco::load_spef {spef} {
   foreach corner $::env(CORNERS) {
     set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
     set scaled [file rootname $spef]_$corner.spef
@@ -31,6 +35,15 @@ proc eco::report {title} {
   puts "capacitance violations [sta::max_capacitance_violation_count]"
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
+}
+
+# True when the extracted block meets setup, hold, slew and capacitance
+proc eco::clean {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}]
 }
 
 # A net's pins with their cells' masters and places, to find the nets to reroute
@@ -136,22 +149,20 @@ proc eco::destroy_wires {} {
   puts "nets changed $changed, wires destroyed $destroyed"
 }
 
-proc eco::route {drc_report} {
-  set arguments [list -output_drc $drc_report -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend arguments -or_seed $::env(OR_SEED)
+# The nearest row and site to a point, so that a new cell starts on the grid
+proc eco::on_site {x y} {
+  set best ""
+  set distance -1
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set gap [expr {abs($row_y - $y)}]
+    if {$distance < 0 || $gap < $distance} {
+      set distance $gap
+      set site [[$row getSite] getWidth]
+      set best [list [expr {$row_x + (($x - $row_x) / $site) * $site}] $row_y]
+    }
   }
-  log_cmd detailed_route {*}$arguments
-
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    repair_antennas
-    log_cmd detailed_route {*}$arguments
-    incr round
-  }
-  if {![design_is_routed]} {
-    error "Design has unrouted nets."
-  }
+  return $best
 }
 
 # Clock leaves with slow edges
@@ -208,10 +219,63 @@ proc eco::split_clock_leaves {limit} {
       $iterm disconnect
       $iterm connect $leaf
     }
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    lassign [eco::on_site [expr {$x / $count}] [expr {$y / $count}]] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "clock net [$net getName]: $count sinks up to [format %.3f $worst] ns moved to $name"
   }
   global_connect
   puts "clock leaves split $split"
+}
+
+# Rounds of extraction, repair and routing of the changed nets in the routing
+# session, until the extracted block meets setup, hold, slew and capacitance.
+# The last extraction stays loaded for the reports that follow. The clock
+# leaves are split only where the clock tree may change.
+proc eco::repair_routed {prefix rounds route_arguments {split_clocks 1}} {
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    eco::extract ${prefix}_round$round.spef
+    eco::report "routed, before repair round $round"
+    if {[eco::clean] || $round > $rounds} break
+    eco::snapshot
+
+    # Setup
+    # Repaired first, on the extracted parasitics, which only the nets that the
+    # resizer changes lack. Buffer removal is left out, because it leaves long
+    # unbuffered wires behind.
+    log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+
+    # Slew, capacitance and hold
+    # The resizer estimates every net that it repairs, so these work on global-route
+    # parasitics. Extraction gives the long nets about twice the capacitance of that
+    # estimate (0.60 against 0.28 pF on fill.rd_data[57] in R04), so the margins
+    # are wide. test_mode is held by case analysis, so the resizer would leave its
+    # net to the clock gates' test enables alone, and it is repaired with the case
+    # analysis lifted.
+    # Every step is legalized before the next, because the router looks for
+    # pin access on each new cell at once and stops on one that overlaps
+    # (DRT-0073).
+    eco::legalize
+    log_cmd estimate_parasitics -global_routing
+    unset_case_analysis [get_ports test_mode]
+    log_cmd repair_design -slew_margin 50 -cap_margin 50 -verbose
+    set_case_analysis 0 [get_ports test_mode]
+    eco::legalize
+    if {$split_clocks} {
+      eco::split_clock_leaves 0.165
+      eco::legalize
+    }
+    log_cmd estimate_parasitics -global_routing
+    log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+    eco::legalize
+
+    # Routing of the changed nets
+    log_cmd detailed_route {*}$route_arguments
+    set antenna_round 0
+    while {[check_antennas] && $antenna_round < 3} {
+      repair_antennas
+      log_cmd detailed_route {*}$route_arguments
+      incr antenna_round
+    }
+  }
 }

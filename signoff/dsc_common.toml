@@ -46,7 +46,7 @@ reason = "read-data FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["rdpath.requests.memory"]
-to = ["rdpath.master.ar_len", "rdpath.master.ar_word", "rdpath.master.tail_len", "rdpath.master.tail_page", "rdpath.master.tail_valid"]
+to = ["rdpath.master.ar_len", "rdpath.master.ar_word", "rdpath.master.tail_len", "rdpath.master.tail_valid"]
 reason = "request FIFO words, read only behind the synchronized write pointer"
 
 [[allow]]

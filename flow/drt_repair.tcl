@@ -1,0 +1,20 @@
+# Repair on extracted parasitics, in the detailed-routing session
+#
+# The router keeps its own view of the routed block for the rest of this
+# session, so after the repair it routes only the nets that changed. In a new
+# session it cannot take up its wires at the SRAM pins again (DRT-1010), and a
+# whole new route moved setup and hold by more than the repair had gained (R05,
+# trial on the R04 database).
+
+source $::env(FLOW_DIR)/route_eco.tcl
+
+# The routed block before repair, to restart from
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(DSC_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+
+eco::repair_routed $::env(RESULTS_DIR)/5_2_route 2 $::all_args
