@@ -66,3 +66,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 router violations, DRC deck not run
      - 1.013
      - r04_first_route.rst
+   * - R05
+     - da83de2
+     - Detailed route, GDS, whole sign-off; repair after routing tried twice
+     - -0.992 (extracted; -0.14 on global-route parasitics)
+     - -34.9
+     - -0.028
+     - 0
+     - 0 router violations; DRC deck not finished (no violation in the groups that ended)
+     - 1.024
+     - r05_route_repair.rst

@@ -2,51 +2,58 @@
 
 Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
 
-![Routed block](runs/r04/routed.png)
+![Routed block](runs/r05/routed.png)
 
-The picture is the routed database of run R04 (commit `3cf1624`): the two window sandwiches in the north-east corner, the keep-out in the south-west.
+The picture is the routed database of run R05 (commit `da83de2`): the two window sandwiches of four SRAMs each in the north-east, with the tap registers in the channels between them, and the keep-out in the south-west.
 
-**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The first routed database (R04) has no router violations and passes sign-off's placement, macro, grid, routing, antenna, corner and parasitics checks, but misses setup by 1.73 ns, and the other checks have not judged it yet. What is open is listed below and in `signoff/pending`. The figures come from the commits named in the table. The RTL at the head also splits the interpolator's lerps over two stages (commit `4c082cc`, after the routed run had started), so the -1.73 ns path of R04 is not yet measured again.
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The whole `signoff run signoff/dsc.toml` judged the routed database of R05 and left three checks open (slack, electrical, clocks), all listed in `signoff/pending`. Every other check passed, LVS included, except DRC, whose last two extra rule groups had not finished when this work landed (no violation in the rest), so the run wrote no verdict and no `runs/signoff.csv`. The repair of the routed block on extracted parasitics (`flow/drt_repair.tcl`) is in the flow at the head, and its first full run (R06) had reached its repair rounds but had not ended when this work landed. The figures below come from the runs and commits named in the table.
+
+The RTL is not frozen yet. R05's worst setup path runs from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns, -1.30 ns at 7.5 ns), and a register in front of the write ports is the last RTL change that the runs call for. The freeze will be marked here with its commit after it.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup -1.73 ns, routed and extracted by sign-off (-0.238 after the tree, -0.81 after global route) | R04, `3cf1624` |
-| Core clock, after ECO | 7.5 ns | not started | |
-| Fabric clock | 10 ns | -0.02 ns after placement and repair; the page path was then shortened | R02b, `cad4f1f` |
-| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns | bench, `cad4f1f` |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup -0.99 ns routed and extracted by sign-off, 102 of 14,379 endpoints (-0.14 ns on the flow's global-route estimate) | R05, `da83de2` |
+| Core clock, after ECO | 7.5 ns | the base reads -1.30 ns at 7.5 ns (243 endpoints); the ECO round is written but has not run | R05, `da83de2` |
+| Fabric clock | 10 ns | met (worst fabric path +0.43 ns in the flow's extraction) | R05, `da83de2` |
+| Hold | no negative slack at the slow and fast corners | -0.028 ns at the fast corner on one SRAM data input | R05, `da83de2` |
+| Slew, capacitance | Liberty's limits | 79 slew and 9 capacitance misses at the slow corner | R05, `da83de2` |
+| Clock-pin slew | 150 ps at the typical corner | 255 ps on 2 of 6,956 clock pins | R05, `da83de2` |
+| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns, 1.039 at the envelope's edge | bench, `da83de2` |
 | Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, R03 |
-| Hold | no negative slack at the slow and fast corners | -0.020 ns at the fast corner on three command inputs, routed and extracted | R04, `3cf1624` |
-| Slew, capacitance | Liberty's limits | 624 slew and 49 capacitance misses at the slow corner | R04, `3cf1624` |
-| Routing, antennas | no violation | 0 router violations, 0 antenna violations | R04, `3cf1624` |
-| Global routing | no overflow | 0 after easing the vertical layers | R03, `3cf1624` |
+| Routing, antennas | no violation | 0 router violations, 0 antenna violations | R05, `da83de2` |
+| DRC, LVS | the kit's decks, no waiver | LVS clean; DRC not finished: the main, back-end and well decks and four of six extra rule groups had no violation, two extra groups were still running after 80 minutes | R05, `da83de2` |
+| Global routing | no overflow | 0 | R05, `da83de2` |
+| Static IR drop | 3% per rail | 0.10% on VDD, 0.13% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R05, `da83de2` |
 | Utilization at the floorplan | 53% | 53.5% | R02b, `cad4f1f` |
 | Outline | 1.5:1, keep-out a fifth by a quarter at the south-west | 2203.2 x 1470.4 um, keep-out 440.6 x 367.6 um | R02b, `cad4f1f` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R02b, `cad4f1f` |
-| Static IR drop | 3% per rail | not measured | |
-| Port budgets, exceptions | as the specification's limits | sign-off early run passes (lock, sdc, constrained, exceptions) | R02b, `cad4f1f` |
-| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, coverage bars met, mutants within the bars with five survivors that change nothing at the ports | `0fc76b4` |
+| Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlist | R05, `da83de2` |
+| Crossings, structure, constraints | as the specification's limits | pass | R05, `da83de2` |
+| Scan | eight chains, each in one domain | 906 or 907 flops on each core-clock chain, 608 on the fabric chain, flush test passes | R05, `da83de2` |
+| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, coverage bars met, mutants within the bars with the five survivors that the verification plan lists | R05, `da83de2` |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/spec.rst`, `doc/interface.rst`) with the arithmetic defined bit by bit, the window ring rules, resets and crossings.
+- The specification (`doc/`) with the arithmetic defined bit by bit, the window ring rules, resets, crossings, scan and timing closure.
 - The reference model (`model/`), bit-exact with the RTL on every case, and its throughput model.
 - Murphi models of the window ring (`make model`, outside CI), which pass.
 - The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
-- The flow to GDS with scan chains and no router violations (R04), and the flow through global placement with the floorplan check and sign-off's early run in CI.
+- The flow to GDS with scan chains and no router violations, and on the routed database of R05 sign-off's lock, design, size, structure, bench, coverage, mutants, crossings, placement, equivalence, parasitics, corners, grid, antenna, macros, constraints, exceptions, SDC, routing, power, RTL, gate-level simulation, LVS and IR checks.
+- The project's own scripts: the scan flush through every chain (`make scan`, and `make scan-bad` on broken chains), the four-state netlist check, the floorplan check, and the ECO disturbance check, each shown to fail on a bad input.
 
 Open:
-- Setup -1.73 ns on the routed database (R04), on the interpolator's lerp stage, now split in the RTL but not yet routed; slew and capacitance misses that need a repair after routing; an unregistered path to `vox_tdata`.
-- The scan shift simulation through every chain is not written yet.
-- The whole `signoff run` on a routed database: equivalence, gate-level simulation of the routed netlist, power, IR drop, DRC and LVS have not been run.
-- The 133.3 MHz timing ECO and its sign-off configuration `dsc_eco`.
+- The register in front of the SRAM write ports, then the RTL freeze.
+- DRC of the R05 GDS to its end, and the run's record (`runs/signoff.csv`).
+- Setup -0.99 ns, hold -0.028 ns, 79 slew and 9 capacitance misses, and two clock pins over 150 ps, all on the routed database of R05 before any repair on extracted parasitics. The repair at the end of the routing session stopped on a router error in R05 (DRT-0073), was fixed, and its rerun (R06) had not ended when this work landed.
+- The 133.3 MHz ECO round (`eco/round1.tcl`, `signoff/dsc_eco.toml`) has not run, since the base is not closed.
 - The hand-off views (`make views`) from a signed-off database.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - The block is over the planned size (about 45,000 logic cells against 31,000) at the smallest accepted fraction width.
 
-The block is flat, so the flat-timing check across a hierarchy does not apply.
+The block is flat, so the flat-timing check across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no project script checks clock slew. Sign-off's own clock check holds it to 150 ps at the typical corner.
 
 ## Building and testing
 
@@ -58,8 +65,10 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make bench` | The testbench alone (`tb/run_bench.sh`, about 18 s). |
 | `make cases` | Regenerates the bench's case files from the reference model. |
 | `make model` | The Murphi models of the window ring (about 9 minutes). |
-| `make final` | The flow to GDS. |
-| `make signoff` | Everything from a clean checkout: cases, the flow to GDS, the project's own checks and `signoff run signoff/dsc.toml`. |
+| `make final` | The flow to GDS, with the repair on extracted parasitics at the end of the routing stage. |
+| `make eco` | The 133.3 MHz ECO rounds on the routed base, each to its own GDS. |
+| `make scan` | The scan flush through every chain of the routed netlist (`make scan-bad` for its broken copies). |
+| `make signoff` | Everything from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, `signoff run` on the base and the ECO configurations, and the base's slack at 7.5 ns. |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views/`. |
 
 Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count.
@@ -72,9 +81,10 @@ Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model, case generator, throughput model, Murphi models |
-| `tests/` | Case files, unit benches, the four-state netlist check |
+| `tests/` | Case files, unit benches, the four-state netlist check, the scan flush |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS configuration and the floorplan, grid, pin, scan and repair scripts |
-| `scripts/` | Floorplan and log checks |
+| `eco/` | The 133.3 MHz ECO rounds |
+| `scripts/` | Floorplan, log and ECO disturbance checks |
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
 | `runs/` | Run table and run records |
