@@ -239,6 +239,10 @@ proc eco::repair_routed {prefix rounds route_arguments {split_clocks 1}} {
     if {[eco::clean] || $round > $rounds} break
     eco::snapshot
 
+    # The global router follows the changes incrementally, as in the flow's
+    # global-route stage. Without this it stopped on a dirty net in R06.
+    log_cmd global_route -start_incremental
+
     # Setup
     # Repaired first, on the extracted parasitics, which only the nets that the
     # resizer changes lack. Buffer removal is left out, because it leaves long
@@ -270,6 +274,7 @@ proc eco::repair_routed {prefix rounds route_arguments {split_clocks 1}} {
     eco::legalize
 
     # Routing of the changed nets
+    log_cmd global_route -end_incremental
     log_cmd detailed_route {*}$route_arguments
     set antenna_round 0
     while {[check_antennas] && $antenna_round < 3} {

@@ -66,7 +66,14 @@ The second try runs the repair at the end of the routing session (``flow/drt_rep
 
     [ERROR DRT-0073] No access point for clock_split_13/X (sg13g2_buf_16).
 
-The new clock buffers were placed at the centre of their sinks, off the row grid, and the router looks for pin access on every new cell at once. They now start on the nearest row and site, and every repair step is legalized before the next. That version was started as R06 and had not ended when this record was written.
+The new clock buffers were placed at the centre of their sinks, off the row grid, and the router looks for pin access on every new cell at once. They now start on the nearest row and site, and every repair step is legalized before the next. That version was started as R06. Its first round repaired setup, slew and capacitance and legalized 233 new and 47 resized cells, and then stopped in the hold repair, when the resizer's update of global-route parasitics met a net that the global router had not been told about::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     ...
+     8# est::EstimateParasitics::updateParasitics()
+
+Each round now opens an incremental global route before its repairs and closes it before routing, as the flow's global-route stage does. That change has not been run yet.
 
 Sign-off
 --------

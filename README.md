@@ -6,7 +6,7 @@ Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-colum
 
 The picture is the routed database of run R05 (commit `da83de2`): the two window sandwiches of four SRAMs each in the north-east, with the tap registers in the channels between them, and the keep-out in the south-west.
 
-**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The whole `signoff run signoff/dsc.toml` judged the routed database of R05 and left three checks open (slack, electrical, clocks), all listed in `signoff/pending`. Every other check passed, LVS included, except DRC, whose last two extra rule groups had not finished when this work landed (no violation in the rest), so the run wrote no verdict and no `runs/signoff.csv`. The repair of the routed block on extracted parasitics (`flow/drt_repair.tcl`) is in the flow at the head, and its first full run (R06) had reached its repair rounds but had not ended when this work landed. The figures below come from the runs and commits named in the table.
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The whole `signoff run signoff/dsc.toml` judged the routed database of R05 and left three checks open (slack, electrical, clocks), all listed in `signoff/pending`. Every other check passed, LVS included, except DRC, whose last two extra rule groups had not finished when this work landed (no violation in the rest), so the run wrote no verdict and no `runs/signoff.csv`. The repair of the routed block on extracted parasitics (`flow/drt_repair.tcl`) is in the flow at the head, and its first full run (R06) stopped in its first repair round on a crash of the global router. The fix (an incremental global route around each round) has not run yet. The figures below come from the runs and commits named in the table.
 
 The RTL is not frozen yet. R05's worst setup path runs from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns, -1.30 ns at 7.5 ns), and a register in front of the write ports is the last RTL change that the runs call for. The freeze will be marked here with its commit after it.
 
@@ -47,7 +47,7 @@ Closed:
 Open:
 - The register in front of the SRAM write ports, then the RTL freeze.
 - DRC of the R05 GDS to its end, and the run's record (`runs/signoff.csv`).
-- Setup -0.99 ns, hold -0.028 ns, 79 slew and 9 capacitance misses, and two clock pins over 150 ps, all on the routed database of R05 before any repair on extracted parasitics. The repair at the end of the routing session stopped on a router error in R05 (DRT-0073), was fixed, and its rerun (R06) had not ended when this work landed.
+- Setup -0.99 ns, hold -0.028 ns, 79 slew and 9 capacitance misses, and two clock pins over 150 ps, all on the routed database of R05 before any repair on extracted parasitics. The repair at the end of the routing session stopped on a router error in R05 (DRT-0073), was fixed. Its rerun (R06) then stopped on a crash of the global router during hold repair, which the head addresses but has not run.
 - The 133.3 MHz ECO round (`eco/round1.tcl`, `signoff/dsc_eco.toml`) has not run, since the base is not closed.
 - The hand-off views (`make views`) from a signed-off database.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
