@@ -2,10 +2,13 @@ include = ["signoff/dsc.limits.toml", "signoff/dsc_power.toml", "signoff/dsc_com
 patience = 2
 design = "design.json"
 
+[vars]
+variant = "base"                 # signoff run signoff/dsc.toml -D variant=NAME judges another flow variant
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/dsc/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/dsc/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/dsc/base/6_final.gds"
+synth = "build/orfs/results/ihp-sg13g2/dsc/$variant/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/dsc/$variant/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/dsc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -53,3 +53,8 @@ reason = "request FIFO words, read only behind the synchronized write pointer"
 what = "constant_output"
 names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
 reason = "beats are 8 bytes, so every address is 8-byte aligned, and a burst has at most 17 beats, so ARLEN stays below 32"
+
+# DRC: the kit's main, back-end and well decks. The extra rule groups are left
+# out, as at a release of a block of over 10,000 cells; the run prints this.
+[decks]
+extra_rules = false
