@@ -94,7 +94,19 @@ Sign-off
    * - clocks
      - open: 255 ps at the typical corner on 2 of 6,956 clock pins (``sched.g_family[1].lookup.word_1[6]``)
    * - drc
-     - not finished: the main deck, the back-end and well decks and four of the six extra rule groups ended with no violation; the other two extra groups were still running after 80 minutes when this record was written, so the run gave no verdict and wrote no ``runs/signoff.csv``
+     - first run: not finished. The main deck, the back-end and well decks and four of the six extra rule groups ended with no violation; the other two extra groups were still running after 80 minutes and were stopped, so that run gave no verdict
+   * - whole run, second time
+     - ``signoff run signoff/dsc.toml -D variant=r05 --record`` on a copy of the same database, with the extra rule groups left out as at a release of a block of over 10,000 cells (``[decks] extra_rules = false``): ``SIGNOFF OPEN``, 26 checks passed, open slack, clocks and electrical with the figures above; drc passed (main, back-end and well decks, 3 of 3, no marker; density not checked, the SRAMs black boxes), lvs passed (10 of 10), mutants passed with five survivors, record wrote 16 figures to ``runs/signoff.csv``. The whole run took 25 minutes at 8 jobs
+
+The excerpt of the second whole run::
+
+    PASS  drc          3 of 3 items passed, 1402 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          10 of 10 items passed, 1515 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=-0.9918 hold_slack_ns=-0.027547 timed_endpoints=30671 ... power_mw=103.89
+    SIGNOFF OPEN dsc (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 In a first partial run on this database sign-off's crossings check failed on a register named in a crossing entry that the RTL no longer has, and it passed once the entry was corrected. The static drop with the feed points of the specification is 0.10% on VDD and 0.13% on VSS.
 

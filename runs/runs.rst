@@ -68,11 +68,11 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - r04_first_route.rst
    * - R05
      - da83de2
-     - Detailed route, GDS, whole sign-off; repair after routing tried twice
+     - Detailed route, GDS, whole sign-off (SIGNOFF OPEN: slack, clocks, electrical); repair after routing tried twice
      - -0.992 (extracted; -0.14 on global-route parasitics)
      - -34.9
      - -0.028
      - 0
-     - 0 router violations; DRC deck not finished (no violation in the groups that ended)
+     - 0 router violations; DRC main, back-end and well decks clean (extra rules left out, as at a release)
      - 1.024
      - r05_route_repair.rst

@@ -1,0 +1,17 @@
+name,figure,value
+dsc,bench_cycles_per_voxel,1.1504
+dsc,bench_cycles_per_voxel_7p5,1.1564
+dsc,bench_envelope_cycles_per_voxel,1.0387
+dsc,cell_area_um2,1.02415e+06
+dsc,core_area_um2,3.17838e+06
+dsc,die_area_um2,3.23963e+06
+dsc,excepted_endpoints,510
+dsc,exceptions,17
+dsc,hold_slack_ns,-0.027547
+dsc,max_delays_ns,57.8125
+dsc,period_ns,7.8125
+dsc,power_mw,103.889
+dsc,setup_slack_ns,-0.991804
+dsc,synth_cells,86483
+dsc,timed_endpoints,30671
+dsc,wire_length_um,2.90676e+06
