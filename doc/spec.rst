@@ -370,7 +370,7 @@ When no chunk is being requested and the chunk queue has room, the scheduler sta
 
 The fetch test and the choice between the families are registered one after the other, so a chunk starts two cycles after lo_old has risen far enough at the earliest. A stale lo_old can only be lower than the current one, because lo_old never falls during a volume. Each ring holds the beats of chunk n and the start b_{n+1} of the chunk after it, with its slot, in registers. A start only copies these and works out the next ones, and the same family can start again three cycles later at the earliest, which is no sooner than a one-quad chunk ends anyway. The burst address is kept as two 15-bit halves whose carry is settled in the first of the burst's two cycles.
 
-Each chunk leaves an entry (family, slot of b_n, beats) in a four-entry chunk queue. The read path returns the bursts in request order, so the fill writer only counts. It keeps the previous beat and, from the second beat of a burst on, writes the word of the previous beat into all four banks of the family at q x D + slot, then steps the slot modulo D. The quad base q x D steps by D per burst, and the burst that brings it to QS x QA x D ends the chunk, pops the queue and moves hi to b_{n+1} in the same cycle as its last write. A voxel that hits on the new hi reads the macro two cycles later, so a word is never read in the cycle it is written.
+Each chunk leaves an entry (family, slot of b_n, beats) in a four-entry chunk queue. The read path returns the bursts in request order, so the fill writer only counts. It keeps the previous beat and, from the second beat of a burst on, writes the word of the previous beat into all four banks of the family at q x D + slot, then steps the slot modulo D. The quad base q x D steps by D per burst, and the burst that brings it to QS x QA x D ends the chunk and pops the queue. The bank write port (enables, address and data) is a register, so a word reaches the banks one cycle after its beat is accepted; the chunk's end moves hi to b_{n+1} through a register of its own, in the same cycle as the chunk's last write reaches the banks. A voxel that hits on the new hi reads the macro two cycles later, so a word is never read in the cycle it is written. The register takes the bank writes off the path from the chunk queue and the fabric reset, which otherwise ran across the die to all eight macros (the worst setup path of the first routed runs).
 
 Volume start and retire
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ Errors
      - in the first cycle of ``fabric_reset`` while the volume has voxels left to issue
      - failed for every voxel issued after that cycle, no further bursts
 
-A fabric reset also clears the chunk queue, the fill writer and the chunk being requested, whether a volume is running or not. A fabric reset that comes after the volume's last voxel has been issued is not an error, since no voxel is affected. A core reset clears the whole core, including the shadow and active sets and ``cmd_error``, and the stream stops where it is.
+A fabric reset also clears the chunk queue, the fill writer and the chunk being requested, whether a volume is running or not. A bank write accepted in the cycle before the fabric reset still reaches the banks, one cycle later, as does its chunk's end; the word is one the volume fetched, and hi moves as it would have a cycle earlier. A fabric reset that comes after the volume's last voxel has been issued is not an error, since no voxel is affected. A core reset clears the whole core, including the shadow and active sets and ``cmd_error``, and the stream stops where it is.
 
 Clock-domain crossings and resets
 ---------------------------------

@@ -4,6 +4,9 @@
 // previous cycle. All four banks of the chunk's family are written at once.
 // The bursts of a chunk return quad by quad, so the quad base steps by D per
 // burst until it reaches the family's ring size.
+// The bank write port is registered: a word reaches the banks one cycle after
+// its beat is accepted, and chunk_written follows the chunk's last write by
+// the same cycle, so a ring's written top never runs ahead of its banks.
 module dsc_fill (
   input  logic             clk,
   input  logic             rst_n,
@@ -79,18 +82,29 @@ module dsc_fill (
     end
   end
 
-  // bank words
-  assign write_address = quad_base + {4'd0, slot};
+  // bank words, registered ahead of the banks
+  logic [3:0][31:0] word;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign write_data[lane] = {rd_data[16 * lane +: 16], previous[16 * lane +: 16]};
+    assign word[lane] = {rd_data[16 * lane +: 16], previous[16 * lane +: 16]};
   end
 
-  assign write_enable[0] = write & !chunk_family;
-  assign write_enable[1] = write & chunk_family;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable  <= '0;
+      chunk_written <= '0;
+    end else begin
+      write_enable  <= {write & chunk_family, write & !chunk_family};
+      chunk_written <= {chunk_done & chunk_family, chunk_done & !chunk_family};
+    end
+  end
 
-  assign chunk_written[0] = chunk_done & !chunk_family;
-  assign chunk_written[1] = chunk_done & chunk_family;
+  always_ff @(posedge clk) begin
+    if (write) begin
+      write_address <= quad_base + {4'd0, slot};
+      write_data    <= word;
+    end
+  end
 
   assign read_error = rd_valid & rd_error;
 
