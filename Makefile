@@ -31,7 +31,7 @@ all: final
 # targets only, so that it never judges by dates itself.
 STAMPS := build/stamps/$(FLOW_VARIANT)
 synth_INPUTS := $(RTL) constraints/dsc_func.sdc $(SETTINGS)
-floorplan_INPUTS := flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+floorplan_INPUTS := flow/layer_rc.tcl flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tcl \
 	flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl
 place_INPUTS := flow/scan_stitch.tcl flow/global_place.tcl
 cts_INPUTS := flow/cts_repair.tcl

@@ -26,6 +26,10 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
+# Wire parasitics of the flow's estimates: the platform's, with Metal5 fitted to
+# the sign-off extraction (see the file).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Both corners are repaired, since the SRAM inputs need their hold at the slow corner too.
 export CORNERS = slow fast
 
