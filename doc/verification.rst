@@ -77,6 +77,11 @@ The sign-off mutation check draws mutants of the RTL and runs every bench run on
    * - Reset synchronizer of the fabric half of the crossings, first stage stuck high
      - The fabric half leaves a reset of both domains one fabric cycle earlier. The flush handshake does not depend on that, and the specification bounds the flush only from above. The second stage is there against metastability, which an RTL simulation never shows.
 
+Fill writer probe
+~~~~~~~~~~~~~~~~~
+
+The fill writer registers its bank write port and its chunk end together (specification, Fill path). With the chunk end left unregistered, so that hi moves one cycle before the chunk's last word reaches the banks, all eleven bench runs still pass (tried on the RTL of commit ``1ad75c1``). The specification's margin explains it: a voxel that hits on the new hi reads the macro two cycles later, so a hi one cycle early is still safe. The bench therefore does not hold that register in place; the Murphi pipeline model checks the order of writes and reads at the banks as the specification defines it.
+
 Netlist checks
 ~~~~~~~~~~~~~~
 
