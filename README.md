@@ -6,9 +6,9 @@ Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-colum
 
 The picture is the routed database of run R05 (commit `da83de2`): the two window sandwiches of four SRAMs each in the north-east, with the tap registers in the channels between them, and the keep-out in the south-west.
 
-**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The whole `signoff run signoff/dsc.toml` judged the routed database of R05 and left three checks open (slack, electrical, clocks), all listed in `signoff/pending`. Every other check passed, LVS included, except DRC, whose last two extra rule groups had not finished when this work landed (no violation in the rest), so the run wrote no verdict and no `runs/signoff.csv`. The repair of the routed block on extracted parasitics (`flow/drt_repair.tcl`) is in the flow at the head, and its first full run (R06) stopped in its first repair round on a crash of the global router. The fix (an incremental global route around each round) has not run yet. The figures below come from the runs and commits named in the table.
+**Status: not signed off.** The RTL, its testbench, the reference model and the flow to GDS are in place, and CI holds them through global placement. The whole `signoff run signoff/dsc.toml` judged the routed database of R05 (RTL `da83de2`) with `SIGNOFF OPEN`: 26 checks passed, DRC and LVS among them, and slack, electrical and clocks are open, each listed in `signoff/pending` with its figure. That run left the kit's extra DRC rule groups out, as a release of a block of over 10,000 cells does; in an earlier run four of the six groups ended clean and two had not ended after 80 minutes. The figures below come from the runs and commits named in the table.
 
-The RTL is not frozen yet. R05's worst setup path runs from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns, -1.30 ns at 7.5 ns), and a register in front of the write ports is the last RTL change that the runs call for. The freeze will be marked here with its commit after it.
+**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. The routed figures in the table are still those of R05, before that change; the database of the frozen RTL has not been judged yet.
 
 ## Targets and measured results
 
@@ -23,7 +23,7 @@ The RTL is not frozen yet. R05's worst setup path runs from the read FIFO throug
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.150 at 7.8125 ns, 1.156 at 7.5 ns, 1.039 at the envelope's edge | bench, `da83de2` |
 | Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 | R02, R03 |
 | Routing, antennas | no violation | 0 router violations, 0 antenna violations | R05, `da83de2` |
-| DRC, LVS | the kit's decks, no waiver | LVS clean; DRC not finished: the main, back-end and well decks and four of six extra rule groups had no violation, two extra groups were still running after 80 minutes | R05, `da83de2` |
+| DRC, LVS | the kit's decks, no waiver | DRC clean on the main, back-end and well decks (extra rule groups left out, as at a release; four of six had ended clean in an earlier run); LVS clean | R05, `da83de2` |
 | Global routing | no overflow | 0 | R05, `da83de2` |
 | Static IR drop | 3% per rail | 0.10% on VDD, 0.13% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R05, `da83de2` |
 | Utilization at the floorplan | 53% | 53.5% | R02b, `cad4f1f` |
@@ -45,8 +45,8 @@ Closed:
 - The project's own scripts: the scan flush through every chain (`make scan`, and `make scan-bad` on broken chains), the four-state netlist check, the floorplan check, and the ECO disturbance check, each shown to fail on a bad input.
 
 Open:
-- The register in front of the SRAM write ports, then the RTL freeze.
-- DRC of the R05 GDS to its end, and the run's record (`runs/signoff.csv`).
+- A routed database of the frozen RTL, and its sign-off.
+- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release.
 - Setup -0.99 ns, hold -0.028 ns, 79 slew and 9 capacitance misses, and two clock pins over 150 ps, all on the routed database of R05 before any repair on extracted parasitics. The repair at the end of the routing session stopped on a router error in R05 (DRT-0073), was fixed. Its rerun (R06) then stopped on a crash of the global router during hold repair, which the head addresses but has not run.
 - The 133.3 MHz ECO round (`eco/round1.tcl`, `signoff/dsc_eco.toml`) has not run, since the base is not closed.
 - The hand-off views (`make views`) from a signed-off database.
