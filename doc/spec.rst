@@ -345,7 +345,7 @@ Every stream output (``vox_tvalid``, ``vox_tdata``, ``vox_tlast``, ``vox_tuser``
 Front end and hold
 ~~~~~~~~~~~~~~~~~~
 
-The front end has seven clock gates with one enable, one each for the scan generator, the two CORDICs, the two scaling units and the two lookups. They tick together, so a register under any of them can follow a token on another. We use this for the slice positions. They do not travel through the CORDIC stages. The scan generator rebuilds them at the CORDIC outputs from the markers of the token leaving (y steps by dy after a row's last voxel, x steps by dx after every voxel, and both return to the volume origin after a probe), which saves 512 flops.
+The front end has seven clock gates with one enable, one each for the scan generator, the two CORDICs, the two scaling units and the two lookups. They tick together, so a register under any of them can follow a token on another. The slice positions rely on this. They do not travel through the CORDIC stages. The scan generator rebuilds them at the CORDIC outputs from the markers of the token leaving (y steps by dy after a row's last voxel, x steps by dx after every voxel, and both return to the volume origin after a probe), which saves 512 flops.
 
 The lookup slot is the second lookup stage. Its registers and the ring registers give the hold directly:
 

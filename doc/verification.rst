@@ -59,7 +59,7 @@ Every run uses a 10 ns fabric clock and the core period that sign-off passes in 
 Mutation check
 ~~~~~~~~~~~~~~
 
-The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Five mutants of the standing draw survive (commit ``3cf1624``, after the scheduler and scaling changes moved the draw), and none of them changes what the specification defines at the ports. They are listed here as weaknesses of the bench that no legal stimulus can remove.
+The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Four mutants of the standing draw survive (the draw of the frozen RTL, commit ``1ad75c1``; ``signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants``), and none of them changes what the specification defines at the ports. They are listed here as weaknesses of the bench that no legal stimulus can remove. The fifth survivor of the earlier draw (commit ``3cf1624``), the fill writer's previous beat loaded in every cycle, is no longer drawn.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,6 @@ The sign-off mutation check draws mutants of the RTL and runs every bench run on
      - As for family A: the first probe of every volume loads the slot before any voxel reads the ring.
    * - ``dsc_ring`` of family B, the bound slot not held by the clear
      - The ring is idle whenever a volume starts, so the slot holds anyway, and the first probe finds it again.
-   * - ``dsc_fill``, the previous beat loaded in every cycle
-     - ``rd_data`` changes only with ``rd_valid``, and every beat with ``rd_valid`` is accepted. No beat arrives without a queued chunk, and ``rd_valid`` is low during a fabric reset.
    * - Reset synchronizer of the fabric half of the crossings, first stage stuck high
      - The fabric half leaves a reset of both domains one fabric cycle earlier. The flush handshake does not depend on that, and the specification bounds the flush only from above. The second stage is there against metastability, which an RTL simulation never shows.
 
@@ -175,7 +173,7 @@ Model checks
 Ring model checking
 -------------------
 
-Two Murphi models in ``model/murphi`` check the window ring rules of the specification with rumur. ``make model`` builds every configuration below, runs it with four threads and fails on any error, on a missing result and on a run longer than five minutes. The same target also runs four known-bad variants of the rules, and each of them must be caught with its own message, so we know the checks can fail.
+Two Murphi models in ``model/murphi`` check the window ring rules of the specification with rumur. ``make model`` builds every configuration below, runs it with four threads and fails on any error, on a missing result and on a run longer than five minutes. The same target also runs four known-bad variants of the rules, and each of them must be caught with its own message, so each check is seen to fail.
 
 The pipeline model applies the fetch test to the current lo_old. The RTL registers the test and acts on lo_old from two cycles earlier. Since lo_old never falls within a volume, the older value can only be lower, so the RTL's test is the stricter of the two and every state it reaches is one the model allows.
 

@@ -23,7 +23,7 @@ Commit ``c88db6d`` before the F change (full RTL at F = 8), Yosys 0.69 with ``re
      - 7,035
      - 759,000
 
-Each step of F moves the count by about 1,700 to 2,000 cells, somewhat more than the plan's estimate of 1,200, because the CORDIC loses two stages and every interpolation multiply narrows. Even at F = 6 the block is 25% over the planned 31,000, so we set F = 6, the width nearest the plan. The bench and the model were moved to F = 6 in the same commit, and every case passed bit-exact again.
+Each step of F moves the count by about 1,700 to 2,000 cells, somewhat more than the plan's estimate of 1,200, because the CORDIC loses two stages and every interpolation multiply narrows. Even at F = 6 the block is 25% over the planned 31,000, so F = 6, the width nearest the plan, was chosen. The bench and the model were moved to F = 6 in the same commit, and every case passed bit-exact again.
 
 The larger units against the plan's budget, at F = 8 from the unit syntheses:
 

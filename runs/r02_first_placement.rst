@@ -11,7 +11,7 @@ The picture is the placed database of the second run. Both window sandwiches sit
 First run
 ---------
 
-Synthesis gave 88,567 cells, of which 43,506 are ABC's buffers (removed by the floorplan step), so about 45,000 logic cells and 6,435 flops. Our own STA on the placed database (``estimate_parasitics -placement``) read::
+Synthesis gave 88,567 cells, of which 43,506 are ABC's buffers (removed by the floorplan step), so about 45,000 logic cells and 6,435 flops. OpenSTA in a session of the project's own on the placed database (``estimate_parasitics -placement``) read::
 
     tns max -12435.95
     wns max -9.84
@@ -32,7 +32,7 @@ Second run
      - Setup WNS (ns)
      - Setup TNS (ns)
      - Hold WNS (ns)
-   * - Detailed placement, first run (our STA)
+   * - Detailed placement, first run (OpenSTA, own session)
      - -9.84
      - -12,436
      -

@@ -25,7 +25,7 @@ The first global route ended with ``[ERROR GRT-0116] Global routing finished wit
     Metal4          489553         68143           13.92%             0 /  1 /  1
     Total          1676185        428069           25.54%             0 /  2 /  3
 
-Every vertical wire across the stack passes that gap, while the block as a whole used a quarter of its resources. We eased the vertical layers (Metal2 0.65 to 0.55, Metal4 0.15 to 0.05). A rerun showed that FASTROUTE_TCL is read only at the floorplan and kept in the database, so the change had not reached the router; it is now applied again by PRE_GLOBAL_ROUTE_TCL. The second global route::
+Every vertical wire across the stack passes that gap, while the block as a whole used a quarter of its resources. The vertical layers were eased (Metal2 0.65 to 0.55, Metal4 0.15 to 0.05). A rerun showed that FASTROUTE_TCL is read only at the floorplan and kept in the database, so the change had not reached the router; it is now applied again by PRE_GLOBAL_ROUTE_TCL. The second global route::
 
     Metal2          243560        102907           42.25%             0 /  0 /  0
     Metal4          566435         54636            9.65%             0 /  0 /  0
