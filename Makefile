@@ -190,9 +190,10 @@ signoff:
 	$(MAKE) final eco
 	status=0; \
 	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources || status=1; \
-	signoff run signoff/dsc.toml -j $(NUM_CORES) --out build/signoff/dsc || status=1; \
-	signoff run signoff/dsc_eco.toml -j $(NUM_CORES) --out build/signoff/dsc_eco || status=1; \
-	signoff run signoff/dsc_eco.toml -D variant=base --only slack -j $(NUM_CORES) \
+	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/dsc || status=1; \
+	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) -j $(NUM_CORES) \
+		--out build/signoff/dsc_eco || status=1; \
+	signoff run signoff/dsc_eco.toml -D variant=$(FLOW_VARIANT) -D base=$(FLOW_VARIANT) --only slack -j $(NUM_CORES) \
 		--out build/signoff/base_7p5 || status=1; \
 	$(MAKE) eco-check eco-check-bad || status=1; \
 	exit $$status

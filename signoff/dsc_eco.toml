@@ -4,15 +4,16 @@ patience = 2
 design = "design.json"
 
 [vars]
-variant = "eco"
+variant = "eco1"                 # the last ECO round's flow variant
+base = "base"                     # the routed 128 MHz base that the rounds start from
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/dsc/base/1_2_yosys.v"
+synth = "build/orfs/results/ihp-sg13g2/dsc/$base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/dsc/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/dsc/$variant/6_final.gds"
 
 [frozen]
-start = "build/orfs/results/ihp-sg13g2/dsc/base/6_final.odb"
+start = "build/orfs/results/ihp-sg13g2/dsc/$base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the 133.3 MHz revision keeps the base's netlist function, pins, outline and clock-tree structure, and changes only cell sizes, buffers and places"
 
