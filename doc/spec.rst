@@ -508,7 +508,7 @@ The die is sized from the cell and macro area after scan and tie insertion. The 
 
 Each family's window is a sandwich of four macros: two in R0 facing down over two in MX facing up, across a 210 um channel that holds the tap and write registers, the bank address registers, the parity swap and the family's interpolator. Rows are cut 18 um from the macros' pin edges and 10 um from their sides, which leaves about 174 um of rows in each channel. The two macros of a row stand 60 um apart for vertical routing, and the two sandwiches stand back to back 5 um apart. The stack is 1465.7 x 972.9 um, flush with the north and east core edges, which leaves a west column 718 um wide and a south band about 482 um high.
 
-The data flow places the rest. The read master and crossings sit in the north-west corner under the read-port pins. The command interface, scan generator, CORDICs and the hit compare sit in the west column above the keep-out, next to the command pins, and the scaling units spill into the south band east of the keep-out. The blend and the output FIFO sit in the south-east next to the voxel-stream pins.
+The data flow places the rest. The read master and crossings sit in the north-west corner under the read-port pins, with the scheduler between them and the macros. The fill writer, whose bank write register feeds all eight macros, is planned in window A's channel, where the placer puts it; planned in the north-west corner with that register, it took that region to 62.1% at the floorplan. The command interface, scan generator, CORDICs and the hit compare sit in the west column above the keep-out, next to the command pins, and the scaling units spill into the south band east of the keep-out. The blend and the output FIFO sit in the south-east next to the voxel-stream pins.
 
 .. list-table::
    :header-rows: 1

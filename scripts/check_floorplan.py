@@ -23,7 +23,10 @@ BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 UNIT_REGIONS = {
     "rdpath": "north_west",
     "sched": "north_west",
-    "fill": "north_west",
+    # The fill writer ends in the bank write register, a channel register
+    # (specification, Floorplan); the placer put its cells in window A's
+    # channel in R08 (median at 1295, 1160 um).
+    "fill": "channel_a",
     "axi_reset": "north_west",
     "command": "west",
     "scan": "west",
