@@ -149,6 +149,24 @@ proc eco::destroy_wires {} {
   puts "nets changed $changed, wires destroyed $destroyed"
 }
 
+# Wires of the nets whose pins changed (new, resized or moved cells) are
+# destroyed, and only those nets are routed again.
+proc eco::destroy_changed_wires {} {
+  variable nets
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets $name] && [dict get $nets $name] eq [eco::signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "changed nets with wires destroyed: $destroyed"
+}
+
 # The nearest row and site to a point, so that a new cell starts on the grid
 proc eco::on_site {x y} {
   set best ""
@@ -265,11 +283,18 @@ proc eco::repair_routed {prefix rounds route_arguments {split_clocks 1}} {
     log_cmd repair_design -slew_margin 50 -cap_margin 50 -verbose
     set_case_analysis 0 [get_ports test_mode]
     eco::legalize
-    if {$split_clocks} {
+    # The clock leaves are split in the first round only, so that the next
+    # round's extraction holds every new clock net when hold is repaired.
+    if {$split_clocks && $round == 1} {
       eco::split_clock_leaves 0.165
       eco::legalize
     }
-    log_cmd estimate_parasitics -global_routing
+    # Hold is repaired on the round's extraction, with only the changed nets
+    # estimated by the resizer. In R08's last round the resizer found 7 hold
+    # misses on global-route estimates, and sign-off then read 84 to 146 on the
+    # extracted block; on the extraction of that database it found 264, the
+    # worst at -0.223 ns as sign-off (trial in a new session). Not yet run here.
+    eco::load_spef ${prefix}_round$round.spef
     log_cmd repair_timing -hold -hold_margin 0.05 -verbose
     eco::legalize
 
