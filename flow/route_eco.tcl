@@ -10,9 +10,24 @@ namespace eval eco {
 # Sign-off reads the slow corner with 12% more wire capacitance and the fast
 # corner with 12% less (the C_UNIT of its SPEF files), so the same scaling is
 # given to each corner here.
+#
+# Extraction runs in a process of its own on a written copy of the database:
+# extract_parasitics drops the router's patch wires from the database that it
+# reads, and R08, extracted in the routing session, came out of it with 8,368
+# minimum-area violations on Metal2 and four Metal2 spacing markers.
 proc eco::extract {spef} {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $spef
+  set base [file rootname $spef]
+  set copy ${base}_extract.odb
+  set script ${base}_extract.tcl
+  log_cmd write_db $copy
+  set channel [open $script w]
+  puts $channel "read_db $copy"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec [info nameofexecutable] -no_splash -no_init -exit $script >& ${base}_extract.log
+  file delete $copy
   eco::load_spef $spef
 }
 
