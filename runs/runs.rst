@@ -76,3 +76,23 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 router violations; DRC main, back-end and well decks clean (extra rules left out, as at a release)
      - 1.024
      - r05_route_repair.rst
+   * - R07
+     - 1ad75c1
+     - Detailed route and the first repair round after routing; stopped in the second round
+     - -1.861 before repair, -0.130 after round 1 (extracted)
+     - -47.0, -0.44
+     - -0.014, -0.147
+     - 0
+     - 0 router violations before the repair
+     - not read
+     - r07_r08_frozen_rtl.rst
+   * - R08
+     - 645d5d6
+     - Detailed route with two repair rounds, GDS, whole sign-off
+     - +0.170 (extracted, sign-off)
+     - 0
+     - -0.223 (slow corner)
+     - 0
+     - router check 8,368 Metal2 minimum-area and 10 spacing violations, 4 M2.b markers (patches dropped by the in-session extraction)
+     - 1.039 (sign-off)
+     - r07_r08_frozen_rtl.rst
