@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources bench cases model signoff ci picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources wires-check bench cases model signoff ci picture clean
 
 all: final
 
@@ -167,6 +167,11 @@ power-sources: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
 	git diff --exit-code signoff/dsc_power.toml
 
+# Routed wires that a new routing session can read back (no patch dropped, no
+# via-less corner); the check failed on R08's database
+wires-check: $(RESULTS)/6_final.gds
+	DB=$(RESULTS)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
+
 # Scan shift simulation through every chain, and its failure on a broken chain
 scan: $(RESULTS)/6_final.gds
 	tests/scan/run.sh $(RESULTS)/6_final.v
@@ -189,7 +194,7 @@ signoff:
 	$(MAKE) cases
 	$(MAKE) final eco
 	status=0; \
-	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources || status=1; \
+	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources wires-check || status=1; \
 	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/dsc || status=1; \
 	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) -j $(NUM_CORES) \
 		--out build/signoff/dsc_eco || status=1; \

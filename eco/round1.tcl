@@ -2,9 +2,11 @@
 #
 # The round starts from the routed 128 MHz database and changes only cell sizes,
 # buffers and the places of new or resized cells, with the unchanged cells
-# locked. The router cannot take up its own wires at the SRAM pins in a new
-# session (DRT-1010), so the block is routed again from its global routes, and
+# locked. In trials the router of a new session could not take up the base's
+# wires (DRT-1010), so the block is routed again from its global routes, and
 # the repair is then repeated on the extracted block in the routing session.
+# Those databases had been extracted in a session; with the extraction in a
+# process of its own, an incremental route may serve (not yet tried).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/route_eco.tcl

@@ -1,10 +1,11 @@
 # Repair on extracted parasitics, in the detailed-routing session
 #
 # The router keeps its own view of the routed block for the rest of this
-# session, so after the repair it routes only the nets that changed. In a new
-# session it cannot take up its wires at the SRAM pins again (DRT-1010), and a
-# whole new route moved setup and hold by more than the repair had gained (R05,
-# trial on the R04 database).
+# session, so after the repair it routes only the nets that changed. A new
+# session stopped on DRT-1010 in two trials, each on a database that had been
+# extracted in its own session (scripts/check_wires.py), and a whole new route
+# moved setup and hold by more than the repair had gained (R05, trial on the
+# R04 database).
 
 source $::env(FLOW_DIR)/route_eco.tcl
 

@@ -141,10 +141,12 @@ proc eco::count_changes {} {
 }
 
 # Wires of every signal net are destroyed and the router starts again from the
-# updated guides. It cannot take up its own routing from the database here: it
-# reads its off-track jogs at the SRAM pins and ports as non-orthogonal wires
-# (DRT-1010), and with only those nets and the changed ones rerouted it had
-# 192,000 violations at 60% of its first pass.
+# updated guides. In the trials on R04 and R08 the router could not take up
+# the database's routing (DRT-1010), and with those nets and the changed ones
+# rerouted it had 192,000 violations at 60% of its first pass (R04). Both
+# databases had been extracted inside a session, which rewrites the wires
+# (scripts/check_wires.py); a database extracted in a process of its own has
+# not been tried.
 proc eco::destroy_wires {} {
   variable nets
   set changed 0

@@ -81,9 +81,18 @@ A hold repair on R08's final database in a new session (not a flow step), on the
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2135.845, 626.85) end=(2136, 627.48), layer Metal3 on net net1358
 
-The router reads wires at the SRAM pins of a routed database as non-orthogonal in a new session, so hold misses left by the routing session cannot be closed in another one yet.
+The cause lies in the database, not in the new session. ``scripts/check_wires.py`` counts the router's patch shapes and the runs of three points on one layer with no via between them whose ends differ in x and y, which the router of a new session reads as one non-orthogonal segment::
+
+    R05 6_final.odb (no extraction in the routing session):
+          59918 nets with wires, 92808 patch shapes
+    PASS  runs a new routing session reads as non-orthogonal: 0 on 0 nets
+    R08 6_final.odb (extracted in the routing session):
+          60541 nets with wires, 0 patch shapes
+    FAIL  runs a new routing session reads as non-orthogonal: 61030 on 23952 nets (_000005_, _000029_, _000030_ and more)
+
+``extract_parasitics`` in the session rewrote every wire, dropped the patches and left those runs; the failing routing and DRC items of R08 and the DRT-1010 stop follow from it. The R04 trial had extracted its database in its own session too. Whether a new session can route the changed nets of a database extracted in a process of its own has not been tried.
 
 Changes that follow, not yet run
 --------------------------------
 
-``flow/route_eco.tcl`` now extracts in an OpenROAD process of its own on a written copy of the database (21 s; on R08's database the same SPEF and the same worst slacks, +0.170 and -0.223 ns, as sign-off), repairs hold on the round's extraction instead of on estimates for every net, and splits clock leaves in the first round only, so that the second round's extraction holds the new clock nets when hold is repaired.
+``make wires-check`` runs ``scripts/check_wires.py`` on the routed database; it fails on R08's, as shown above. ``flow/route_eco.tcl`` now extracts in an OpenROAD process of its own on a written copy of the database (21 s; on R08's database the same SPEF and the same worst slacks, +0.170 and -0.223 ns, as sign-off), repairs hold on the round's extraction instead of on estimates for every net, and splits clock leaves in the first round only, so that the second round's extraction holds the new clock nets when hold is repaired.

@@ -43,10 +43,10 @@ Closed:
 - Murphi models of the window ring (`make model`, outside CI), which pass.
 - The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
 - The RTL freeze (commit `1ad75c1`), and the flow to GDS with scan chains, the flow's wire capacitance fitted to the sign-off extraction (`scripts/fit_layer_rc.py`, `flow/layer_rc.tcl`), and repair rounds on the extracted block at the end of the routing session. On the routed database of R08, sign-off's lock, design, size, structure, bench, coverage, mutants, crossings, placement, equivalence, parasitics, electrical, corners, clocks, grid, antenna, macros, constraints, exceptions, SDC, power, RTL, gate-level simulation, LVS and IR checks pass, setup included.
-- The project's own scripts: the scan flush through every chain (`make scan`, and `make scan-bad` on broken chains), the four-state netlist check, the floorplan check, and the ECO disturbance check, each shown to fail on a bad input.
+- The project's own scripts: the scan flush through every chain (`make scan`, and `make scan-bad` on broken chains), the four-state netlist check, the floorplan check, the ECO disturbance check and the routed-wire check (`make wires-check`), each shown to fail on a bad input.
 
 Open:
-- Hold on the routed database of R08: -0.223 ns at the slow corner (84 endpoints), -0.146 ns typical, -0.128 ns fast (146). The repair rounds repaired hold on global-route estimates, which saw 7 of these endpoints. A hold repair on the extracted block in a new session fixed all but one endpoint, but its routing stopped on DRT-1010 (the router reads the wires at the SRAM pins of a routed database as non-orthogonal), so hold left by the routing session cannot yet be closed in another session.
+- Hold on the routed database of R08: -0.223 ns at the slow corner (84 endpoints), -0.146 ns typical, -0.128 ns fast (146). The repair rounds repaired hold on global-route estimates, which saw 7 of these endpoints. A hold repair on the extracted block in a new session fixed all but one endpoint, but its routing stopped on DRT-1010, because the in-session extraction had rewritten R08's wires (61,030 via-less corner runs on 23,952 nets, no patch left; `make wires-check`, R05's database passes).
 - The router's check of R08 (8,368 Metal2 minimum-area and 10 Metal2 spacing violations, with 1,038 on Metal3 and 392 on Metal4) and four M2.b DRC markers: the rounds extracted inside the routing session, and `extract_parasitics` drops the router's patch wires from the database it reads.
 - The head's repair rounds (`flow/route_eco.tcl`) extract in a process of their own, repair hold on the extraction and split clock leaves in the first round only. These changes have not run in a flow yet; the next routed run is the one that judges them.
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release.
