@@ -90,7 +90,22 @@ The cause lies in the database, not in the new session. ``scripts/check_wires.py
           60541 nets with wires, 0 patch shapes
     FAIL  runs a new routing session reads as non-orthogonal: 61030 on 23952 nets (_000005_, _000029_, _000030_ and more)
 
-``extract_parasitics`` in the session rewrote every wire, dropped the patches and left those runs; the failing routing and DRC items of R08 and the DRT-1010 stop follow from it. The R04 trial had extracted its database in its own session too. Whether a new session can route the changed nets of a database extracted in a process of its own has not been tried.
+``extract_parasitics`` in the session rewrote every wire, dropped the patches and left those runs; the failing routing and DRC items of R08 and the DRT-1010 stop follow from it. The R04 trial had extracted its database in its own session too. Trial: repair in a new session on an intact database
+-----------------------------------------------------
+
+The same steps on a copy of R05's final database, whose wires had never been extracted in a session (not a flow step): extraction in a process of its own, setup and hold repair on the extraction (32 cells resized, 37 hold buffers and 7 other buffers added), legalization with the unchanged cells locked, an incremental global route, and a detailed route of the changed nets in the new session. The router took up the database's wires without DRT-1010 and converged in 11 minutes at 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 869.
+    [INFO DRT-0199]   Number of violations = 343.
+    [INFO DRT-0199]   Number of violations = 322.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 635 seconds: detailed_route ...
+    == after repair and incremental route
+    worst slack max 0.032
+    worst slack min -0.025
+
+Before the repair the same extraction read -0.992 and -0.028 ns. The database written after it passes ``scripts/check_wires.py`` (92,809 patch shapes, no via-less corner run). A timing ECO on a routed database can therefore route only the changed nets, as long as no extraction has run in a session on that database. This was a trial on the RTL before the freeze; slew and capacitance (77 and 9 misses) were not repaired in it.
 
 Changes that follow, not yet run
 --------------------------------
