@@ -2,11 +2,11 @@
 #
 # The round starts from the routed 128 MHz database and changes only cell sizes,
 # buffers and the places of new or resized cells, with the unchanged cells
-# locked. In trials the router of a new session could not take up the base's
-# wires (DRT-1010), so the block is routed again from its global routes, and
-# the repair is then repeated on the extracted block in the routing session.
-# Those databases had been extracted in a session; with the extraction in a
-# process of its own, an incremental route may serve (not yet tried).
+# locked. Only the changed nets are routed again: on a database whose wires no
+# extraction in a session has rewritten, the router of a new session takes
+# them up (trial on R05's database: no DRT-1010, the changed nets routed clean
+# in 11 minutes). The repair is then repeated on the extracted block in the
+# routing session. This round has not run yet.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/route_eco.tcl
@@ -29,7 +29,7 @@ log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_rem
 log_cmd estimate_parasitics -global_routing
 log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 eco::legalize
-eco::destroy_wires
+eco::destroy_changed_wires
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
