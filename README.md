@@ -48,7 +48,7 @@ Closed:
 Open:
 - Hold on the routed database of R08: -0.223 ns at the slow corner (84 endpoints), -0.146 ns typical, -0.128 ns fast (146). The repair rounds repaired hold on global-route estimates, which saw 7 of these endpoints. A hold repair on the extracted block in a new session fixed all but one endpoint, but its routing stopped on DRT-1010, because the in-session extraction had rewritten R08's wires (61,030 via-less corner runs on 23,952 nets, no patch left; `make wires-check`, R05's database passes).
 - The router's check of R08 (8,368 Metal2 minimum-area and 10 Metal2 spacing violations, with 1,038 on Metal3 and 392 on Metal4) and four M2.b DRC markers: the rounds extracted inside the routing session, and `extract_parasitics` drops the router's patch wires from the database it reads.
-- The head's repair rounds (`flow/route_eco.tcl`) extract in a process of their own, repair hold on the extraction and split clock leaves in the first round only. These changes have not run in a flow yet; the next routed run is the one that judges them. A trial on R05's intact database showed that a new session can then repair and route only the changed nets (no DRT-1010, 0 violations after 11 minutes), which the ECO round (`eco/round1.tcl`, still written to route the whole block again) can use.
+- The head's repair rounds (`flow/route_eco.tcl`) extract in a process of their own, repair hold on the extraction and split clock leaves in the first round only. These changes have not run in a flow yet; the next routed run is the one that judges them. A trial on R05's intact database showed that a new session can then repair and route only the changed nets (no DRT-1010, 0 violations after 11 minutes), and the ECO round (`eco/round1.tcl`) now routes only the changed nets on that ground; it has not run.
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release.
 - The 133.3 MHz ECO round (`eco/round1.tcl`, `signoff/dsc_eco.toml`) has not run, since the base is not closed. R08 reads -0.142 ns at 7.5 ns on 6 endpoints.
 - The hand-off views (`make views`) from a signed-off database.
