@@ -6,7 +6,7 @@ Both runs take the RTL of commit ``1ad75c1`` (the RTL freeze: the fill writer's 
 .. image:: r08/routed.png
    :width: 600
 
-The picture is the routed database of R08 with its fill cells. R08's intermediate routing databases (``5_2_route.odb``, ``5_route.odb`` and the one before repair) were removed afterwards, when a ``make scan`` on variant ``rc`` restarted its route stage because ``flow/route_eco.tcl`` had changed; that restart was stopped during global routing, and the final database, GDS, netlist and SPEF that sign-off judged were not touched.
+The picture is the routed database of R08 with its fill cells. R08's intermediate routing databases (``5_2_route.odb``, ``5_route.odb`` and the one before repair) were removed afterwards, when a ``make scan`` on variant ``rc`` restarted its route stage because ``flow/route_eco.tcl`` had changed; that restart rewrote the global-route database and was stopped in its detailed routing, and the final database, GDS, netlist and SPEF that sign-off judged were not touched.
 
 The fitted capacitance
 ----------------------
