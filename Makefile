@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources wires-check bench cases model signoff ci picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench cases model signoff ci picture clean
 
 all: final
 
@@ -109,17 +109,41 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # Hand-off views
-# Each timing view is written in a session of its own: with several corners
-# loaded, the fast view would get the slow clock-to-output.
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dsc.gds
-	cp $(RESULTS)/dsc.lef $(VIEWS)/dsc.lef
-	cp $(RESULTS)/dsc_slow.lib $(RESULTS)/dsc_typ.lib $(RESULTS)/dsc_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.v $(VIEWS)/dsc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/dsc.spef
-	cp constraints/dsc_func.sdc $(VIEWS)/dsc.sdc
+# The views come from the last ECO round at 7.5 ns. Each timing view is written
+# in a session of its own (flow/views.tcl).
+VIEWS_VARIANT ?= $(ECO_LAST)
+VIEWS_PERIOD ?= 7.5
+VIEWS_RESULTS = build/orfs/results/ihp-sg13g2/dsc/$(VIEWS_VARIANT)
+VIEWS_ORFS = CORE_PERIOD=$(VIEWS_PERIOD) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=$(NUM_CORES)
+
+views: $(VIEWS_RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+		$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+	done
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/dsc.gds
+	cp $(VIEWS_RESULTS)/dsc.lef $(VIEWS_RESULTS)/dsc_slow.lib $(VIEWS_RESULTS)/dsc_typ.lib $(VIEWS_RESULTS)/dsc_fast.lib $(VIEWS)/
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/dsc.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/dsc.spef
+	cp constraints/dsc_func.sdc $(VIEWS)/dsc_func.sdc
+	cp constraints/dsc_shift.sdc $(VIEWS)/dsc_shift.sdc
+	$(MAKE) views-check
+
+# Ports, outline and corner order of the views, and the check's failure on a
+# set whose fast view is the slow one
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(VIEWS)/dsc.v --lef $(VIEWS)/dsc.lef \
+	--die $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)) \
+	--slow $(VIEWS)/dsc_slow.lib --typ $(VIEWS)/dsc_typ.lib
+
+views-check:
+	$(VIEWS_CHECK) --fast $(VIEWS)/dsc_fast.lib
+
+views-check-bad:
+	! $(VIEWS_CHECK) --fast $(VIEWS)/dsc_slow.lib > build/views_check_bad.log
+	grep -q "^FAIL .*nominal voltage" build/views_check_bad.log
+	grep -q "^FAIL arc .* out of order" build/views_check_bad.log
 
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DB=$(RESULTS)/3_place.odb PNG=$(REPORTS)/placement.png SIGNALS=0 \
@@ -194,7 +218,7 @@ signoff:
 	$(MAKE) cases
 	$(MAKE) final eco
 	status=0; \
-	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources wires-check || status=1; \
+	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources wires-check views views-check-bad || status=1; \
 	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/dsc || status=1; \
 	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) -j $(NUM_CORES) \
 		--out build/signoff/dsc_eco || status=1; \

@@ -71,7 +71,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make eco` | The 133.3 MHz ECO rounds on the routed base, each to its own GDS. |
 | `make scan` | The scan flush through every chain of the routed netlist (`make scan-bad` for its broken copies). |
 | `make signoff` | Everything from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, `signoff run` on the base and the ECO configurations, and the base's slack at 7.5 ns. |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/views/`. |
+| `make views` | GDS, LEF, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF and both SDC files of the last ECO round into `build/views/`, then `make views-check` (ports, outline, corner order; `make views-check-bad` fails on a set whose fast view is the slow one). |
 
 Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count. `FLOW_VARIANT` (default `base`) names the flow's results folder; R08 ran as variant `rc` beside R07, with the same steps as `base`. `signoff run signoff/dsc.toml -D variant=NAME` judges a variant, and `make signoff` passes the variant it built. `scripts/fit_layer_rc.py` regenerates the capacitance fit behind `flow/layer_rc.tcl` from a routed DEF and its SPEF.
 
