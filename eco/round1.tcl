@@ -26,7 +26,11 @@ remove_fillers
 eco::snapshot
 log_cmd global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+
+# Hold is repaired on the base's extraction, as in the rounds that follow,
+# because global-route estimates saw 7 of R08's 84 to 146 hold misses.
 log_cmd estimate_parasitics -global_routing
+eco::load_spef $::env(RESULTS_DIR)/eco_start.spef
 log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 eco::legalize
 eco::destroy_changed_wires
