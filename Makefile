@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench cases model signoff ci picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -75,7 +75,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # Timing ECO rounds of the 133.3 MHz revision
 # Round N runs eco/roundN.tcl in the flow variant ecoN, from the routed database
 # of the round before (the base for round 1), and ends in its own GDS.
-ECO_ROUNDS := 1
+ECO_ROUNDS := 1 2
 ECO_LAST := eco$(lastword $(ECO_ROUNDS))
 ECO_RESULTS = build/orfs/results/ihp-sg13g2/dsc/eco$(1)
 ECO_START = $(if $(filter 1,$(1)),$(RESULTS),$(call ECO_RESULTS,$(shell expr $(1) - 1)))
@@ -148,6 +148,12 @@ views-check-bad:
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DB=$(RESULTS)/3_place.odb PNG=$(REPORTS)/placement.png SIGNALS=0 \
 		openroad -gui -no_splash flow/layout_png.tcl
+
+# Picture of the routed block for the run records, reduced to 900 pixels wide
+routed-picture: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen DB=$(RESULTS)/6_final.odb PNG=$(REPORTS)/routed_full.png \
+		openroad -gui -no_splash flow/layout_png.tcl
+	convert $(REPORTS)/routed_full.png -resize 900x -colors 256 PNG8:$(REPORTS)/routed.png
 
 # CI flow
 # Synthesis through global placement, then the checks on the placed database.

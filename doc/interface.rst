@@ -415,3 +415,10 @@ Both resets are asserted asynchronously and released through two-stage synchroni
      - As both rows above.
 
 While ``core_rst_n`` is low, and until its synchronizer releases, ``cmd_ready`` and ``vox_tvalid`` are low. While ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. A crossing is cleared as a whole. Each side first stops pushing and popping, and its pointers are cleared only when the other side has stopped too, so a side never reads pointers of the other that are partly cleared. A command word offered in the first cycle after the core synchronizer releases is accepted at the next rising edge. ``cmd_ready`` comes from a register, so outside reset a word that nothing blocks is taken at the second rising edge after ``cmd_valid`` rises, and back-to-back words then stream at one a cycle. A fabric reset does not stop the command link. There is no minimum time between resets: a reset that arrives while a crossing is still being cleared starts another clear.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the last ECO round into ``build/views/``: the GDS, an abstract LEF with the block's outline, pins and obstructions, a Liberty timing model for each of the slow, typical and fast corners, the routed netlist, its SPEF and the SDC files of both modes. The timing models come from the functional SDC at 7.5 ns with its driving cells taken out, because the model would otherwise count the clock port's driver into every arc, and from the SPEF scaled as sign-off scales it at each corner (capacitance times 1.12 at the slow corner and 0.88 at the fast one). Each model is written in an OpenROAD session that holds only its own corner, since with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The block's clock latency is in the models, so the top's clock tree must allow for it.
+
+The supply pins are the TopMetal1 straps (VDD and VSS alternating every 50.4 um). The chip's TopMetal2 straps are expected to cross them every 151.2 um, which is where sign-off feeds the static drop analysis.

@@ -549,4 +549,4 @@ Timing closure
 
 The flow repairs timing at two corners (slow and fast) after the clock tree and after global routing, on estimated parasitics. After global routing it repairs slew, capacitance and hold once more behind the antenna repair, because the flow's own hold buffers and diodes come after its last repair_design. The flow's estimates use the platform's layer parasitics with Metal5's capacitance fitted to the sign-off extraction (``flow/layer_rc.tcl``): the platform gives Metal5 0.086 fF/um, and the routed nets of R05 fit 0.184 fF/um nominal, 0.207 at the slow corner. With the platform's value R07 read -1.861 ns of setup once routed and extracted, and with the fitted one R08, from the same placement and clock tree, read -0.005 ns. The routing session ends with rounds of repair on the extracted block (``flow/drt_repair.tcl``). Each round extracts the block with the kit's OpenRCX rules, with the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off does. The extraction runs in an OpenROAD process of its own on a written copy of the database, because ``extract_parasitics`` drops the router's patch wires from the database that it reads (R08). Setup and hold are repaired on the extracted parasitics, with only the changed nets estimated by the resizer. Slew and capacitance are repaired on global-route parasitics with 50% margins. The ``test_mode`` net, which case analysis holds, is repaired with the case analysis lifted. In the first round, clock leaves whose far sinks see more than 165 ps at the slow corner get a buffer of their own, which kept the clock-pin slew at the typical corner under sign-off's 150 ps in R08 (101.6 ps). Unchanged cells stay locked while the new and resized cells are legalized, and the router then routes only the nets that changed. The repair runs inside the routing session because in a new session the router cannot take up its own wires at the SRAM pins (DRT-1010), and a whole new route moves timing by more than the repair gains (R05). The extraction in its own process, hold repair on the extraction and the first-round-only clock split follow R08 and have not run in a flow yet.
 
-The 133.3 MHz revision is reached by ECO rounds on the routed base (``eco/roundN.tcl``, ``make eco``). Each round reads the previous round's final database with the core period set to 7.5 ns and repairs setup and hold there. Only the changed nets are then routed again, which a new session can do on a database that no in-session extraction has touched (a trial on R05's database, run record of R07 and R08), and the same repair rounds as in the base follow in the routing session, without splitting clock leaves. A round changes only cell sizes and buffers. Netlist function, pins, outline and the clock tree stay as they are, which the ECO's sign-off configuration (``signoff/dsc_eco.toml``) checks against the base database in its ``[frozen]`` table. At most 4% of the base's cells may be added, removed, resized or moved, which ``scripts/check_eco.py`` holds from sign-off's figures. Every round ends in its own GDS and is signed off with its WNS, TNS and changed-cell count.
+The 133.3 MHz revision is reached by ECO rounds on the routed base (``eco/roundN.tcl``, ``make eco``). Each round reads the previous round's final database with the core period set to 7.5 ns. Round 1 repairs setup and hold on the base's extraction. In a new session the resizer estimates a changed net from its detailed wires, and on R09's base it stopped on RSZ-0074 at its first move, so round 1 removes every signal wire and routes the kept placement again, globally and in detail. The same repair rounds as in the base then follow in the routing session, without splitting clock leaves. ``repair_timing -hold`` leaves a few endpoints in each round, where its estimate reads met and the next extraction does not. Round 2 therefore gives each endpoint that still misses hold on the extraction a delay cell in front of its pin, where setup has 1 ns to spare, and routes only the nets that change. The global router routes only nets without wires, so no resizer estimate is needed there. A round changes only cell sizes and buffers. Netlist function, pins, outline and the clock tree stay as they are, which the ECO's sign-off configuration (``signoff/dsc_eco.toml``) checks against the base database in its ``[frozen]`` table. At most 4% of the base's cells may be added, removed, resized or moved, which ``scripts/check_eco.py`` holds from sign-off's figures. Every round ends in its own GDS and is signed off with its WNS, TNS and changed-cell count.

@@ -227,3 +227,5 @@ Both message configurations run two volumes of up to two voxels, with a pipeline
      - the lookup waits for a word that is never fetched
 
 The models leave some things out. The message model has one family, so the arbitration between families is not checked, and it keeps no overflow, out-of-field voxel or split at 4 KB. Its crossings and pipeline are shallower than the RTL, it allows one reset a run, and a crossing is cleared in one step, so the reset handshake itself is left to the read-path unit bench and the ``resets`` run. The pipeline model has a single quad, and fills from an abstract queue of chunks with any latency. Neither model computes a probe, so the plane floors are taken as given and the off-axis floor is covered by ``ring_edges`` alone.
+
+The hand-off views (``make views``) are checked by ``scripts/check_views.py`` (``make views-check``). The LEF must have the die's size and a pin for every port bit of the routed netlist, and each Liberty view must have every port with its width, the supply pins and its corner's nominal voltage. Every delay arc common to the three views must grow from the fast to the typical to the slow view, which catches a view written with another corner's delays. ``make views-check-bad`` runs the check with the slow view given as the fast one, where it must fail on the voltage and on the arcs' order.

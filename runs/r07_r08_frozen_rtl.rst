@@ -90,7 +90,9 @@ The cause lies in the database, not in the new session. ``scripts/check_wires.py
           60541 nets with wires, 0 patch shapes
     FAIL  runs a new routing session reads as non-orthogonal: 61030 on 23952 nets (_000005_, _000029_, _000030_ and more)
 
-``extract_parasitics`` in the session rewrote every wire, dropped the patches and left those runs; the failing routing and DRC items of R08 and the DRT-1010 stop follow from it. The R04 trial had extracted its database in its own session too. Trial: repair in a new session on an intact database
+``extract_parasitics`` in the session rewrote every wire, dropped the patches and left those runs; the failing routing and DRC items of R08 and the DRT-1010 stop follow from it. The R04 trial had extracted its database in its own session too.
+
+Trial: repair in a new session on an intact database
 -----------------------------------------------------
 
 The same steps on a copy of R05's final database, whose wires had never been extracted in a session (not a flow step): extraction in a process of its own, setup and hold repair on the extraction (32 cells resized, 37 hold buffers and 7 other buffers added), legalization with the unchanged cells locked, an incremental global route, and a detailed route of the changed nets in the new session. The router took up the database's wires without DRT-1010 and converged in 11 minutes at 8 threads::

@@ -96,3 +96,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - router check 8,368 Metal2 minimum-area and 10 spacing violations, 4 M2.b markers (patches dropped by the in-session extraction)
      - 1.039 (sign-off)
      - r07_r08_frozen_rtl.rst
+   * - R09
+     - aa43829
+     - Route stage with repair rounds on extraction in their own process, GDS, whole sign-off (SIGNOFF PASS)
+     - +0.040 (extracted, sign-off)
+     - 0
+     - +0.003 (fast corner; +0.121 slow)
+     - 0
+     - 0 (router check and DRC decks)
+     - 1.040 (sign-off)
+     - r09_closed_base.rst

@@ -2,16 +2,16 @@ name,figure,value
 dsc,bench_cycles_per_voxel,1.1507
 dsc,bench_cycles_per_voxel_7p5,1.1567
 dsc,bench_envelope_cycles_per_voxel,1.0387
-dsc,cell_area_um2,1.03894e+06
+dsc,cell_area_um2,1.03975e+06
 dsc,core_area_um2,3.17838e+06
 dsc,die_area_um2,3.23963e+06
 dsc,excepted_endpoints,510
 dsc,exceptions,17
-dsc,hold_slack_ns,-0.222735
+dsc,hold_slack_ns,0.003018
 dsc,max_delays_ns,57.8125
 dsc,period_ns,7.8125
-dsc,power_mw,103.694
-dsc,setup_slack_ns,0.170419
+dsc,power_mw,103.374
+dsc,setup_slack_ns,0.039829
 dsc,synth_cells,87327
 dsc,timed_endpoints,31235
-dsc,wire_length_um,2.9879e+06
+dsc,wire_length_um,2.98717e+06

@@ -4,7 +4,7 @@ patience = 2
 design = "design.json"
 
 [vars]
-variant = "eco1"                 # the last ECO round's flow variant
+variant = "eco2"                 # the last ECO round's flow variant
 base = "base"                     # the routed 128 MHz base that the rounds start from
 
 [files]
