@@ -106,3 +106,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks)
      - 1.040 (sign-off)
      - r09_closed_base.rst
+   * - R10
+     - 5eb8e5d
+     - ECO rounds 1 and 2 at 7.5 ns on R09, GDS, whole sign-off of the 133.3 MHz revision (SIGNOFF PASS)
+     - +0.058 at 7.5 ns (extracted, sign-off)
+     - 0
+     - +0.043 (fast corner; +0.177 slow)
+     - 0
+     - 0 (router check and DRC decks)
+     - 1.042 (sign-off)
+     - r10_eco_7p5.rst

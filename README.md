@@ -2,11 +2,11 @@
 
 Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
 
-![Routed block](runs/r09/routed.png)
+![Routed block](runs/r10/routed.png)
 
-The picture is the routed database of run R09 (flow of commit `aa43829`): the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
+The picture is the routed database of the 133.3 MHz revision, run R10 (ECO scripts of commit `5eb8e5d` on R09): the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
 
-**Status: the 128 MHz base is signed off; the 133.3 MHz revision is not.** The whole `signoff run signoff/dsc.toml` judged the routed database of R09 (the frozen RTL, flow of commit `aa43829`) with `SIGNOFF PASS`: all 29 applicable checks pass in both modes at the slow, typical and fast corners, with setup at +0.040 ns and hold at +0.003 ns (fast corner), and with DRC, LVS, the router's check, IR drop and power. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. The ECO round of the 133.3 MHz revision and the hand-off views from it are the open work, listed below and in `signoff/pending`. The figures below come from the runs and commits named in the table.
+**Status: signed off at 128 MHz and at 133.3 MHz.** The whole `signoff run signoff/dsc.toml` judged the routed database of R09 (the frozen RTL, flow of commit `aa43829`) with `SIGNOFF PASS`: all 29 applicable checks pass in both modes at the slow, typical and fast corners, with setup at +0.040 ns and hold at +0.003 ns (fast corner), and with DRC, LVS, the router's check, IR drop and power. Two ECO rounds on that database (R10, scripts of commit `5eb8e5d`) raise the core clock to 133.3 MHz, and `signoff run signoff/dsc_eco.toml` passes on the result (`SIGNOFF PASS`, 30 checks, setup +0.058 ns at 7.5 ns, hold +0.043 ns) with the base's netlist function, pins, outline and clock tree unchanged. The hand-off views come from that database. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`. The figures below come from the runs and commits named in the table.
 
 **RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R09 are routed databases of the frozen RTL.
 
@@ -15,9 +15,9 @@ The picture is the routed database of run R09 (flow of commit `aa43829`): the tw
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup met: +0.040 ns at the slow corner, routed and extracted by sign-off | R09, `aa43829` |
-| Core clock, after ECO | 7.5 ns | round 1 (variant `eco1`): setup +0.057 ns at the slow corner in the flow's extraction; sign-off of `eco1` misses hold by 0.015 ns on one endpoint at the fast corner; round 2 (`eco/round2.tcl`) mends it and runs now | R10, working tree |
+| Core clock, after ECO | 7.5 ns | setup met: +0.058 ns at the slow corner after two ECO rounds (the base read -0.273 ns on 11 endpoints); 83 cells changed (0.13%) | R10, `5eb8e5d` |
 | Fabric clock | 10 ns | met (no setup miss at any corner) | R09, `aa43829` |
-| Hold | no negative slack at every corner | +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes | R09, `aa43829` |
+| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.177, +0.100, +0.043 ns | R09, `aa43829`; R10, `5eb8e5d` |
 | Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses (worst slew 0.448 ns against 0.595 at the slow corner, an SRAM data input) | R09, `aa43829` |
 | Clock-pin slew | 150 ps at the typical corner | 117.6 ps, 0 of 7,096 pins over | R09, `aa43829` |
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | bench, `1ad75c1` |
@@ -44,14 +44,16 @@ Closed:
 - The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
 - The 128 MHz base: the RTL freeze (commit `1ad75c1`) through the flow to GDS with scan chains, the flow's wire capacitance fitted to the sign-off extraction (`scripts/fit_layer_rc.py`, `flow/layer_rc.tcl`), and repair rounds on the extracted block at the end of the routing session, each extraction in a process of its own. `signoff run signoff/dsc.toml` passes on R09 (`SIGNOFF PASS`, 29 checks).
 - The project's own scripts, each shown to fail on a bad input: the scan flush through every chain (`make scan`, `make scan-bad`), the four-state netlist check, the floorplan check, the ECO disturbance check, the routed-wire check (`make wires-check`) and the views check (`make views-check`, `make views-check-bad`). On R09 the scan flush, the floorplan check, the routed-wire check and the feed points pass.
+- The 133.3 MHz revision: ECO round 1 (`eco/round1.tcl`) repairs setup and hold at 7.5 ns on the kept placement and routes it again, and round 2 (`eco/round2.tcl`) mends the one hold endpoint that round 1 left with a delay cell. `signoff run signoff/dsc_eco.toml` passes on round 2, and `scripts/check_eco.py` counts 83 changed cells against the base.
+- The hand-off views (`make views`): GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of round 2, held by `make views-check`.
 
 Open:
-- The 133.3 MHz revision. The base reads -0.273 ns at 7.5 ns (11 endpoints, TNS -1.35 ns, sign-off `--only slack`). ECO round 1 met setup at 7.5 ns, and its sign-off run missed only hold at the fast corner, by 0.015 ns on `interp_a.side_q[3]` (scan input). Round 2 puts a delay cell there and has not been signed off yet.
-- The hand-off views (`make views`) from the last ECO round; the target and its check were tried on R08.
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release. Density was not checked.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - The block is over the planned size (about 45,000 logic cells against 31,000) at the smallest accepted fraction width.
-- Four mutants survive the bench (listed with their reasons in the verification plan), and hold at the fast corner of the base has only 3 ps to spare.
+- Four mutants survive the bench (listed with their reasons in the verification plan).
+- ECO round 1 routes every signal net again: in a new session the resizer stopped on RSZ-0074 when it estimated a changed net from the routed database (run record R10). A metal-only ECO that keeps the base's wires is not possible with this flow yet.
+- The base's hold at the fast corner has 3 ps to spare; the ECO rounds leave 43 ps.
 
 The block is flat, so the flat-timing check across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no project script checks clock slew. Sign-off's own clock check holds it to 150 ps at the typical corner.
 
@@ -66,7 +68,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make cases` | Regenerates the bench's case files from the reference model. |
 | `make model` | The Murphi models of the window ring (about 9 minutes). |
 | `make final` | The flow to GDS, with the repair on extracted parasitics at the end of the routing stage. |
-| `make eco` | The 133.3 MHz ECO rounds on the routed base, each to its own GDS. |
+| `make eco` | The 133.3 MHz ECO rounds on the routed base (`eco/round1.tcl`, `eco/round2.tcl`), each to its own GDS as flow variant `eco1`, `eco2`. |
 | `make scan` | The scan flush through every chain of the routed netlist (`make scan-bad` for its broken copies). |
 | `make signoff` | Everything from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, `signoff run` on the base and the ECO configurations, and the base's slack at 7.5 ns. |
 | `make views` | GDS, LEF, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF and both SDC files of the last ECO round into `build/views/`, then `make views-check` (ports, outline, corner order; `make views-check-bad` fails on a set whose fast view is the slow one). |
