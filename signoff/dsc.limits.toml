@@ -81,3 +81,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_voxel"
 max = 1.3
+
+# Outline at RTL freeze: 53% starting utilization at the floorplan (cells after scan
+# and ties, plus macros, over the core less the keep-out) on a 1.5:1 die gives about
+# 2229 x 1486 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 3320000
