@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench cases model signoff ci picture routed-picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -84,7 +84,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=eco$(1) NUM_CORES=$(NUM_CORES)
 
 define eco_round
-round$(1)_INPUTS := eco/round$(1).tcl flow/route_eco.tcl
+round$(1)_INPUTS := eco/round$(1).tcl eco/procs.tcl flow/route_eco.tcl
 
 $(call ECO_RESULTS,$(1))/6_final.gds: $(call ECO_START,$(1))/6_final.gds $(STAMPS)/round$(1).sha256
 	mkdir -p $(call ECO_RESULTS,$(1))
@@ -109,41 +109,113 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # Hand-off views
-# The views come from the last ECO round at 7.5 ns. Each timing view is written
-# in a session of its own (flow/views.tcl).
-VIEWS_VARIANT ?= $(ECO_LAST)
-VIEWS_PERIOD ?= 7.5
-VIEWS_RESULTS = build/orfs/results/ihp-sg13g2/dsc/$(VIEWS_VARIANT)
-VIEWS_ORFS = CORE_PERIOD=$(VIEWS_PERIOD) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# One set a revision: the base at 128 MHz in build/views/dsc, the last ECO round
+# at 133.3 MHz in build/views/dsc_eco. Each timing view and its clock latencies
+# are written in a session of its own (flow/views.tcl).
+VIEWS_SETS := dsc dsc_eco
+VIEWS_VARIANT_dsc ?= $(FLOW_VARIANT)
+VIEWS_PERIOD_dsc ?= 7.8125
+VIEWS_VARIANT_dsc_eco ?= $(ECO_LAST)
+VIEWS_PERIOD_dsc_eco ?= 7.5
+VIEWS_RESULTS = build/orfs/results/ihp-sg13g2/dsc/$(VIEWS_VARIANT_$(1))
+VIEWS_ORFS = CORE_PERIOD=$(VIEWS_PERIOD_$(1)) VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(VIEWS_VARIANT_$(1)) NUM_CORES=$(NUM_CORES)
+VIEWS_CLOCKS := $(shell sed -n 's/^create_clock -name \([a-z_]*\) .*/\1/p' constraints/dsc_func.sdc)
+VIEWS_OPEN_KEEPOUT := openroad -python -no_splash -exit -threads 1 scripts/open_keepout.py
+.PHONY: views-latency $(addprefix views-,$(VIEWS_SETS))
 
-views: $(VIEWS_RESULTS)/6_final.gds
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+views: $(addprefix views-,$(VIEWS_SETS))
+	$(MAKE) views-latency views-check
+
+$(foreach set,$(VIEWS_SETS),$(eval views-$(set): $(call VIEWS_RESULTS,$(set))/6_final.gds))
+
+# The functional SDC is handed off at the set's own period.
+$(addprefix views-,$(VIEWS_SETS)): views-%:
+	rm -rf $(VIEWS)/$* $(VIEWS)/$*_abstract.lef && mkdir -p $(VIEWS)/$*
 	for corner in slow typ fast; do \
-		$(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
+		$(call VIEWS_ORFS,$*) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
 	done
-	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/dsc.gds
-	cp $(VIEWS_RESULTS)/dsc.lef $(VIEWS_RESULTS)/dsc_slow.lib $(VIEWS_RESULTS)/dsc_typ.lib $(VIEWS_RESULTS)/dsc_fast.lib $(VIEWS)/
-	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/dsc.v
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/dsc.spef
-	cp constraints/dsc_func.sdc $(VIEWS)/dsc_func.sdc
-	cp constraints/dsc_shift.sdc $(VIEWS)/dsc_shift.sdc
-	$(MAKE) views-check
+	cp $(call VIEWS_RESULTS,$*)/6_final.odb $(VIEWS)/$*/dsc.odb
+	$(VIEWS_OPEN_KEEPOUT) --odb $(VIEWS)/$*/dsc.odb --abstract $(VIEWS)/$*_abstract.lef \
+		--keepout $(VIEWS_KEEPOUT) --out $(VIEWS)/$*/dsc.lef
+	cp $(call VIEWS_RESULTS,$*)/6_final.gds $(VIEWS)/$*/dsc.gds
+	cp $(call VIEWS_RESULTS,$*)/6_final.v $(VIEWS)/$*/dsc.v
+	cp $(call VIEWS_RESULTS,$*)/6_final.spef $(VIEWS)/$*/dsc.spef
+	sed 's/^set core_period .*/set core_period $(VIEWS_PERIOD_$*)/' constraints/dsc_func.sdc > $(VIEWS)/$*/dsc_func.sdc
+	grep -qx 'set core_period $(VIEWS_PERIOD_$*)' $(VIEWS)/$*/dsc_func.sdc
+	cp constraints/dsc_shift.sdc $(VIEWS)/$*/dsc_shift.sdc
 
-# Ports, outline and corner order of the views, and the check's failure on a
-# set whose fast view is the slow one
-VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(VIEWS)/dsc.v --lef $(VIEWS)/dsc.lef \
-	--die $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)) \
-	--slow $(VIEWS)/dsc_slow.lib --typ $(VIEWS)/dsc_typ.lib
+# Clock insertion delay of both revisions at every corner
+views-latency:
+	$(PYTHON) scripts/clock_latency.py --clocks $(VIEWS_CLOCKS) --csv $(VIEWS)/dsc_latency.csv \
+		$(foreach set,$(VIEWS_SETS),--revision $(VIEWS_VARIANT_$(set)) $(VIEWS)/$(set))
+
+# Ports, outline, keep-out, pin order and corner order of each set, and the ECO
+# set against the base in ports, pin order and outline. Both sets are judged
+# even when the first fails. A second argument to VIEWS_CHECK replaces the LEF.
+VIEWS_DIE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+
+# The keep-out's north-east corner in um. The die is divided in database units
+# (1000 a micron) as flow/floorplan.tcl divides it, and open_keepout.py holds
+# the result against the database's blockage and obstructions.
+VIEWS_KEEPOUT := $(shell echo $(VIEWS_DIE) | \
+	awk '{x = int($$1 * 1000 + 0.5); y = int($$2 * 1000 + 0.5); printf "%.3f %.3f", int(x / 5) / 1000, int(y / 4) / 1000}')
+VIEWS_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(1)/dsc.v --lef $(or $(2),$(1)/dsc.lef) --pins $(1)/dsc_pins.csv \
+	--die $(VIEWS_DIE) --keepout $(VIEWS_KEEPOUT) --obs-layers $(VIEWS_OBS_LAYERS) \
+	--slow $(1)/dsc_slow.lib --typ $(1)/dsc_typ.lib
+VIEWS_AGAINST_BASE = --base-netlist $(VIEWS)/dsc/dsc.v --base-lef $(VIEWS)/dsc/dsc.lef --base-pins $(1)
 
 views-check:
-	$(VIEWS_CHECK) --fast $(VIEWS)/dsc_fast.lib
+	status=0; \
+	$(call VIEWS_CHECK,$(VIEWS)/dsc) --fast $(VIEWS)/dsc/dsc_fast.lib || status=1; \
+	$(call VIEWS_CHECK,$(VIEWS)/dsc_eco) --fast $(VIEWS)/dsc_eco/dsc_fast.lib \
+		$(call VIEWS_AGAINST_BASE,$(VIEWS)/dsc/dsc_pins.csv) || status=1; \
+	exit $$status
+
+# Failures on a set whose fast view is the slow one, on a base pin-order file
+# with two pins swapped, on a latency file without one clock, on the abstract
+# before the keep-out is opened, on a LEF with a gap in one layer's OBS and a
+# pin in the keep-out, and of open_keepout.py on a LEF already opened and on a
+# keep-out that holds block shapes
+VIEWS_BAD := build/views_bad
 
 views-check-bad:
-	! $(VIEWS_CHECK) --fast $(VIEWS)/dsc_slow.lib > build/views_check_bad.log
-	grep -q "^FAIL .*nominal voltage" build/views_check_bad.log
-	grep -q "^FAIL arc .* out of order" build/views_check_bad.log
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco) --fast $(VIEWS)/dsc_eco/dsc_slow.lib > $(VIEWS_BAD)/corners.log
+	grep -q "^FAIL .*nominal voltage" $(VIEWS_BAD)/corners.log
+	grep -q "^FAIL arc .* out of order" $(VIEWS_BAD)/corners.log
+	sed -e 's/^cmd_data\[0\],/swapped,/' -e 's/^cmd_data\[1\],/cmd_data[0],/' -e 's/^swapped,/cmd_data[1],/' \
+		$(VIEWS)/dsc/dsc_pins.csv > $(VIEWS_BAD)/dsc_pins.csv
+	! cmp -s $(VIEWS)/dsc/dsc_pins.csv $(VIEWS_BAD)/dsc_pins.csv
+	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco) --fast $(VIEWS)/dsc_eco/dsc_fast.lib \
+		$(call VIEWS_AGAINST_BASE,$(VIEWS_BAD)/dsc_pins.csv) > $(VIEWS_BAD)/pins.log
+	grep -q '^FAIL pin order: cmd_data\[0\] ' $(VIEWS_BAD)/pins.log
+	cp $(VIEWS)/dsc_eco/dsc_slow.lib $(VIEWS)/dsc_eco/dsc_typ.lib $(VIEWS)/dsc_eco/dsc_fast.lib \
+		$(VIEWS)/dsc_eco/dsc_latency_*.csv $(VIEWS_BAD)/
+	sed -i '/^axi_clk,/d' $(VIEWS_BAD)/dsc_latency_typ.csv
+	! $(PYTHON) scripts/clock_latency.py --clocks $(VIEWS_CLOCKS) --csv $(VIEWS_BAD)/dsc_latency.csv \
+		--revision $(VIEWS_VARIANT_dsc) $(VIEWS)/dsc --revision bad $(VIEWS_BAD) > $(VIEWS_BAD)/latency.log
+	grep -q '^FAIL bad typ: axi_clk registers missing' $(VIEWS_BAD)/latency.log
+	cp $(VIEWS)/dsc_eco_abstract.lef $(VIEWS_BAD)/dsc_abstract.lef
+	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco,$(VIEWS_BAD)/dsc_abstract.lef) --fast $(VIEWS)/dsc_eco/dsc_fast.lib \
+		> $(VIEWS_BAD)/abstract.log
+	grep -q '^FAIL LEF OBS on Metal1 covers the keep-out' $(VIEWS_BAD)/abstract.log
+	sed -e '/^  OBS/,/^  END/{/LAYER Metal3/{n;d}}' \
+		-e '/^  PIN cmd_data\[0\]$$/,/^  END cmd_data\[0\]$$/s/RECT .*/RECT  0 100 0.72 100.2 ;/' \
+		$(VIEWS)/dsc_eco/dsc.lef > $(VIEWS_BAD)/dsc.lef
+	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco,$(VIEWS_BAD)/dsc.lef) --fast $(VIEWS)/dsc_eco/dsc_fast.lib > $(VIEWS_BAD)/obs.log
+	grep -q '^FAIL LEF OBS on Metal3 leaves .* open' $(VIEWS_BAD)/obs.log
+	grep -q '^FAIL LEF pin cmd_data\[0\] on Metal3 .* lies in the keep-out' $(VIEWS_BAD)/obs.log
+	! $(VIEWS_OPEN_KEEPOUT) --odb $(VIEWS)/dsc_eco/dsc.odb --abstract $(VIEWS)/dsc_eco/dsc.lef \
+		--keepout $(VIEWS_KEEPOUT) --out $(VIEWS_BAD)/reopened.lef > $(VIEWS_BAD)/reopen.log
+	grep -q '^FAIL .*: OBS on Metal1 is .*, not the outline' $(VIEWS_BAD)/reopen.log
+	! $(VIEWS_OPEN_KEEPOUT) --odb $(VIEWS)/dsc_eco/dsc.odb --abstract $(VIEWS_BAD)/dsc_abstract.lef \
+		--keepout 800 500 --out $(VIEWS_BAD)/widened.lef > $(VIEWS_BAD)/widen.log
+	grep -q '^FAIL pin .* lies in the keep-out' $(VIEWS_BAD)/widen.log
+	test ! -e $(VIEWS_BAD)/reopened.lef -a ! -e $(VIEWS_BAD)/widened.lef
 
 picture: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DB=$(RESULTS)/3_place.odb PNG=$(REPORTS)/placement.png SIGNALS=0 \
@@ -185,6 +257,22 @@ cases:
 model:
 	$(MAKE) -C model/murphi
 
+# Logic cells by unit, from the flow's synthesis settings with every instance of
+# the top kept as a module. ORFS prints the settings, and no flow stage runs.
+.PHONY: size-by-unit
+SIZE_DIR := build/size_by_unit
+SIZE_SETTINGS := DESIGN_NAME VERILOG_FILES LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS CLKGATE_MAP_FILE \
+	LATCH_MAP_FILE ABC_AREA ABC_CLOCK_PERIOD_IN_PS ABC_DRIVER_CELL ABC_LOAD_IN_FF TIEHI_CELL_AND_PORT \
+	TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS SCRIPTS_DIR FLOW_HOME SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL \
+	SYNTH_INSBUF SYNTH_GUT SYNTH_MOCK_LARGE_MEMORIES SYNTH_KEEP_MODULES SYNTH_BLACKBOXES SYNTH_RETIME_MODULES \
+	SYNTH_ARGS SYNTH_OPERATIONS_ARGS SYNTH_WRAPPED_OPERATORS SWAP_ARITH_OPERATORS ADDER_MAP_FILE \
+	DFF_LIB_FILE DFF_MAP_FILE VERILOG_DEFINES VERILOG_INCLUDE_DIRS VERILOG_TOP_PARAMS SYNTH_SLANG_ARGS
+
+size-by-unit:
+	rm -rf $(SIZE_DIR) && mkdir -p $(SIZE_DIR)
+	$(ORFS) $(addprefix print-,$(SIZE_SETTINGS)) > $(SIZE_DIR)/flow_settings.txt
+	SETTINGS=$(SIZE_DIR)/flow_settings.txt OUT=$(SIZE_DIR) yosys -q -l $(SIZE_DIR)/yosys.log -c scripts/size_by_unit.tcl
+
 # Four-state netlist check, and its failure on a netlist without resets
 xcheck: $(RESULTS)/1_synth.odb
 	tests/xcheck/run.sh $(RESULTS)/1_2_yosys.v
@@ -206,6 +294,9 @@ wires-check: $(RESULTS)/6_final.gds
 scan: $(RESULTS)/6_final.gds
 	tests/scan/run.sh $(RESULTS)/6_final.v
 
+scan-eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
+	tests/scan/run.sh $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.v
+
 scan-bad: $(RESULTS)/6_final.gds
 	tests/scan/run_bad.sh $(RESULTS)/6_final.v
 
@@ -217,20 +308,73 @@ eco-check:
 eco-check-bad:
 	! $(PYTHON) scripts/check_eco.py --eco tests/cases/eco_bad/report.json --base build/signoff/dsc/report.json
 
+# Macros, power grid and clock tree that each ECO round keeps, and the check's
+# failure on copies of the last round with one of them changed
+.PHONY: eco-frozen-check eco-frozen-check-bad
+FROZEN_CHECK = openroad -python -no_splash -exit -threads 1 scripts/check_frozen_layout.py
+FROZEN_SOURCE = $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.odb
+FROZEN_BAD := build/eco_frozen_bad
+
+eco-frozen-check:
+	status=0; \
+	for round in $(ECO_ROUNDS); do \
+		log=build/orfs/reports/ihp-sg13g2/dsc/eco$$round/frozen_layout.log; \
+		mkdir -p $$(dirname $$log); \
+		START=$(call ECO_RESULTS,$$round)/eco_start.odb FINAL=$(call ECO_RESULTS,$$round)/6_final.odb \
+			$(FROZEN_CHECK) > $$log 2>&1; \
+		result=$$?; \
+		echo "== round $$round ($$log)"; grep -v '^\[' $$log; \
+		[ $$result -eq 0 ] && grep -q '^frozen layout check: 0 failures' $$log || status=1; \
+	done; \
+	exit $$status
+
+# The intact copy and the resized leaf buffer must pass.
+eco-frozen-check-bad:
+	rm -rf $(FROZEN_BAD) && mkdir -p $(FROZEN_BAD)
+	openroad -python -no_splash -exit -threads 1 tests/cases/frozen_bad/make_bad.py $(FROZEN_SOURCE) $(FROZEN_BAD) \
+		> $(FROZEN_BAD)/make_bad.log 2>&1
+	grep -v '^\[' $(FROZEN_BAD)/make_bad.log
+	START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/intact.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/intact.log 2>&1
+	grep -q '^frozen layout check: 0 failures' $(FROZEN_BAD)/intact.log
+	START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/leaf_buffer.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/leaf_buffer.log 2>&1
+	grep -q '^allowed  leaf buffer .* sg13g2_buf_16 at .* -> sg13g2_buf_4 at ' $(FROZEN_BAD)/leaf_buffer.log
+	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/macro_moved.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/macro_moved.log 2>&1
+	grep -q '^FAIL  macros changed: 1 of 8 ' $(FROZEN_BAD)/macro_moved.log
+	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/vdd_via.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/vdd_via.log 2>&1
+	grep -q '^FAIL  VDD special wires changed: 1 removed' $(FROZEN_BAD)/vdd_via.log
+	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/clock_buffer.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/clock_buffer.log 2>&1
+	grep -q '^FAIL  clock-tree cells changed: 1 ' $(FROZEN_BAD)/clock_buffer.log
+	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/clock_wire.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/clock_wire.log 2>&1
+	grep -q '^FAIL  clock wires changed: 1 of ' $(FROZEN_BAD)/clock_wire.log
+	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/missing.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/missing.log 2>&1
+	grep -q '^FAIL  no final database' $(FROZEN_BAD)/missing.log
+
 # Sign-off from a clean checkout
 # Every level is judged even when one fails, and the target fails at the end.
-# The base is also timed at 7.5 ns, where the ECO starts.
+# The base is also timed at 7.5 ns, where the ECO starts, and each ECO round's
+# changes are counted against the round before by the frozen check alone. Both
+# revisions are judged with the release bars, and their figures are recorded
+# into runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release --record
+
 signoff:
 	$(MAKE) cases
 	$(MAKE) final eco
 	status=0; \
-	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad power-sources wires-check views views-check-bad || status=1; \
-	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/dsc || status=1; \
-	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) -j $(NUM_CORES) \
+	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco power-sources wires-check \
+		views views-check-bad || status=1; \
+	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+		--out build/signoff/dsc || status=1; \
+	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
 		--out build/signoff/dsc_eco || status=1; \
 	signoff run signoff/dsc_eco.toml -D variant=$(FLOW_VARIANT) -D base=$(FLOW_VARIANT) --only slack -j $(NUM_CORES) \
 		--out build/signoff/base_7p5 || status=1; \
-	$(MAKE) eco-check eco-check-bad || status=1; \
+	start=$(FLOW_VARIANT); for round in $(ECO_ROUNDS); do \
+		signoff run signoff/dsc_eco.toml -D variant=eco$$round -D base=$$start --only frozen -j $(NUM_CORES) \
+			--out build/signoff/frozen_round$$round || status=1; \
+		start=eco$$round; \
+	done; \
+	$(MAKE) eco-check eco-check-bad eco-frozen-check eco-frozen-check-bad || status=1; \
 	exit $$status
 
 ci:

@@ -419,6 +419,34 @@ While ``core_rst_n`` is low, and until its synchronizer releases, ``cmd_ready`` 
 Hand-off views
 --------------
 
-``make views`` writes the views of the last ECO round into ``build/views/``: the GDS, an abstract LEF with the block's outline, pins and obstructions, a Liberty timing model for each of the slow, typical and fast corners, the routed netlist, its SPEF and the SDC files of both modes. The timing models come from the functional SDC at 7.5 ns with its driving cells taken out, because the model would otherwise count the clock port's driver into every arc, and from the SPEF scaled as sign-off scales it at each corner (capacitance times 1.12 at the slow corner and 0.88 at the fast one). Each model is written in an OpenROAD session that holds only its own corner, since with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The block's clock latency is in the models, so the top's clock tree must allow for it.
+``make views`` writes one set of views for each revision of the block: the base (R09, 128 MHz) into ``build/views/dsc/`` and the last ECO round (R11, 133.3 MHz) into ``build/views/dsc_eco/``. The two sets have the same ports, pin order and outline, so a chip can take either one. Each timing model is written from the functional SDC at its set's own period (7.8125 ns or 7.5 ns) with the driving cells taken out, because the model would otherwise count the clock port's driver into every arc. The SPEF is scaled as sign-off scales it at each corner (capacitance times 1.12 at the slow corner and 0.88 at the fast one). Each model is written in an OpenROAD session that holds only its own corner, since with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dsc.odb``, ``dsc.gds``
+     - routed database and layout
+   * - ``dsc.lef``
+     - abstract with the outline, pins and obstructions, open over the keep-out
+   * - ``dsc_slow.lib``, ``dsc_typ.lib``, ``dsc_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``dsc.v``, ``dsc.spef``
+     - routed netlist and its extraction
+   * - ``dsc_func.sdc``, ``dsc_shift.sdc``
+     - constraints of both modes, the functional one at the set's period
+   * - ``dsc_pins.csv``
+     - pin order
+   * - ``dsc_latency_slow.csv``, ``dsc_latency_typ.csv``, ``dsc_latency_fast.csv``
+     - clock insertion delay at each corner
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline except the keep-out, which is left open for the chip's process monitor and its analog routing. The keep-out runs from the die's south-west corner to 440.64 um east and 367.605 um north (a fifth of the width by a quarter of the height), so on each layer the obstruction is an L of two rectangles: the band above the keep-out across the full width, and the part east of it. No pin, wire or cell of the block lies in the keep-out, and TopMetal2 is not obstructed at all. ``write_abstract_lef -bloat_occupied_layers`` covers the keep-out too, so ``scripts/open_keepout.py`` cuts it out of the written abstract. It refuses to write the LEF if the abstract's obstruction on a layer is not exactly the outline or if a shape of the routed database reaches into the keep-out.
+
+The pin-order file has one line for every signal pin, with its port bit, direction, edge, place along the edge, layer and the position of its centre along the edge in um from the die's south-west corner. The place counts from 1 at the west end of the north and south edges and at the south end of the east and west edges. For example, ``cmd_data[0],input,west,30,Metal3,903.420`` is the 30th pin from the south on the west edge, centred 903.42 um above the die's south edge.
+
+The latency files give, for each clock, the smallest and the largest latency from the clock port to the clock pins of the registers and, apart from them, of the SRAMs. They are read in the functional mode on the same scaled SPEF as the models, without the SDC's 5% derates, so the extremes at each corner are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``make views`` gathers both sets into ``build/views/dsc_latency.csv`` and prints their table, which the integration notes give (Ilmenite-DSC integration notes, section Clock latencies). ``axi_clk`` reaches no SRAM. The chip's clock tree must allow for the register latency, while the SRAM pins are internal to the block and need nothing from the chip.
+
+``make views-check`` holds each set to its own netlist (ports, LEF size and pins, the obstructions around the keep-out, the pin-order file, nominal voltages, and every delay arc growing from the fast to the slow model) and fails if the two sets differ in ports, pin order or outline.
 
 The supply pins are the TopMetal1 straps (VDD and VSS alternating every 50.4 um). The chip's TopMetal2 straps are expected to cross them every 151.2 um, which is where sign-off feeds the static drop analysis.

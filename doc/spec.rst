@@ -36,7 +36,7 @@ Family B is the same with x and y swapped. Since d > 0 and z >= 0, the point alw
 Arithmetic
 ----------
 
-F is the width of every coordinate fraction (the RTL parameter ``F``). It is 6 in this revision. Trial synthesis of the first full RTL (run R01) gave 38,812 cells at F = 6, 42,202 at F = 8 and 46,195 at F = 10 (Yosys with ABC on the slow library, every cell counted), so the smallest accepted width comes nearest the planned 31,000 cells. A 6-bit fraction steps the interpolation weights by 1/64 of a sample pitch. All shifts written >>> are arithmetic, that is floor division by a power of two.
+F is the width of every coordinate fraction (the RTL parameter ``F``). It is 6 in this revision. Trial synthesis of the first full RTL (run R01) gave 38,812 cells at F = 6, 42,202 at F = 8 and 46,195 at F = 10 (Yosys with ABC on the slow library, every cell counted), so the smallest accepted width was chosen as the one nearest the first size estimate (section Size). A 6-bit fraction steps the interpolation weights by 1/64 of a sample pitch. All shifts written >>> are arithmetic, that is floor division by a power of two.
 
 CORDIC
 ~~~~~~
@@ -501,6 +501,105 @@ The setup uncertainty is 3% of the base core period (0.234 ns) for both revision
 
 The core clock budget binds on the SRAM read. Clock to B_DOUT is 5.63 ns at the slow corner, so at 7.5 ns with 0.234 ns of uncertainty about 1.3 ns is left for the wire to the tap register and its setup. The tap registers therefore take B_DOUT with no logic in front of them and are placed in the channel beside the macro pins. The SRAM inputs need about 1.0 ns of hold at the slow corner, so after the clock tree is built the macros' clock pins are moved to a tap of the tree about 0.6 ns ahead of the mean register arrival, which also gives the read path that time.
 
+Size
+----
+
+The size that the fraction width is set against is the synthesized netlist's count of logic cells, with buffers and ties aside. The first estimate put the block at about 31,000 such cells at F = 8 (the units below add up to 29,900). The corrected estimate is about 45,000 logic cells at F = 6. F = 6 is already the smallest accepted width, so the estimate was corrected rather than the design cut down. The function is the one defined above, and no logic was added or left out to meet a size.
+
+Trial synthesis (R01) shows where the first estimate was short. It synthesized the larger units one at a time at F = 8 with Yosys and ABC outside the flow, counting every mapped cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate, F = 8
+     - Measured in R01, F = 8
+     - Corrected estimate, F = 6
+   * - Command interface
+     - 1,500
+     - not synthesized alone
+     - 2,000
+   * - Scan generator
+     - 600
+     - not synthesized alone
+     - 1,800
+   * - CORDICs, both families
+     - 7,000
+     - 5,580
+     - 6,200
+   * - Coordinate scaling, both families
+     - 4,000
+     - 8,600
+     - 9,000
+   * - Lookups and addresses, scheduler and fill
+     - 3,100 (1,600 and 1,500)
+     - 5,310
+     - 8,400
+   * - Read master and crossings
+     - 2,000
+     - not synthesized alone
+     - 3,600
+   * - Windows
+     - 1,400
+     - not synthesized alone
+     - 2,000
+   * - Interpolators, both families
+     - 7,000
+     - 12,600
+     - 11,200
+   * - Blend
+     - 2,500
+     - 1,160
+     - 1,400
+   * - Output
+     - 800
+     - not synthesized alone
+     - 1,200
+   * - Reset synchronizers, front-end clock gates and top level
+     - not estimated
+     - not synthesized alone
+     - under 100
+   * - Whole block
+     - 29,900, stated as about 31,000
+     - 42,202 at F = 8, 38,812 at F = 6 (whole block, every cell)
+     - about 45,000 logic cells
+
+The estimate missed on the multiplies. The coordinate scaling has three multiplies of 17 to 21 by 16 bits per family, and the interpolators have fourteen lerp multiplies per family. Together they came to 21,200 cells against 11,000 planned. The scheduler and lookups were also over, and the CORDICs and the blend under. Each bit of F moves the block by 1,700 to 2,000 cells in R01 rather than the 1,200 first assumed, so even the smallest width could not bring it back to the first estimate.
+
+The corrected estimate comes from the flow's own synthesis at F = 6 in R02 (commit ``ba514ce``): 88,567 cells, of which 43,506 are the buffers that ABC leaves and the floorplan step removes, so about 45,000 logic cells. The flow synthesizes the block flat, so the split by unit comes from a synthesis of the frozen RTL with the flow's settings in which every instance of the top stays a module (``make size-by-unit``). It counts the way sign-off counts logic cells, with buffers, delay cells, ties and macros aside. The units add up to 46,664 logic cells, 2,696 (6.1%) more than the 43,968 of the signed-off flat netlist. Of these, 24 are the two reset synchronizers, the seven front-end clock gates and the top level's own gates. The registers are the same (7,097 against 7,096), so the difference lies in ABC's mapping. Mapping each unit on its own, ABC uses more and stronger gates and far fewer buffers, with 2,929 cells set aside against 43,359 in the flat netlist. The unit figures therefore give each unit's share of the block rather than parts that add up to the flat count. R01's unit figures are at F = 8 and count every cell, so they are not comparable with the flow's logic cells.
+
+Sign-off counts the frozen RTL as below. The synthesis figures are the same in both revisions, because the ECO rounds start from the base's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it counts
+     - R09
+     - R10
+   * - ``synth_cells``
+     - every cell of the flow's synthesized netlist
+     - 87,327
+     - 87,327
+   * - ``logic_cells``
+     - the same netlist with buffers and ties aside
+     - 43,968
+     - 43,968
+   * - ``all_levels_cells``
+     - logic cells over every level (the block is one flat level)
+     - 43,968
+     - 43,968
+   * - ``registers``
+     - flip-flops of the synthesized netlist
+     - 7,096
+     - 7,096
+   * - ``placed_cells``
+     - cells of the routed database, fill, decap and taps aside
+     - 61,545
+     - 61,725
+
+The block is 43,968 logic cells, 2% under the corrected estimate. The placed count adds what the layout inserts: tie cells, the clock tree, and repair, hold and antenna cells. The locked limit gives the size as 62,000 cells, written there as a ceiling at twice the first estimate. Sign-off's size check reads that figure as the planned size and allows 1.5 times it in the synthesized netlist, so it passes R09 and R10 at 43,968 logic cells against at most 93,000.
+
 Floorplan
 ---------
 
@@ -549,4 +648,4 @@ Timing closure
 
 The flow repairs timing at two corners (slow and fast) after the clock tree and after global routing, on estimated parasitics. After global routing it repairs slew, capacitance and hold once more behind the antenna repair, because the flow's own hold buffers and diodes come after its last repair_design. The flow's estimates use the platform's layer parasitics with Metal5's capacitance fitted to the sign-off extraction (``flow/layer_rc.tcl``): the platform gives Metal5 0.086 fF/um, and the routed nets of R05 fit 0.184 fF/um nominal, 0.207 at the slow corner. With the platform's value R07 read -1.861 ns of setup once routed and extracted, and with the fitted one R08, from the same placement and clock tree, read -0.005 ns. The routing session ends with rounds of repair on the extracted block (``flow/drt_repair.tcl``). Each round extracts the block with the kit's OpenRCX rules, with the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off does. The extraction runs in an OpenROAD process of its own on a written copy of the database, because ``extract_parasitics`` drops the router's patch wires from the database that it reads (R08). Setup and hold are repaired on the extracted parasitics, with only the changed nets estimated by the resizer. Slew and capacitance are repaired on global-route parasitics with 50% margins. The ``test_mode`` net, which case analysis holds, is repaired with the case analysis lifted. In the first round, clock leaves whose far sinks see more than 165 ps at the slow corner get a buffer of their own, which kept the clock-pin slew at the typical corner under sign-off's 150 ps in R08 (101.6 ps). Unchanged cells stay locked while the new and resized cells are legalized, and the router then routes only the nets that changed. The repair runs inside the routing session because in a new session the router cannot take up its own wires at the SRAM pins (DRT-1010), and a whole new route moves timing by more than the repair gains (R05). The extraction in its own process, hold repair on the extraction and the first-round-only clock split follow R08 and have not run in a flow yet.
 
-The 133.3 MHz revision is reached by ECO rounds on the routed base (``eco/roundN.tcl``, ``make eco``). Each round reads the previous round's final database with the core period set to 7.5 ns. Round 1 repairs setup and hold on the base's extraction. In a new session the resizer estimates a changed net from its detailed wires, and on R09's base it stopped on RSZ-0074 at its first move, so round 1 removes every signal wire and routes the kept placement again, globally and in detail. The same repair rounds as in the base then follow in the routing session, without splitting clock leaves. ``repair_timing -hold`` leaves a few endpoints in each round, where its estimate reads met and the next extraction does not. Round 2 therefore gives each endpoint that still misses hold on the extraction a delay cell in front of its pin, where setup has 1 ns to spare, and routes only the nets that change. The global router routes only nets without wires, so no resizer estimate is needed there. A round changes only cell sizes and buffers. Netlist function, pins, outline and the clock tree stay as they are, which the ECO's sign-off configuration (``signoff/dsc_eco.toml``) checks against the base database in its ``[frozen]`` table. At most 4% of the base's cells may be added, removed, resized or moved, which ``scripts/check_eco.py`` holds from sign-off's figures. Every round ends in its own GDS and is signed off with its WNS, TNS and changed-cell count.
+The 133.3 MHz revision is reached by ECO rounds on the routed base (``eco/roundN.tcl``, ``make eco``). Each round reads the previous round's final database, sets the core period to 7.5 ns and times the block on its own extraction, made in a process of its own as in the base's route stage. Round 1 repairs setup by sizing. For the worst failing endpoint, every cell on its path is tried in each other drive strength of its family, and the move that gains most at the endpoint is kept if the block loses no total negative slack, gains no slew or capacitance miss, and hold through the cell stays above 0.03 ns. Delay cells and buffers count as one family, so a hold delay cell on a failing path can give way to a buffer where hold allows it. Registers, clock gates and cells on clock nets are not resized. Round 2 puts a delay cell in front of every pin whose hold slack is under 0.02 ns, where setup has 1 ns to spare. Neither round uses the resizer, because in a new session it estimates a changed net from the detailed wires and stopped on RSZ-0074 at its first move on R09. In both rounds the unchanged cells are locked while the new and resized ones are legalized, and only the nets whose pins changed lose their wires and are routed again. The clock tree's upper nets carry a non-default rule, and a new routing session reads about 270 spacing markers against it on their existing wires and reroutes them. The rule is therefore lifted for the router's run and put back afterwards. Where a new route crosses an existing wire, the detailed router still takes up that neighbour (162 signal nets besides the 12 changed ones in round 1 of R11, no clock net). A round changes only cell sizes and buffers. Netlist function, pins, outline and the clock tree stay as they are, which the ECO's sign-off configuration (``signoff/dsc_eco.toml``) checks against the base database in its ``[frozen]`` table, and ``scripts/check_frozen_layout.py`` also holds each round to the macros' places, every VDD and VSS wire and via, the clock-tree cells and the clock nets' wires. At most 4% of the base's cells may be added, removed, resized or moved, which ``scripts/check_eco.py`` holds from sign-off's figures. Every round ends in its own GDS.

@@ -228,4 +228,8 @@ Both message configurations run two volumes of up to two voxels, with a pipeline
 
 The models leave some things out. The message model has one family, so the arbitration between families is not checked, and it keeps no overflow, out-of-field voxel or split at 4 KB. Its crossings and pipeline are shallower than the RTL, it allows one reset a run, and a crossing is cleared in one step, so the reset handshake itself is left to the read-path unit bench and the ``resets`` run. The pipeline model has a single quad, and fills from an abstract queue of chunks with any latency. Neither model computes a probe, so the plane floors are taken as given and the off-axis floor is covered by ``ring_edges`` alone.
 
-The hand-off views (``make views``) are checked by ``scripts/check_views.py`` (``make views-check``). The LEF must have the die's size and a pin for every port bit of the routed netlist, and each Liberty view must have every port with its width, the supply pins and its corner's nominal voltage. Every delay arc common to the three views must grow from the fast to the typical to the slow view, which catches a view written with another corner's delays. ``make views-check-bad`` runs the check with the slow view given as the fast one, where it must fail on the voltage and on the arcs' order.
+The hand-off views (``make views``) come in two sets, the base in ``build/views/dsc`` and the 133.3 MHz revision in ``build/views/dsc_eco``, and ``scripts/check_views.py`` checks each of them (``make views-check``). The LEF must have the die's size and a pin for every port bit of the routed netlist, and the pin-order file must give every port bit with the edge, layer and position of its LEF shape. On each of Metal1 to TopMetal1 the LEF's OBS must cover the outline outside the keep-out, while no OBS or PIN shape may reach into the keep-out and no other layer may be obstructed. The keep-out is computed from the die in the Makefile, as the floorplan computes it, and the same figures are given to ``scripts/open_keepout.py``, which holds them against the database's blockage and obstructions. Each Liberty view must have every port with its width, the supply pins and its corner's nominal voltage, and every delay arc common to the three views must grow from the fast to the typical to the slow view, which catches a view written with another corner's delays. The ECO set must have the base's ports, pin order and outline. ``scripts/clock_latency.py`` fails if a latency file lacks a clock or a kind of sink, or if the latencies do not span the model's clock tree path arcs.
+
+``make views-check-bad`` must see each of these fail: the slow view given as the fast one (on the voltage and on the arcs' order), a base pin-order file with two pins swapped, a latency file without ``axi_clk``, the abstract as ``write_abstract_lef`` writes it (OBS over the keep-out), and a LEF with the north part of one layer's OBS taken out and a pin moved into the keep-out. ``scripts/open_keepout.py`` must refuse an abstract whose keep-out is already open, and a keep-out widened to 800 x 500 um, which holds pins of the block.
+
+Each ECO round must keep what the 133.3 MHz revision freezes beyond sign-off's frozen check. ``scripts/check_frozen_layout.py`` compares a round's start and final databases (``make eco-frozen-check``) and fails unless every macro keeps its name, master, place, orientation and status, every VDD and VSS special wire, via and pin shape is unchanged, every clock-tree cell keeps its master and place and every clock net its pins, and every clock net keeps its routed wire. A leaf buffer of the tree may change its drive strength and place, and its nets' wires are then left out. Missing nets, macros or clock nets count as failures. ``make eco-frozen-check-bad`` builds copies of the last round's database with one SRAM moved by a site, one VDD via deleted, a non-leaf clock buffer resized and one clock net's wire removed, and requires each to fail with its own line, while an intact copy and a copy with a resized leaf buffer must pass. Both rounds of R11 pass, with 0 of 2,097 clock wires changed. R10's rounds failed it on the clock wires (1,275 and 98 nets).

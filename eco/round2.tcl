@@ -1,38 +1,29 @@
-# ECO round 2 of the 133.3 MHz revision: hold mending at the endpoints that round 1 left
+# ECO round 2 of the 133.3 MHz revision: hold mending after round 1
 #
-# repair_timing -hold leaves a few endpoints in each round, where its estimate of
-# the nets it changed reads met and the next extraction does not. Each endpoint
-# that misses hold on the extraction here gets a delay cell in front of its pin,
-# if setup there has room for it. Only the nets that change are routed again.
-# The global router routes just the nets without wires, so the resizer's
-# estimates, which stopped on RSZ-0074 in a new session, are not needed.
+# Each endpoint whose hold slack on the extraction is under a small margin gets
+# a delay cell in front of its pin, if setup there has room for it. Only the
+# nets that change are routed again. The resizer is not used, because in a new
+# session it builds its estimate of a changed net from the routed wires and
+# stopped on RSZ-0074 (a route that reached 1 of 2 pins, R09).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/route_eco.tcl
-load_design eco_start.odb eco_start.sdc
+source [file join [file dirname [info script]] procs.tcl]
+eco::start "round 1 at 7.5 ns"
 
-set ::env(CORE_PERIOD) 7.5
-set ::clock_tree_built 1
-read_sdc $::env(DSC_SDC)
-set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-eco::extract $::env(RESULTS_DIR)/eco_start.spef
-eco::report "round 1 at 7.5 ns"
-
-remove_fillers
-eco::snapshot
-
-# Endpoints that miss hold at any corner
+# Endpoints short of the hold margin at any corner
+# The margin covers the change that rerouting a mended net brings to the next
+# extraction.
+set hold_margin 0.02
 set endpoints [dict create]
-foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
   if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
     dict set endpoints $pin $slack
   }
 }
-puts "hold endpoints to mend: [dict size $endpoints]"
+puts "hold endpoints under [format %.3f $hold_margin] ns: [dict size $endpoints]"
 
 # Delay cells
 # A cell goes in only where setup keeps 1 ns, well above the cell's slow delay.
@@ -57,24 +48,9 @@ puts "delay cells inserted: $mended"
 global_connect
 eco::legalize
 
-# Routing of the changed nets
-eco::destroy_changed_wires
-source $::env(FLOW_DIR)/fastroute.tcl
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco2_drc.rpt -verbose 1]
-log_cmd detailed_route {*}$route_arguments
-set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
-  repair_antennas
-  log_cmd detailed_route {*}$route_arguments
-  incr antenna_round
-}
+# Routing
+eco::route_changed $::env(REPORTS_DIR)/eco2_drc.rpt
 eco::extract $::env(RESULTS_DIR)/eco2.spef
 eco::report "after hold mending"
 
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco::finish

@@ -116,3 +116,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks)
      - 1.042 (sign-off)
      - r10_eco_7p5.rst
+   * - R11
+     - this release's ECO scripts on R09
+     - ECO rounds 1 (sizing) and 2 (hold delay cell) at 7.5 ns on R09, routing only the changed nets, GDS, whole sign-off of the 133.3 MHz revision (SIGNOFF PASS)
+     - +0.130 at 7.5 ns (extracted, sign-off)
+     - 0
+     - +0.041 (fast corner; +0.173 slow)
+     - 0
+     - 0 (router check and DRC decks)
+     - 1.040 (sign-off)
+     - r11_eco_kept_wires.rst

@@ -1,0 +1,578 @@
+Ilmenite-DSC integration notes
+==============================
+
+The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, and each names its run.
+
+Revisions
+---------
+
+There are two revisions of the same block. The base closes at 128 MHz (R09). The 133.3 MHz revision (R11) was made by two timing-ECO rounds on R09's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base, R09
+     - 133.3 MHz revision, R11
+   * - ``core_clk`` period
+     - 7.8125 ns (128 MHz)
+     - 7.5 ns (133.3 MHz)
+   * - ``axi_clk`` period
+     - 10 ns
+     - 10 ns
+   * - Made by
+     - the frozen RTL (commit ``1ad75c1``) through the flow of commit ``aa43829``
+     - ECO rounds 1 and 2 (sizing, then one hold delay cell) on R09
+   * - Setup, slow corner
+     - +0.040 ns
+     - +0.130 ns at 7.5 ns, +0.357 ns at 7.8125 ns
+   * - Hold, slow and fast corners
+     - +0.121 ns, +0.003 ns
+     - +0.173 ns, +0.041 ns
+   * - Placed cells, cell area
+     - 61,545, 1.040 mm2
+     - 61,546, 1.040 mm2
+   * - Sign-off
+     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 30 checks
+
+The ECO rounds changed only cell sizes and one delay cell. Against the base, 11 of 61,545 cells changed: round 1 resized six buffers and hold delay cells on the failing paths (four of them moved when legalized), and round 2 added one ``sg13g2_dlygate4sd1_1`` for hold. The pins, the outline, the netlist function and the clock-tree structure are unchanged, which sign-off's frozen check holds against R09, and the project's own check holds each round to the macros' places, every supply wire and via, the clock-tree cells and every clock net's wire. Only the nets of the changed cells and the neighbours that the router took up were routed again, 177 of 60,622 nets and no clock net. What differs for the chip is the period and the port budgets that scale with it (section Port budgets).
+
+R11 meets both periods, so the 133.3 MHz revision can also serve a chip at 128 MHz. ``make views`` writes one set of views for each revision, the base into ``build/views/dsc`` and the 133.3 MHz revision into ``build/views/dsc_eco``, with the same file names in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - ``dsc.odb``, ``dsc.gds``
+     - database and layout of the revision
+   * - ``dsc.lef``
+     - abstract with outline, pins and obstructions, the keep-out left open
+   * - ``dsc_slow.lib``, ``dsc_typ.lib``, ``dsc_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C, each written in a session of its own at the revision's period, from the functional SDC without driving cells
+   * - ``dsc.v``, ``dsc.spef``
+     - routed netlist and its extraction
+   * - ``dsc_func.sdc``, ``dsc_shift.sdc``
+     - the block's constraints of both modes, the functional one at the revision's period
+   * - ``dsc_pins.csv``
+     - every signal pin with its direction, edge, order along the edge, layer and position
+   * - ``dsc_latency_slow.csv`` and the typical and fast ones
+     - clock latencies to registers and SRAM clock pins (section Clock latencies)
+
+``make views-check`` fails if the two sets differ in ports, pin order or outline.
+
+Outline and keep-out
+--------------------
+
+The die is 2203.2 x 1470.42 um with its origin at the south-west corner, and every position below is in um from that corner. The core runs from (9.6, 7.56) to (2193.6, 1462.86), which is 2184.0 x 1455.3 um.
+
+The keep-out takes the south-west corner from (0, 0) to (440.64, 367.605), a fifth of the die's width by a quarter of its height. It is left to the process monitor and its analog routing. It holds no cells, no rows and no power grid, and it has a placement blockage and routing obstructions on Metal1 to TopMetal1 in the database. TopMetal2 is not obstructed there. The abstract LEF of the views obstructs Metal1 to TopMetal1 over the rest of the outline but not over the keep-out, so the chip can place the monitor and route there on every layer.
+
+The eight SRAMs (702.83 x 136.97 um each) stand in two stacks of four in the north-east, from (727.94, 489.98) to (2193.6, 1462.86). Over the whole block the chip can route only on TopMetal2.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um rectangle on the die edge, on Metal2 on the north and south edges and on Metal3 on the west and east edges. The flow placed the pins inside the regions of the specification (Ilmenite-DSC specification, section Floorplan), so within a group the bits are not in numerical order. The tables give the order along each edge and the span of pin centres. The order was read from R09's routed database and is the same in R11's (the pin-order files of both view sets are equal). Neighbouring pins stand at least 0.96 um apart on the north and south edges and 0.84 um on the west and east edges.
+
+North edge, west to east (Metal2). The read-port pins are interleaved in one run from 489.12 to 594.72 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits, west to east
+     - Span (um)
+   * - ``m_axi_araddr``
+     - out
+     - 0, 6, 27, 9, 5, 2, 26, 21, 18, 14, 10, 12, 3, 24, 19, 16, 13, 20, 25, 29, 4, 28, 22, 17, 11, 7, 31, 15, 8, 30, 23, 1
+     - 489.12 to 589.92
+   * - ``m_axi_rready``
+     - out
+     -
+     - 490.08
+   * - ``m_axi_rdata``
+     - in
+     - 25, 5, 23, 14, 7, 56, 46, 12, 47, 50, 61, 58, 54, 41, 45, 43, 3, 36, 32, 2, 27, 24, 21, 19, 16, 13, 10, 6, 51, 55, 39, 17, 33, 28, 9, 22, 63, 11, 52, 49, 15, 8, 38, 34, 30, 29, 0, 1, 18, 31, 62, 37, 53, 26, 60, 59, 48, 57, 42, 35, 40, 20, 4, 44
+     - 491.04 to 594.72
+   * - ``m_axi_arlen``
+     - out
+     - 3, 4, 5, 2, 0, 6, 7, 1
+     - 494.88 to 579.36
+   * - ``m_axi_arready``
+     - in
+     -
+     - 501.60
+   * - ``m_axi_rresp``
+     - in
+     - 1, 0
+     - 542.88 to 585.12
+   * - ``m_axi_arvalid``
+     - out
+     -
+     - 566.88
+   * - ``m_axi_rvalid``
+     - in
+     -
+     - 572.64
+   * - ``m_axi_rlast``
+     - in
+     -
+     - 581.28
+   * - ``axi_clk``
+     - in
+     -
+     - 637.92
+   * - ``axi_rst_n``
+     - in
+     -
+     - 638.88
+
+West edge, south to north (Metal3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits, south to north
+     - Span (um)
+   * - ``cmd_data``
+     - in
+     - 24, 25, 27, 26, 28, 31, 30, 13, 15, 14, 7, 6, 29, 5
+     - 515.34 to 799.26
+   * - ``cmd_error``
+     - out
+     -
+     - 804.30
+   * - ``cmd_data``
+     - in
+     - 21, 22, 23, 20, 9, 8, 4, 19
+     - 805.98 to 831.18
+   * - ``cmd_valid``
+     - in
+     -
+     - 832.02
+   * - ``cmd_ready``
+     - out
+     -
+     - 832.86
+   * - ``cmd_data``
+     - in
+     - 16, 18, 17, 2, 0, 11, 10, 3, 12, 1
+     - 842.10 to 915.18
+
+East edge, south to north (Metal3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits, south to north
+     - Span (um)
+   * - ``vox_tdata``
+     - out
+     - 0, 11, 10, 12, 5, 6, 7, 8, 3, 4, 9
+     - 91.98 to 100.38
+   * - ``vox_tuser``
+     - out
+     -
+     - 101.22
+   * - ``vox_tdata``
+     - out
+     - 2
+     - 102.90
+   * - ``vox_tlast``
+     - out
+     -
+     - 103.74
+   * - ``vox_tdata``
+     - out
+     - 14, 15, 13, 1
+     - 108.78 to 125.58
+   * - ``vox_tvalid``
+     - out
+     -
+     - 128.94
+   * - ``vox_tready``
+     - in
+     -
+     - 129.78
+
+South edge, west to east (Metal2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits, west to east
+     - Span (um)
+   * - ``scan_out``
+     - out
+     - 0
+     - 529.44
+   * - ``scan_in``
+     - in
+     - 1, 0
+     - 530.40 to 531.36
+   * - ``core_clk``
+     - in
+     -
+     - 532.32
+   * - ``scan_en``
+     - in
+     -
+     - 533.28
+   * - ``scan_out``
+     - out
+     - 1
+     - 534.24
+   * - ``test_mode``
+     - in
+     -
+     - 535.20
+   * - ``scan_in``
+     - in
+     - 2
+     - 599.52
+   * - ``scan_out``
+     - out
+     - 2
+     - 659.04
+   * - ``scan_in``
+     - in
+     - 3
+     - 690.72
+   * - ``scan_out``
+     - out
+     - 3
+     - 826.08
+   * - ``core_rst_n``
+     - in
+     -
+     - 873.12
+   * - ``scan_out``
+     - out
+     - 7, 6, 5, 4
+     - 874.08 to 876.96
+   * - ``scan_in``
+     - in
+     - 7, 6, 5, 4
+     - 877.92 to 880.80
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS at 1.2 V nominal, and its pins are the vertical TopMetal1 straps of its grid (``flow/pdn.tcl``), 4 um wide. VDD and VSS alternate every 50.4 um. Straps that lie over the keep-out's width start at y = 369.245, just above it. Three short VDD segments stand in the 60 um gap between the two columns of SRAMs and are pins as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre x (um)
+     - Extent in y (um)
+   * - VDD
+     - 21
+     - 85.2 + 100.8 k, k = 0 to 20 (85.2 to 2101.2)
+     - 7.34 to 1463.08 or 1463.49, from 369.245 for the four west of 440.64
+   * - VDD
+     - 3 segments
+     - 1460.66
+     - 464.31 to 647.01, 812.07 to 1138.41, 1303.47 to 1463.49
+   * - VSS
+     - 22
+     - 34.8 + 100.8 k, k = 0 to 21 (34.8 to 2151.6)
+     - 6.93 to 1463.08, from 369.245 for the five west of 440.64
+
+The chip's TopMetal2 straps must run east to west across these pins and connect to them at the lines that sign-off feeds. The lines lie every 151.2 um, starting 75.6 um above the core's south edge:
+
+    y = 83.16 + 151.2 k,  k = 0 to 9  (83.16, 234.36, 385.56, ..., 1443.96)
+
+The lines at 83.16 and 234.36 cross the keep-out, where there is no strap to feed. Sign-off feeds every crossing of a line with a pin of each net, 206 points on VDD and 210 on VSS (``flow/power_sources.tcl`` derives them from the routed database). Each line is fed on both nets, so the chip needs a VDD strap and a VSS strap at every line, side by side. The kit's layout rules (SG13G2 Layout Rules, section 5.25 TopMetal2) set the spacing of such a pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Description
+     - Value
+   * - TM2.bR
+     - Minimum space of TopMetal2 lines if at least one line is wider than 5.0 um and the parallel run is more than 50.0 um (not checked within IND regions)
+     - 5.00 um
+   * - TM2.b
+     - Minimum TopMetal2 space or notch
+     - 2.00 um
+
+A strap pair runs in parallel across the whole block, far more than 50 um, so straps wider than 5.0 um must stand at least 5.00 um apart. TM2.bR is one of the kit's main rules, but the block has no TopMetal2, so the rule only comes into play in the chip's own DRC.
+
+The block's own share of the static drop, from the feed points to the cells, is well inside the specification's 3% on each rail. Sign-off computes it at the typical corner with ideal supplies at the feed points and the workload's power at 7.8125 ns (103.4 mW in both revisions). The drop at 7.5 ns was not computed. Whatever the chip's grid drops on the way to the feed points comes on top, and a sparser TopMetal2 pattern than the one above must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - R09
+     - R11
+     - Worst place (um)
+   * - VDD
+     - 1.81 mV (0.15%)
+     - 1.81 mV (0.15%)
+     - (952.5, 1138.1)
+   * - VSS
+     - 2.02 mV (0.17%)
+     - 2.02 mV (0.17%)
+     - (715.4, 891.9)
+
+Clock latencies
+---------------
+
+Each clock port drives a tree of its own inside the block, so a clock edge at the port reaches the block's registers some time later. That latency is in the Liberty views, and the chip's clock tree must balance the block's clock ports against the chip registers at the other end of each interface, so that the port budgets below hold at the top. The SRAM clock pins hang on an earlier tap of the tree than the registers (Ilmenite-DSC specification, section Clocks), which is internal to the block and needs nothing from the chip. The table gives each clock's latency at each corner from the views build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Corner
+     - Pins
+     - R09 min / max (ns)
+     - R11 min / max (ns)
+   * - ``core_clk``
+     - registers
+     - slow
+     - 6,488
+     - 2.213 / 2.905
+     - 2.213 / 2.903
+   * - ``core_clk``
+     - registers
+     - typical
+     - 6,488
+     - 1.456 / 1.900
+     - 1.456 / 1.899
+   * - ``core_clk``
+     - registers
+     - fast
+     - 6,488
+     - 1.032 / 1.353
+     - 1.032 / 1.351
+   * - ``core_clk``
+     - SRAM clock pins
+     - slow
+     - 16
+     - 1.802 / 2.233
+     - 1.802 / 2.232
+   * - ``core_clk``
+     - SRAM clock pins
+     - typical
+     - 16
+     - 1.181 / 1.479
+     - 1.181 / 1.478
+   * - ``core_clk``
+     - SRAM clock pins
+     - fast
+     - 16
+     - 0.843 / 1.067
+     - 0.842 / 1.066
+   * - ``axi_clk``
+     - registers
+     - slow
+     - 608
+     - 0.607 / 0.635
+     - 0.607 / 0.635
+   * - ``axi_clk``
+     - registers
+     - typical
+     - 608
+     - 0.388 / 0.415
+     - 0.388 / 0.415
+   * - ``axi_clk``
+     - registers
+     - fast
+     - 608
+     - 0.267 / 0.294
+     - 0.267 / 0.295
+
+The latencies are nominal, from the port to the clock pin with the views' scaled extraction and no derate, and equal the Liberty views' clock tree path arcs. ``axi_clk`` reaches no SRAM. They come from ``make views`` on R09 and R11 (``scripts/clock_latency.py``, which also writes ``build/views/dsc_latency.csv``). Because the ECO rounds kept every clock wire, the two revisions differ by 2 ps at most.
+
+Port budgets
+------------
+
+The budgets below are the block's constraints (``constraints/dsc_func.sdc``) and the limits that sign-off holds them to. Input and output delays count from the mean clock arrival at the block's own registers, not from the clock port. The budgets therefore assume that the chip's registers at the other end see the clock edge when the block's registers do, so the chip's tree must reach the block's clock port earlier by the block's latency, or the difference comes out of the budget. Every input is driven by ``sg13g2_buf_4`` and every minimum delay is 0 ns, which is what hold is checked against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input and output delay
+     - R09
+     - R11
+     - Output load
+   * - Command link
+     - ``cmd_valid``, ``cmd_data``, ``cmd_ready``, ``cmd_error``
+     - ``core_clk``
+     - 45% of the period
+     - 3.516 ns
+     - 3.375 ns
+     - 20 fF
+   * - Voxel stream
+     - ``vox_tready``, ``vox_tdata``, ``vox_tvalid``, ``vox_tlast``, ``vox_tuser``
+     - ``core_clk``
+     - 40% of the period
+     - 3.125 ns
+     - 3.0 ns
+     - 10 fF
+   * - Read port
+     - ``m_axi_*``
+     - ``axi_clk``
+     - 5.0 ns (50% of 10 ns)
+     - 5.0 ns
+     - 5.0 ns
+     - 15 fF
+   * - Core reset and test ports
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 40% of the period
+     - 3.125 ns
+     - 3.0 ns
+     - 10 fF
+   * - Fabric reset and chain 7
+     - ``axi_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 40% of the period
+     - 4.0 ns
+     - 4.0 ns
+     - 10 fF
+
+The setup uncertainty is 0.234 ns on ``core_clk`` in both revisions and 0.3 ns on ``axi_clk``, and the hold uncertainty is 50 ps. In shift mode (``constraints/dsc_shift.sdc``) both clocks run at 40 ns and every port has 40% of it, 16 ns.
+
+Some ports carry exceptions that the chip should keep. Both resets are asynchronous. In functional mode they reach only the reset synchronizers, and their paths are bounded to one period of their own clock, with clock latency ignored and no removal check. ``test_mode`` and ``scan_en`` are held low in functional mode and high in shift mode, so they are static in each mode. Inside the block every path between the two clocks is bounded to one core period without clock latency.
+
+Reset sequence
+--------------
+
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer in their own domain. Both clocks must run whenever a reset is asserted, and each reset must be held low for at least 16 cycles of each running clock. At power-up both resets must be low together, because the flops of the clock-domain crossings are reset only while both are asserted (Ilmenite-DSC specification, section Flushing the crossings). After that either reset can be asserted alone, with no minimum time between resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Bound
+     - R09, 128 MHz
+     - R11, 133.3 MHz
+   * - Reset held low, functional clocks
+     - 16 cycles of each clock
+     - 160 ns
+     - 160 ns
+   * - Reset held low before a scan shift, 25 MHz clocks
+     - 16 cycles of each clock
+     - 640 ns
+     - 640 ns
+   * - Core reset released to both sides running
+     - 10 T_c + 4 T_f
+     - 118.1 ns
+     - 115 ns
+   * - Fabric reset released to both sides running
+     - 10 T_f + 9 T_c
+     - 170.3 ns
+     - 167.5 ns
+
+T_c and T_f are the core and fabric periods, and the release times include the port's synchronizer. While ``core_rst_n`` is low and until its synchronizer releases, ``cmd_ready`` and ``vox_tvalid`` are low, and while ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. A command word offered in the first cycle after the core synchronizer releases is accepted at the next rising edge. A START after a core reset waits until the read port has drained the bursts issued before the reset, so the sequencer can send it at once and the block holds ``cmd_ready`` low until then.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``axi_clk``, so the tester must clock both ports. The tester shifts at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` high and both resets held high. ``test_mode`` opens every clock gate and bypasses the reset synchronizers, so in test mode the reset ports act directly on the registers. In functional mode ``test_mode`` and ``scan_en`` must be tied or driven low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+   * - 0
+     - ``core_clk``
+     - 926
+     - 531.36
+     - 529.44
+   * - 1
+     - ``core_clk``
+     - 927
+     - 530.40
+     - 534.24
+   * - 2
+     - ``core_clk``
+     - 927
+     - 599.52
+     - 659.04
+   * - 3
+     - ``core_clk``
+     - 927
+     - 690.72
+     - 826.08
+   * - 4
+     - ``core_clk``
+     - 927
+     - 880.80
+     - 876.96
+   * - 5
+     - ``core_clk``
+     - 927
+     - 879.84
+     - 876.00
+   * - 6
+     - ``core_clk``
+     - 927
+     - 878.88
+     - 875.04
+   * - 7
+     - ``axi_clk``
+     - 608
+     - 877.92
+     - 874.08
+
+The 7,096 scan flops are every flop of the block. The chain lengths come from the scan flush of R09's routed netlist (``make scan``, which passed on every chain), and the scan flush of R11's round 2 netlist passes with the same lengths. No chain ends on a synchronizer's first stage. Sign-off times the shift mode, with hold at +0.003 ns on R09 and +0.041 ns on R11 at the fast corner. No capture mode is timed and the block comes with no test patterns.
+
+SRAMs
+-----
+
+Each window bank is one ``RM_IHPSG13_2P_256x32_c2_bm_bist``, wrapped in ``rtl/dsc_sram.sv``, with port A for writes and port B for reads. The wrapper ties every BIST input inactive and the delay inputs high, as the kit's datasheet for the macro requires (``*_DLY`` must always be tied to 1). None of these pins reaches a block port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Tied to
+   * - ``A_BIST_EN``, ``B_BIST_EN``, and the other ``*_BIST_*`` inputs of both ports
+     - 0
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_BM``, ``B_BM``
+     - all ones
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``
+     - 0
+   * - ``A_DOUT``
+     - unconnected
+
+The macros therefore cannot be tested through their BIST ports from the chip, and scan does not reach their arrays. No memory test of the window banks comes with the block.
+
+Left to the chip
+----------------
+
+The block's GDS holds filler cells but no metal fill, and sign-off did not check density. The chip's fill and density checks must cover the block, including TopMetal2, which is empty over it.
+
+Sign-off ran the kit's main, back-end and well DRC decks with no marker on R09 and R11, but not the extra rule groups. They are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). The SRAMs are black boxes to the block's DRC and LVS. The chip's own full DRC therefore has to take in the extra rules and the inside of the macros.
+
+
+Open items
+----------
+
+The voxel format, ``vox_tdata = {coherence[3:0], amplitude[11:0]}``, is defined by the specification (Ilmenite-DSC specification, section Blend) but still has to be confirmed by the renderer's owner. It stays on the sign-off pending list until then.

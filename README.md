@@ -2,37 +2,45 @@
 
 Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
 
-![Routed block](runs/r10/routed.png)
+![Routed block](runs/r11/routed.png)
 
-The picture is the routed database of the 133.3 MHz revision, run R10 (ECO scripts of commit `5eb8e5d` on R09): the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
+The picture is the routed database of the 133.3 MHz revision, run R11: the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
 
-**Status: signed off at 128 MHz and at 133.3 MHz.** The whole `signoff run signoff/dsc.toml` judged the routed database of R09 (the frozen RTL, flow of commit `aa43829`) with `SIGNOFF PASS`: all 29 applicable checks pass in both modes at the slow, typical and fast corners, with setup at +0.040 ns and hold at +0.003 ns (fast corner), and with DRC, LVS, the router's check, IR drop and power. Two ECO rounds on that database (R10, scripts of commit `5eb8e5d`) raise the core clock to 133.3 MHz, and `signoff run signoff/dsc_eco.toml` passes on the result (`SIGNOFF PASS`, 30 checks, setup +0.058 ns at 7.5 ns, hold +0.043 ns) with the base's netlist function, pins, outline and clock tree unchanged. The hand-off views come from that database. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`. The figures below come from the runs and commits named in the table.
+**Release 1.0: prepared, release run not yet made.** Release 1.0 consists of two revisions of the block, built from the frozen RTL by `make signoff` from a clean checkout:
 
-**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R09 are routed databases of the frozen RTL.
+- the 128 MHz base (`signoff/dsc.toml`), the flow to GDS (`make final`), signed off as R09;
+- the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize six cells and add one hold delay cell, keeping the base's pins, outline, function, macros, power grid, clock tree and clock wiring, signed off as R11.
+
+`make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. The figures below come from R09 (base, flow of commit `aa43829`) and R11 (ECO scripts of this release's commit, on R09). The release run, `make signoff` in one go from a clean checkout with an empty build folder and `signoff run --release` on both configurations, has not been made yet, so neither revision is signed off as release 1.0. A clean rebuild of the base alone (commit `a391c72`, 8 threads, 2 h 13 min) gave `SIGNOFF PASS` on `signoff/dsc.toml` with setup +0.179 ns and hold +0.0003 ns, against R09's +0.040 and +0.003 ns: the repair rounds after routing do not repeat exactly (run record R11).
+
+**Status: signed off at 128 MHz and at 133.3 MHz.** `signoff run signoff/dsc.toml` judged R09 with `SIGNOFF PASS` (29 checks, setup +0.040 ns, hold +0.003 ns at the fast corner, DRC, LVS, router check, IR drop and power). `signoff run signoff/dsc_eco.toml` judged R11 with `SIGNOFF PASS` (30 checks, setup +0.130 ns at 7.5 ns, hold +0.041 ns), with 11 of 61,545 cells changed and 177 nets routed again. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`.
+
+**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R11 are databases of the frozen RTL.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup met: +0.040 ns at the slow corner, routed and extracted by sign-off | R09, `aa43829` |
-| Core clock, after ECO | 7.5 ns | setup met: +0.058 ns at the slow corner after two ECO rounds (the base read -0.273 ns on 11 endpoints); 83 cells changed (0.13%) | R10, `5eb8e5d` |
+| Core clock, after ECO | 7.5 ns | setup met: +0.130 ns at the slow corner after two ECO rounds (the base read -0.273 ns on 11 endpoints, TNS -1.351 ns); 11 cells changed (0.02%), 177 nets routed again, no clock wire changed | R11 |
 | Fabric clock | 10 ns | met (no setup miss at any corner) | R09, `aa43829` |
-| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.177, +0.100, +0.043 ns | R09, `aa43829`; R10, `5eb8e5d` |
+| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.173, +0.105, +0.041 ns | R09, `aa43829`; R11 |
 | Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses (worst slew 0.448 ns against 0.595 at the slow corner, an SRAM data input) | R09, `aa43829` |
-| Clock-pin slew | 150 ps at the typical corner | 117.6 ps, 0 of 7,096 pins over | R09, `aa43829` |
+| Clock-pin slew | 150 ps at the typical corner | 117.6 ps in both revisions, 0 of 7,096 pins over | R09, `aa43829`; R11 |
+| Clock latency | reported for the chip's tree | `core_clk` 2.213 to 2.905 ns to registers at the slow corner, `axi_clk` 0.607 to 0.635 ns; both revisions within 2 ps (integration notes, section Clock latencies) | R09, R11 |
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | bench, `1ad75c1` |
-| Size | about 31,000 cells | about 45,000 logic cells after ORFS synthesis at F = 6 (sign-off's size check passes) | R02, R03 |
+| Size | planned about 45,000 logic cells at F = 6 (first estimate 31,000, corrected from R01 in the specification, section Size) | 43,968 logic cells (sign-off's count of the synthesized netlist); 46,664 as the sum of units synthesized one by one (`make size-by-unit`) | R09, `aa43829` |
 | Routing, antennas | no violation | 0 router violations, 0 opens and shorts, antennas clean | R09, `aa43829` |
 | DRC, LVS | the kit's decks, no waiver | DRC clean (main, back-end and well decks; extra rule groups left out, as at a release); LVS clean | R09, `aa43829` |
 | Global routing | no overflow | 0 | R09, `aa43829` |
 | Static IR drop | 3% per rail | 0.15% on VDD, 0.17% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R09, `aa43829` |
 | Power | reported | 103.4 mW on the workload at the typical corner | R09, `aa43829` |
 | Utilization at the floorplan | 53% | 54.0% (cells 0.864 mm2, macros 0.770 mm2, core less keep-out 3.023 mm2) | R09, `aa43829` |
-| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west | 2203.2 x 1470.4 um, keep-out 440.6 x 367.6 um | R02b, `cad4f1f` |
+| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west; die at most 3,320,000 um2 | 2203.2 x 1470.4 um (3,239,630 um2), keep-out 440.6 x 367.6 um, left open in the views' LEF | R09, `aa43829` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R09, `aa43829` |
 | Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlist | R09, `aa43829` |
 | Crossings, structure, constraints | as the specification's limits | pass | R09, `aa43829` |
-| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes | R09, `aa43829` |
+| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R09, `aa43829`; R11 |
 | Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with the four survivors that the verification plan lists | R09, `1ad75c1` |
 
 ## What is closed and what is open
@@ -43,17 +51,19 @@ Closed:
 - Murphi models of the window ring (`make model`, outside CI), which pass.
 - The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
 - The 128 MHz base: the RTL freeze (commit `1ad75c1`) through the flow to GDS with scan chains, the flow's wire capacitance fitted to the sign-off extraction (`scripts/fit_layer_rc.py`, `flow/layer_rc.tcl`), and repair rounds on the extracted block at the end of the routing session, each extraction in a process of its own. `signoff run signoff/dsc.toml` passes on R09 (`SIGNOFF PASS`, 29 checks).
-- The project's own scripts, each shown to fail on a bad input: the scan flush through every chain (`make scan`, `make scan-bad`), the four-state netlist check, the floorplan check, the ECO disturbance check, the routed-wire check (`make wires-check`) and the views check (`make views-check`, `make views-check-bad`). On R09 the scan flush, the floorplan check, the routed-wire check and the feed points pass.
-- The 133.3 MHz revision: ECO round 1 (`eco/round1.tcl`) repairs setup and hold at 7.5 ns on the kept placement and routes it again, and round 2 (`eco/round2.tcl`) mends the one hold endpoint that round 1 left with a delay cell. `signoff run signoff/dsc_eco.toml` passes on round 2, and `scripts/check_eco.py` counts 83 changed cells against the base.
-- The hand-off views (`make views`): GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of round 2, held by `make views-check`.
+- The project's own scripts, each shown to fail on a bad input: the scan flush through every chain (`make scan`, `make scan-bad`), the four-state netlist check, the floorplan check, the ECO disturbance check, the check that each ECO round keeps macros, supply wiring, clock tree and clock wires (`make eco-frozen-check`, `make eco-frozen-check-bad`), the routed-wire check (`make wires-check`) and the views check (`make views-check`, `make views-check-bad`). On R09 the scan flush, the floorplan check, the routed-wire check and the feed points pass; on R11 the scan flush and the frozen-layout check of both rounds pass.
+- The 133.3 MHz revision (R11): ECO round 1 (`eco/round1.tcl`) repairs setup at 7.5 ns by resizing six cells on the base's extraction, and round 2 (`eco/round2.tcl`) puts a delay cell in front of the one pin under 0.02 ns of hold. Both route only the nets whose pins changed, on the base's wires. `signoff run signoff/dsc_eco.toml` passes on round 2, `scripts/check_eco.py` counts 11 changed cells against the base, and no clock wire changed.
+- The hand-off views of both revisions (`make views`), held by `make views-check`, and the integration notes (`doc/integration.rst`).
+- The planned size, corrected in the specification (section Size) with a count by unit.
 
 Open:
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release. Density was not checked.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
-- The block is over the planned size (about 45,000 logic cells against 31,000) at the smallest accepted fraction width.
 - Four mutants survive the bench (listed with their reasons in the verification plan).
-- ECO round 1 routes every signal net again: in a new session the resizer stopped on RSZ-0074 when it estimated a changed net from the routed database (run record R10). A metal-only ECO that keeps the base's wires is not possible with this flow yet.
-- The base's hold at the fast corner has 3 ps to spare; the ECO rounds leave 43 ps.
+- The release run: `make signoff` in one go from a clean checkout, with `signoff run --release --record` on both configurations, has not been made. Until it is, release 1.0 is not signed off.
+- The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. The databases up to the clock tree of a clean rebuild equalled R09's, but its first repair round legalized 0.1 um differently, and it ended at setup +0.179 ns and hold +0.0003 ns (sign-off, fast corner), against R09's +0.040 and +0.003 ns. The release run's base may therefore differ from R09, with little hold margin either way.
+- The ECO rounds route only the changed nets, but the detailed router still takes up neighbouring signal wires that a new route or a moved pin meets: 162 nets in round 1 and 1 in round 2 of R11, none of them a clock net. Holding every other net as a special net left markers at two resized buffers whose pins lay under held wires, and releasing the nets in the markers did not converge (run record R11).
+- The base's hold at the fast corner has 3 ps to spare; the ECO rounds leave 41 ps.
 
 The block is flat, so the flat-timing check across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no project script checks clock slew. Sign-off's own clock check holds it to 150 ps at the typical corner.
 
@@ -68,10 +78,11 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make cases` | Regenerates the bench's case files from the reference model. |
 | `make model` | The Murphi models of the window ring (about 9 minutes). |
 | `make final` | The flow to GDS, with the repair on extracted parasitics at the end of the routing stage. |
-| `make eco` | The 133.3 MHz ECO rounds on the routed base (`eco/round1.tcl`, `eco/round2.tcl`), each to its own GDS as flow variant `eco1`, `eco2`. |
-| `make scan` | The scan flush through every chain of the routed netlist (`make scan-bad` for its broken copies). |
-| `make signoff` | Everything from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, `signoff run` on the base and the ECO configurations, and the base's slack at 7.5 ns. |
-| `make views` | GDS, LEF, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF and both SDC files of the last ECO round into `build/views/`, then `make views-check` (ports, outline, corner order; `make views-check-bad` fails on a set whose fast view is the slow one). |
+| `make eco` | The 133.3 MHz ECO rounds on the routed base (`eco/round1.tcl`, `eco/round2.tcl`, with `eco/procs.tcl`), each to its own GDS as flow variant `eco1`, `eco2`. `make eco-frozen-check` holds each round to the macros, supply wiring, clock tree and clock wires of its start. |
+| `make scan` | The scan flush through every chain of the routed netlist (`make scan-eco` for the last ECO round, `make scan-bad` for its broken copies). |
+| `make size-by-unit` | Logic cells by unit, from the flow's synthesis settings with the top's instances kept as modules. |
+| `make signoff` | The release run, from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, the views of both revisions, `signoff run --release --record` on the base and the ECO configurations (`SIGNOFF_FLAGS` sets the flags), the base's slack at 7.5 ns and the frozen check of each ECO round against its start. It takes about four and a half hours at 8 threads. |
+| `make views` | The hand-off views of the base into `build/views/dsc` and of the last ECO round into `build/views/dsc_eco`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and the two revisions against each other; `make views-check-bad` fails on each of its bad copies). |
 
 Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count. `FLOW_VARIANT` (default `base`) names the flow's results folder; R08 ran as variant `rc` beside R07, with the same steps as `base`, and R09 took R08's results up to the clock tree, whose inputs it shared. `signoff run signoff/dsc.toml -D variant=NAME` judges a variant, and `make signoff` passes the variant it built. `scripts/fit_layer_rc.py` regenerates the capacitance fit behind `flow/layer_rc.tcl` from a routed DEF and its SPEF.
 
@@ -86,7 +97,7 @@ Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and
 | `tests/` | Case files, unit benches, the four-state netlist check, the scan flush |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS configuration and the floorplan, grid, pin, scan and repair scripts |
-| `eco/` | The 133.3 MHz ECO rounds |
-| `scripts/` | Floorplan and ECO disturbance checks, the layer capacitance fit |
+| `eco/` | The 133.3 MHz ECO rounds and their procedures |
+| `scripts/` | Floorplan, ECO disturbance, frozen-layout, routed-wire and views checks, the keep-out step of the views, the clock latency table, the size by unit, the layer capacitance fit |
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
 | `runs/` | Run table and run records |
