@@ -1,8 +1,8 @@
 # ECO round 1 of the 133.3 MHz revision: setup repair at 7.5 ns by cell sizing
 #
 # The cells on the failing paths are resized on the base's extraction, with the
-# unchanged cells locked in place. Only the nets of changed or moved cells are
-# routed again, and every other wire of the base stays, clock nets included.
+# unchanged cells locked in place. Only the nets of changed or moved cells lose
+# their wires; the router still takes up neighbours that their new routes meet.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/route_eco.tcl
