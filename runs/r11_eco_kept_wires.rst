@@ -1,7 +1,7 @@
 R11: the 133.3 MHz revision by sizing, with the base's wires kept
 ==================================================================
 
-R11 redoes the ECO rounds of the 133.3 MHz revision on R09's signed-off base (``make eco``, 8 threads), as a repair that keeps the routed database instead of routing it again. Round 1 (``eco/round1.tcl``) repairs setup by cell sizing on the base's extraction, round 2 (``eco/round2.tcl``) mends hold with delay cells, and both route only the nets whose pins changed (``eco/procs.tcl``). R10's round 1 had removed every signal wire and routed the kept placement again, which changed 1,275 of the 2,097 clock nets' wires and 24,844 nets in all.
+R11 redoes the ECO rounds of the 133.3 MHz revision on R09's signed-off base (``make eco``, 8 threads, scripts of commit ``77e69a6``), as a repair that keeps the routed database instead of routing it again. Round 1 (``eco/round1.tcl``) repairs setup by cell sizing on the base's extraction, round 2 (``eco/round2.tcl``) mends hold with delay cells, and both route only the nets whose pins changed (``eco/procs.tcl``). R10's round 1 had removed every signal wire and routed the kept placement again, which changed 1,275 of the 2,097 clock nets' wires and 24,844 nets in all.
 
 .. image:: r11/routed.png
    :width: 600

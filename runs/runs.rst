@@ -117,7 +117,7 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 1.042 (sign-off)
      - r10_eco_7p5.rst
    * - R11
-     - this release's ECO scripts on R09
+     - 77e69a6 (ECO scripts, on R09)
      - ECO rounds 1 (sizing) and 2 (hold delay cell) at 7.5 ns on R09, routing only the changed nets, GDS, whole sign-off of the 133.3 MHz revision (SIGNOFF PASS)
      - +0.130 at 7.5 ns (extracted, sign-off)
      - 0

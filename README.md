@@ -11,7 +11,7 @@ The picture is the routed database of the 133.3 MHz revision, run R11: the two w
 - the 128 MHz base (`signoff/dsc.toml`), the flow to GDS (`make final`), signed off as R09;
 - the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize six cells and add one hold delay cell, keeping the base's pins, outline, function, macros, power grid, clock tree and clock wiring, signed off as R11.
 
-`make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. The figures below come from R09 (base, flow of commit `aa43829`) and R11 (ECO scripts of this release's commit, on R09). The release run, `make signoff` in one go from a clean checkout with an empty build folder and `signoff run --release` on both configurations, has not been made yet, so neither revision is signed off as release 1.0. A clean rebuild of the base alone (commit `a391c72`, 8 threads, 2 h 13 min) gave `SIGNOFF PASS` on `signoff/dsc.toml` with setup +0.179 ns and hold +0.0003 ns, against R09's +0.040 and +0.003 ns: the repair rounds after routing do not repeat exactly (run record R11).
+`make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. The figures below come from R09 (base, flow of commit `aa43829`) and R11 (ECO scripts of commit `77e69a6`, on R09). The release run, `make signoff` in one go from a clean checkout with an empty build folder and `signoff run --release` on both configurations, has not been made yet, so neither revision is signed off as release 1.0. A clean rebuild of the base alone (commit `a391c72`, 8 threads, 2 h 13 min) gave `SIGNOFF PASS` on `signoff/dsc.toml` with setup +0.179 ns and hold +0.0003 ns, against R09's +0.040 and +0.003 ns: the repair rounds after routing do not repeat exactly (run record R12).
 
 **Status: signed off at 128 MHz and at 133.3 MHz.** `signoff run signoff/dsc.toml` judged R09 with `SIGNOFF PASS` (29 checks, setup +0.040 ns, hold +0.003 ns at the fast corner, DRC, LVS, router check, IR drop and power). `signoff run signoff/dsc_eco.toml` judged R11 with `SIGNOFF PASS` (30 checks, setup +0.130 ns at 7.5 ns, hold +0.041 ns), with 11 of 61,545 cells changed and 177 nets routed again. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`.
 
@@ -22,12 +22,12 @@ The picture is the routed database of the 133.3 MHz revision, run R11: the two w
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup met: +0.040 ns at the slow corner, routed and extracted by sign-off | R09, `aa43829` |
-| Core clock, after ECO | 7.5 ns | setup met: +0.130 ns at the slow corner after two ECO rounds (the base read -0.273 ns on 11 endpoints, TNS -1.351 ns); 11 cells changed (0.02%), 177 nets routed again, no clock wire changed | R11 |
+| Core clock, after ECO | 7.5 ns | setup met: +0.130 ns at the slow corner after two ECO rounds (the base read -0.273 ns on 11 endpoints, TNS -1.351 ns); 11 cells changed (0.02%), 177 nets routed again, no clock wire changed | R11, `77e69a6` |
 | Fabric clock | 10 ns | met (no setup miss at any corner) | R09, `aa43829` |
-| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.173, +0.105, +0.041 ns | R09, `aa43829`; R11 |
+| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.173, +0.105, +0.041 ns | R09, `aa43829`; R11, `77e69a6` |
 | Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses (worst slew 0.448 ns against 0.595 at the slow corner, an SRAM data input) | R09, `aa43829` |
-| Clock-pin slew | 150 ps at the typical corner | 117.6 ps in both revisions, 0 of 7,096 pins over | R09, `aa43829`; R11 |
-| Clock latency | reported for the chip's tree | `core_clk` 2.213 to 2.905 ns to registers at the slow corner, `axi_clk` 0.607 to 0.635 ns; both revisions within 2 ps (integration notes, section Clock latencies) | R09, R11 |
+| Clock-pin slew | 150 ps at the typical corner | 117.6 ps in both revisions, 0 of 7,096 pins over | R09, `aa43829`; R11, `77e69a6` |
+| Clock latency | reported for the chip's tree | `core_clk` 2.213 to 2.905 ns to registers at the slow corner, `axi_clk` 0.607 to 0.635 ns; both revisions within 2 ps (integration notes, section Clock latencies) | R09, `aa43829`; R11, `77e69a6` |
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | bench, `1ad75c1` |
 | Size | planned about 45,000 logic cells at F = 6 (first estimate 31,000, corrected from R01 in the specification, section Size) | 43,968 logic cells (sign-off's count of the synthesized netlist); 46,664 as the sum of units synthesized one by one (`make size-by-unit`) | R09, `aa43829` |
 | Routing, antennas | no violation | 0 router violations, 0 opens and shorts, antennas clean | R09, `aa43829` |
@@ -40,7 +40,7 @@ The picture is the routed database of the 133.3 MHz revision, run R11: the two w
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R09, `aa43829` |
 | Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlist | R09, `aa43829` |
 | Crossings, structure, constraints | as the specification's limits | pass | R09, `aa43829` |
-| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R09, `aa43829`; R11 |
+| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R09, `aa43829`; R11, `77e69a6` |
 | Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with the four survivors that the verification plan lists | R09, `1ad75c1` |
 
 ## What is closed and what is open
@@ -61,7 +61,7 @@ Open:
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - Four mutants survive the bench (listed with their reasons in the verification plan).
 - The release run: `make signoff` in one go from a clean checkout, with `signoff run --release --record` on both configurations, has not been made. Until it is, release 1.0 is not signed off.
-- The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. The databases up to the clock tree of a clean rebuild equalled R09's, but its first repair round legalized 0.1 um differently, and it ended at setup +0.179 ns and hold +0.0003 ns (sign-off, fast corner), against R09's +0.040 and +0.003 ns. The release run's base may therefore differ from R09, with little hold margin either way.
+- The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. The databases up to the clock tree of a clean rebuild equalled R09's, but its first repair round legalized 0.1 um differently, and it ended at setup +0.179 ns and hold +0.0003 ns (sign-off, fast corner), against R09's +0.040 and +0.003 ns (run record R12). The release run's base may therefore differ from R09, with little hold margin either way.
 - The ECO rounds route only the changed nets, but the detailed router still takes up neighbouring signal wires that a new route or a moved pin meets: 162 nets in round 1 and 1 in round 2 of R11, none of them a clock net. Holding every other net as a special net left markers at two resized buffers whose pins lay under held wires, and releasing the nets in the markers did not converge (run record R11).
 - The base's hold at the fast corner has 3 ps to spare; the ECO rounds leave 41 ps.
 
