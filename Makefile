@@ -352,29 +352,33 @@ eco-frozen-check-bad:
 # Sign-off from a clean checkout
 # Every level is judged even when one fails, and the target fails at the end.
 # The base is also timed at 7.5 ns, where the ECO starts, and each ECO round's
-# changes are counted against the round before by the frozen check alone. Both
-# revisions are judged with the release bars, and their figures are recorded
-# into runs/signoff.csv.
-SIGNOFF_FLAGS ?= --release --record
-
+# changes are counted against the round before by the frozen check alone. Each
+# revision's figures are first recorded into runs/signoff.csv, in a run of
+# their own, since a release run compares them with the record. The base at
+# 7.5 ns misses by design, so only a missing report fails there.
 signoff:
 	$(MAKE) cases
 	$(MAKE) final eco
 	status=0; \
-	$(MAKE) floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco power-sources wires-check \
+	$(MAKE) -k floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco power-sources wires-check \
 		views views-check-bad || status=1; \
-	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) --record -j $(NUM_CORES) \
+		--out build/signoff/dsc_record || status=1; \
+	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --record -j $(NUM_CORES) \
+		--out build/signoff/dsc_eco_record || status=1; \
+	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) --release -j $(NUM_CORES) \
 		--out build/signoff/dsc || status=1; \
-	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) $(SIGNOFF_FLAGS) -j $(NUM_CORES) \
+	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --release -j $(NUM_CORES) \
 		--out build/signoff/dsc_eco || status=1; \
 	signoff run signoff/dsc_eco.toml -D variant=$(FLOW_VARIANT) -D base=$(FLOW_VARIANT) --only slack -j $(NUM_CORES) \
-		--out build/signoff/base_7p5 || status=1; \
+		--out build/signoff/base_7p5; \
+	grep -q '"setup_slack_ns"' build/signoff/base_7p5/report.json || status=1; \
 	start=$(FLOW_VARIANT); for round in $(ECO_ROUNDS); do \
 		signoff run signoff/dsc_eco.toml -D variant=eco$$round -D base=$$start --only frozen -j $(NUM_CORES) \
 			--out build/signoff/frozen_round$$round || status=1; \
 		start=eco$$round; \
 	done; \
-	$(MAKE) eco-check eco-check-bad eco-frozen-check eco-frozen-check-bad || status=1; \
+	$(MAKE) -k eco-check eco-check-bad eco-frozen-check eco-frozen-check-bad || status=1; \
 	exit $$status
 
 ci:

@@ -88,7 +88,7 @@ The 162 nets beyond the changed ones are neighbours that the detailed router too
 Sign-off
 --------
 
-``signoff run signoff/dsc_eco.toml -D variant=eco2 -D base=base -j 10 --record`` on round 2's database gives ``SIGNOFF PASS``. The run without ``--record`` before it passed every check but ``record``, whose figures still were R10's (``fail excepted_endpoints: 776, recorded as 784``).
+``signoff run signoff/dsc_eco.toml -D variant=eco2 -D base=base -j 10 --record`` on round 2's database gives ``SIGNOFF PASS``. A run with the release bars after it (``--release``, which compares the figures with that record) also gives ``SIGNOFF PASS``, with 31 checks. The run without ``--record`` before it passed every check but ``record``, whose figures still were R10's (``fail excepted_endpoints: 776, recorded as 784``).
 
 .. list-table::
    :header-rows: 1

@@ -126,3 +126,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks)
      - 1.040 (sign-off)
      - r11_eco_kept_wires.rst
+   * - R12
+     - a391c72 (base), 5e7c51b (rest)
+     - Clean rebuild of the base from a fresh clone, sign-off of it, then ECO rounds, checks and views by a trial of ``make signoff``
+     - +0.179 (base, sign-off); +0.117 at 7.5 ns after the ECO rounds (flow's extraction)
+     - 0
+     - +0.0003 (base, fast corner); +0.045 after the ECO rounds
+     - 0
+     - 0 (base: router check and DRC decks)
+     - 1.040 (sign-off)
+     - r12_clean_rebuild.rst

@@ -13,7 +13,7 @@ The picture is the routed database of the 133.3 MHz revision, run R11: the two w
 
 `make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. The figures below come from R09 (base, flow of commit `aa43829`) and R11 (ECO scripts of commit `77e69a6`, on R09). The release run, `make signoff` in one go from a clean checkout with an empty build folder and `signoff run --release` on both configurations, has not been made yet, so neither revision is signed off as release 1.0. A clean rebuild of the base alone (commit `a391c72`, 8 threads, 2 h 13 min) gave `SIGNOFF PASS` on `signoff/dsc.toml` with setup +0.179 ns and hold +0.0003 ns, against R09's +0.040 and +0.003 ns: the repair rounds after routing do not repeat exactly (run record R12).
 
-**Status: signed off at 128 MHz and at 133.3 MHz.** `signoff run signoff/dsc.toml` judged R09 with `SIGNOFF PASS` (29 checks, setup +0.040 ns, hold +0.003 ns at the fast corner, DRC, LVS, router check, IR drop and power). `signoff run signoff/dsc_eco.toml` judged R11 with `SIGNOFF PASS` (30 checks, setup +0.130 ns at 7.5 ns, hold +0.041 ns), with 11 of 61,545 cells changed and 177 nets routed again. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`.
+**Status: signed off at 128 MHz and at 133.3 MHz.** `signoff run signoff/dsc.toml` judged R09 with `SIGNOFF PASS` (29 checks, setup +0.040 ns, hold +0.003 ns at the fast corner, DRC, LVS, router check, IR drop and power). `signoff run signoff/dsc_eco.toml` judged R11 with `SIGNOFF PASS` (30 checks, setup +0.130 ns at 7.5 ns, hold +0.041 ns; `--release` after the record, 31 checks), with 11 of 61,545 cells changed and 177 nets routed again. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`.
 
 **RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R11 are databases of the frozen RTL.
 
@@ -81,7 +81,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make eco` | The 133.3 MHz ECO rounds on the routed base (`eco/round1.tcl`, `eco/round2.tcl`, with `eco/procs.tcl`), each to its own GDS as flow variant `eco1`, `eco2`. `make eco-frozen-check` holds each round to the macros, supply wiring, clock tree and clock wires of its start. |
 | `make scan` | The scan flush through every chain of the routed netlist (`make scan-eco` for the last ECO round, `make scan-bad` for its broken copies). |
 | `make size-by-unit` | Logic cells by unit, from the flow's synthesis settings with the top's instances kept as modules. |
-| `make signoff` | The release run, from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, the views of both revisions, `signoff run --release --record` on the base and the ECO configurations (`SIGNOFF_FLAGS` sets the flags), the base's slack at 7.5 ns and the frozen check of each ECO round against its start. It takes about four and a half hours at 8 threads. |
+| `make signoff` | The release run, from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, the views of both revisions, `signoff run --record` and then `signoff run --release` on the base and the ECO configurations (a release run compares its figures with the record, so the record is written in a run of its own), the base's slack at 7.5 ns and the frozen check of each ECO round against its start. It takes about four and a half hours at 8 threads (the base to GDS about 2 h 15 min of it). |
 | `make views` | The hand-off views of the base into `build/views/dsc` and of the last ECO round into `build/views/dsc_eco`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and the two revisions against each other; `make views-check-bad` fails on each of its bad copies). |
 
 Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count. `FLOW_VARIANT` (default `base`) names the flow's results folder; R08 ran as variant `rc` beside R07, with the same steps as `base`, and R09 took R08's results up to the clock tree, whose inputs it shared. `signoff run signoff/dsc.toml -D variant=NAME` judges a variant, and `make signoff` passes the variant it built. `scripts/fit_layer_rc.py` regenerates the capacitance fit behind `flow/layer_rc.tcl` from a routed DEF and its SPEF.
