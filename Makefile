@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench cases model signoff ci picture routed-picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -251,6 +251,10 @@ floorplan-check-bad: $(RESULTS)/3_3_place_gp.odb
 bench:
 	tb/run_bench.sh
 
+# Unit benches that catch the mutants surviving the top-level bench
+survivors:
+	sh tests/unit/run_survivors.sh
+
 cases:
 	$(PYTHON) -m model.make_cases
 
@@ -387,6 +391,7 @@ ci:
 	signoff run signoff/dsc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early
 	$(MAKE) floorplan-check floorplan-check-bad
 	$(MAKE) xcheck xcheck-bad
+	$(MAKE) survivors
 
 clean:
 	rm -rf build/orfs build/views

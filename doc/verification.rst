@@ -59,21 +59,30 @@ Every run uses a 10 ns fabric clock and the core period that sign-off passes in 
 Mutation check
 ~~~~~~~~~~~~~~
 
-The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Four mutants of the standing draw survive (the draw of the frozen RTL, commit ``1ad75c1``; ``signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants``), and none of them changes what the specification defines at the ports. They are listed here as weaknesses of the bench that no legal stimulus can remove. The fifth survivor of the earlier draw (commit ``3cf1624``), the fill writer's previous beat loaded in every cycle, is no longer drawn.
+The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Four mutants of the standing draw survive the top-level bench (the draw of the frozen RTL, commit ``1ad75c1``; ``signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants``), and none of them changes what the specification defines at the block's ports. The fifth survivor of the earlier draw (commit ``3cf1624``), the fill writer's previous beat loaded in every cycle, is no longer drawn.
+
+Each survivor has a unit testbench that catches it (``make survivors``, ``tests/unit/run_survivors.sh``, in ``make ci``). The script runs both benches on the RTL, where they must pass, and then on a copy of the RTL file with each mutant applied, where each must fail with an error from the bench's checks. A mutant whose edit does not apply to the copy stops the script. Sign-off's mutation check only runs the top-level bench, so its figure still counts the four as survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run can see it
+     - Why the top-level bench cannot see it
+     - Unit testbench that catches it
    * - ``dsc_ring`` of family A, bit 0 of the bound slot inverted when the ring is cleared
      - The first probe of every volume finds the slot again with its remainder before any voxel of the volume reads the ring. A failed volume reads no bank.
+     - ``ring_clear_tb`` clears the ring 400 times, idle with an even and with an odd slot, in the remainder and while it steps, and requires floor, bound, bound slot and chunk beats to hold through each clear until the next probe, and the written top and the fetch to empty.
    * - ``dsc_ring`` of family B, bit 0 of the bound slot stuck at 1 when the ring is cleared
-     - As for family A: the first probe of every volume loads the slot before any voxel reads the ring.
+     - As for family A.
+     - ``ring_clear_tb``, as above (a clear with an even slot).
    * - ``dsc_ring`` of family B, the bound slot not held by the clear
-     - The ring is idle whenever a volume starts, so the slot holds anyway, and the first probe finds it again.
+     - The block clears a ring only when it is idle, so the slot holds anyway, and the first probe finds it again.
+     - ``ring_clear_tb``, with a clear in the remainder's last cycle or while the ring steps. This stimulus goes beyond what the block applies.
    * - Reset synchronizer of the fabric half of the crossings, first stage stuck high
      - The fabric half leaves a reset of both domains one fabric cycle earlier. The flush handshake does not depend on that, and the specification bounds the flush only from above. The second stage is there against metastability, which an RTL simulation never shows.
+     - ``reset_sync_tb`` requires the output to fall with the input, with or without a clock, and to rise exactly on the second rising edge after the input rises, at eight phases and 100 random ones, and checks the ``test_mode`` bypass.
+
+The ring's bound slot holding through a clear is a property of the ring unit, not of the specification, which only requires both rings to be emptied at a volume's start. The unit bench takes it from the unit's ports. With the seed of ``make survivors`` the run takes under a minute, and 40 seeds of 1,000 clears each passed on the RTL.
 
 Fill writer probe
 ~~~~~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ The picture is the routed database of the 133.3 MHz revision, run R11: the two w
 | Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlist | R09, `aa43829` |
 | Crossings, structure, constraints | as the specification's limits | pass | R09, `aa43829` |
 | Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R09, `aa43829`; R11, `77e69a6` |
-| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with the four survivors that the verification plan lists | R09, `1ad75c1` |
+| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with four survivors of the top-level bench, each caught by a unit testbench (`make survivors`) | R09, `1ad75c1` |
 
 ## What is closed and what is open
 
@@ -59,7 +59,7 @@ Closed:
 Open:
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release. Density was not checked.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
-- Four mutants survive the bench (listed with their reasons in the verification plan).
+- Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
 - The release run: `make signoff` in one go from a clean checkout, with `signoff run --release --record` on both configurations, has not been made. Until it is, release 1.0 is not signed off.
 - The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. The databases up to the clock tree of a clean rebuild equalled R09's, but its first repair round legalized 0.1 um differently, and it ended at setup +0.179 ns and hold +0.0003 ns (sign-off, fast corner), against R09's +0.040 and +0.003 ns (run record R12). The release run's base may therefore differ from R09, with little hold margin either way.
 - The ECO rounds route only the changed nets, but the detailed router still takes up neighbouring signal wires that a new route or a moved pin meets: 162 nets in round 1 and 1 in round 2 of R11, none of them a clock net. Holding every other net as a special net left markers at two resized buffers whose pins lay under held wires, and releasing the nets in the markers did not converge (run record R11).
@@ -73,7 +73,8 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, sign-off's early run, the floorplan check and the four-state netlist check, each with a run on a bad input. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, sign-off's early run, the floorplan check and the four-state netlist check, each with a run on a bad input, and the unit testbenches of the four surviving mutants. `.ci/run` calls it. |
+| `make survivors` | The unit testbenches of the ring and the reset synchronizer on the RTL and on the four mutants that survive the top-level bench, each of which they must catch (under a minute). |
 | `make bench` | The testbench alone (`tb/run_bench.sh`, about 18 s). |
 | `make cases` | Regenerates the bench's case files from the reference model. |
 | `make model` | The Murphi models of the window ring (about 9 minutes). |
