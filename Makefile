@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors cases model signoff ci picture routed-picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -246,6 +246,11 @@ floorplan-check-bad: $(RESULTS)/3_3_place_gp.odb
 		> $(REPORTS)/floorplan_check_bad.log
 	grep -q '^FAIL  top signal layer' $(REPORTS)/floorplan_check_bad.log
 	grep -q '^FAIL  eight scan chains' $(REPORTS)/floorplan_check_bad.log
+
+# The kit's density deck and a stricter antenna deck on a variant's GDS,
+# outside sign-off (FLOW_VARIANT=eco2 for the ECO revision)
+deck-probes:
+	sh scripts/deck_probes.sh $(RESULTS)/6_final.gds build/probes/$(FLOW_VARIANT)
 
 # Verification
 bench:

@@ -567,7 +567,45 @@ The macros therefore cannot be tested through their BIST ports from the chip, an
 Left to the chip
 ----------------
 
-The block's GDS holds filler cells but no metal fill, and sign-off did not check density. The chip's fill and density checks must cover the block, including TopMetal2, which is empty over it.
+The block's GDS holds filler cells but no metal fill, and sign-off does not check density. The chip's fill and density checks must cover the block, including TopMetal2, which is empty over it. To size that fill, the kit's density deck was run on R11's GDS outside sign-off (``make deck-probes FLOW_VARIANT=eco2``, ``scripts/deck_probes.sh``, about 13 minutes at 2 threads). The global densities without fill are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density over the block
+     - Kit's global range
+   * - Activ
+     - 30.8%
+     - 35 to 55%
+   * - GatPoly
+     - 17.3%
+     - at least 15%
+   * - Metal1
+     - 26.0%
+     - 35 to 60%
+   * - Metal2
+     - 15.3%
+     - 35 to 60%
+   * - Metal3
+     - 18.8%
+     - 35 to 60%
+   * - Metal4
+     - 13.4%
+     - 35 to 60%
+   * - Metal5
+     - 8.3%
+     - 35 to 60%
+   * - TopMetal1
+     - 7.4%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.0%
+     - 25 to 70%
+
+Every layer but GatPoly is under its minimum, and the 800 x 800 um windows of Metal1 to Metal5 (M1Fil.h to M5Fil.h) fail as well, so the chip's fill has to reach into the block on all of them. No layer is near its maximum.
+
+Sign-off's antenna check (OpenROAD's, with the technology LEF's rules) passes on both revisions. A stricter copy of the kit's KLayout antenna deck, which takes no protection from a driver's diffusion at any layer and only from a diode, was run on R11's GDS in the same probe (about 25 minutes). It flags five nets against the cumulative limit of 200: ratios of 238.0 and 203.3 and 207.1 at input gates inside the SRAMs of ``window_a`` bank 3 (the first) and ``window_b`` bank 3 (the other two), and of 200.2 and 200.0 at a scan flop of the command unit and a buffer. OpenROAD's check, which takes the drivers' diffusion into account, finds no violation on these nets (run again on R11 with a per-net report). We have not traced whether the drivers of the five nets join them only on a higher metal, so the chip's antenna check should cover the block's nets into the SRAMs.
 
 Sign-off ran the kit's main, back-end and well DRC decks with no marker on R09 and R11, but not the extra rule groups. They are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). The SRAMs are black boxes to the block's DRC and LVS. The chip's own full DRC therefore has to take in the extra rules and the inside of the macros.
 

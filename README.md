@@ -81,6 +81,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make final` | The flow to GDS, with the repair on extracted parasitics at the end of the routing stage. |
 | `make eco` | The 133.3 MHz ECO rounds on the routed base (`eco/round1.tcl`, `eco/round2.tcl`, with `eco/procs.tcl`), each to its own GDS as flow variant `eco1`, `eco2`. `make eco-frozen-check` holds each round to the macros, supply wiring, clock tree and clock wires of its start. |
 | `make scan` | The scan flush through every chain of the routed netlist (`make scan-eco` for the last ECO round, `make scan-bad` for its broken copies). |
+| `make deck-probes` | The kit's density deck and a stricter copy of its antenna deck (diodes only, no driver diffusion) on a variant's GDS, outside sign-off, into `build/probes/VARIANT` (about 40 minutes at 2 threads). |
 | `make size-by-unit` | Logic cells by unit, from the flow's synthesis settings with the top's instances kept as modules. |
 | `make signoff` | The release run, from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, the views of both revisions, `signoff run --record` and then `signoff run --release` on the base and the ECO configurations (a release run compares its figures with the record, so the record is written in a run of its own), the base's slack at 7.5 ns and the frozen check of each ECO round against its start. It takes about four and a half hours at 8 threads (the base to GDS about 2 h 15 min of it). |
 | `make views` | The hand-off views of the base into `build/views/dsc` and of the last ECO round into `build/views/dsc_eco`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and the two revisions against each other; `make views-check-bad` fails on each of its bad copies). |
