@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes cases model signoff ci picture routed-picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes drc-extra cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -246,6 +246,18 @@ floorplan-check-bad: $(RESULTS)/3_3_place_gp.odb
 		> $(REPORTS)/floorplan_check_bad.log
 	grep -q '^FAIL  top signal layer' $(REPORTS)/floorplan_check_bad.log
 	grep -q '^FAIL  eight scan chains' $(REPORTS)/floorplan_check_bad.log
+
+# Sign-off's DRC of the last ECO round with the kit's extra rule groups too,
+# which a release of a block this size leaves out (over two hours)
+DRC_EXTRA := build/drc_extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_common.toml > $(DRC_EXTRA)/dsc_common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/dsc_common.toml
+	sed 's|"signoff/dsc_common.toml"|"$(DRC_EXTRA)/dsc_common.toml"|' signoff/dsc_eco.toml > $(DRC_EXTRA)/dsc_eco.toml
+	grep -q '"$(DRC_EXTRA)/dsc_common.toml"' $(DRC_EXTRA)/dsc_eco.toml
+	signoff run $(DRC_EXTRA)/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
+		--out build/signoff/drc_extra
 
 # The kit's density deck and a stricter antenna deck on a variant's GDS,
 # outside sign-off (FLOW_VARIANT=eco2 for the ECO revision)

@@ -607,7 +607,7 @@ Every layer but GatPoly is under its minimum, and the 800 x 800 um windows of Me
 
 Sign-off's antenna check (OpenROAD's, with the technology LEF's rules) passes on both revisions. A stricter copy of the kit's KLayout antenna deck, which takes no protection from a driver's diffusion at any layer and only from a diode, was run on R11's GDS in the same probe (about 25 minutes). It flags five nets against the cumulative limit of 200: ratios of 238.0 and 203.3 and 207.1 at input gates inside the SRAMs of ``window_a`` bank 3 (the first) and ``window_b`` bank 3 (the other two), and of 200.2 and 200.0 at a scan flop of the command unit and a buffer. OpenROAD's check, which takes the drivers' diffusion into account, finds no violation on these nets (run again on R11 with a per-net report). We have not traced whether the drivers of the five nets join them only on a higher metal, so the chip's antenna check should cover the block's nets into the SRAMs.
 
-Sign-off ran the kit's main, back-end and well DRC decks with no marker on R09 and R11, but not the extra rule groups. They are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). The SRAMs are black boxes to the block's DRC and LVS. The chip's own full DRC therefore has to take in the extra rules and the inside of the macros.
+Sign-off runs the kit's main, back-end and well DRC decks, with no marker on R09 and R11. The extra rule groups are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). Sign-off's DRC was also run once on R11 with them (``make drc-extra``, a copy of the configuration with that key set): 862 rules against the usual 590, no marker, 2 h 24 min at 3 threads. The base has not been run with them. The SRAMs are black boxes to the block's DRC and LVS, so the chip's own full DRC has to take in the inside of the macros.
 
 
 Open items
