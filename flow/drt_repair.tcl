@@ -18,4 +18,7 @@ set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 
-eco::repair_routed $::env(RESULTS_DIR)/5_2_route 2 $::all_args
+# Up to four rounds, each only while the extraction still misses. A reroute
+# also moves neighbouring wires, and in R13 the second round's reroute left one
+# endpoint at -0.105 ns with no round left to repair it.
+eco::repair_routed $::env(RESULTS_DIR)/5_2_route 4 $::all_args
