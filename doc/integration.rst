@@ -8,6 +8,8 @@ Revisions
 
 There are two revisions of the same block. The base closes at 128 MHz (R09). The 133.3 MHz revision (R11) was made by two timing-ECO rounds on R09's routed database.
 
+The release run R13 rebuilt both from a clean checkout. Its 133.3 MHz revision passed sign-off at the release bars with figures within a few picoseconds of R11's (setup +0.101 ns at 7.5 ns, hold +0.042 ns, six cells resized and one delay cell added, as in R11), but its base missed setup by 0.1045 ns on one endpoint, so the release is not signed off yet. The figures in these notes stay those of R09 and R11 until the release run is made again, and R13's clock latencies differ from them by 8 ps at most.
+
 .. list-table::
    :header-rows: 1
 

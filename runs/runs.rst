@@ -136,3 +136,23 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (base: router check and DRC decks)
      - 1.040 (sign-off)
      - r12_clean_rebuild.rst
+   * - R13
+     - eff117e
+     - Release run: ``make signoff`` from a fresh clone with an empty build folder, the base to GDS, ECO rounds, checks, views, record and release runs of both configurations (base SIGNOFF FAIL on setup, 133.3 MHz revision SIGNOFF PASS)
+     - -0.105 (base, sign-off); +0.101 at 7.5 ns after the ECO rounds (sign-off)
+     - -0.105 (base, one endpoint); 0 after the ECO rounds
+     - +0.003 (base, fast corner); +0.042 after the ECO rounds
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 1.040 (sign-off)
+     - r13_release_run.rst
+   * - R14
+     - 649c89d (route stage), on R09's databases up to the clock tree
+     - Route stage and finish of the base in the main build with up to four repair rounds, sign-off (every check passed but the record, which holds R13's base)
+     - +0.162 (sign-off)
+     - 0
+     - +0.003 (fast corner; +0.121 slow)
+     - 0
+     - 0 (router check and DRC decks)
+     - 1.040 (sign-off)
+     - r13_release_run.rst

@@ -2,46 +2,46 @@
 
 Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
 
-![Routed block](runs/r11/routed.png)
+![Routed block](runs/r13/routed.png)
 
-The picture is the routed database of the 133.3 MHz revision, run R11: the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
+The picture is the routed database of the 133.3 MHz revision from the release run R13: the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
 
-**Release 1.0: prepared, release run not yet made.** Release 1.0 consists of two revisions of the block, built from the frozen RTL by `make signoff` from a clean checkout:
+**Release 1.0: release run made, not signed off.** Release 1.0 consists of two revisions of the block, built from the frozen RTL by `make signoff` from a clean checkout:
 
-- the 128 MHz base (`signoff/dsc.toml`), the flow to GDS (`make final`), signed off as R09;
-- the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize six cells and add one hold delay cell, keeping the base's pins, outline, function, macros, power grid, clock tree and clock wiring, signed off as R11.
+- the 128 MHz base (`signoff/dsc.toml`), the flow to GDS (`make final`);
+- the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize six cells and add one hold delay cell, keeping the base's pins, outline, function, macros, power grid, clock tree and clock wiring.
 
-`make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. The figures below come from R09 (base, flow of commit `aa43829`) and R11 (ECO scripts of commit `77e69a6`, on R09). The release run, `make signoff` in one go from a clean checkout with an empty build folder and `signoff run --release` on both configurations, has not been made yet, so neither revision is signed off as release 1.0. A clean rebuild of the base alone (commit `a391c72`, 8 threads, 2 h 13 min) gave `SIGNOFF PASS` on `signoff/dsc.toml` with setup +0.179 ns and hold +0.0003 ns, against R09's +0.040 and +0.003 ns: the repair rounds after routing do not repeat exactly (run record R12).
+The release run R13 (commit `eff117e`, a fresh clone with an empty build folder, `make signoff NUM_CORES=8`, 4 h 22 min) signed off the 133.3 MHz revision: `signoff run signoff/dsc_eco.toml --release` gave `SIGNOFF PASS` (31 checks, setup +0.101 ns at 7.5 ns, hold +0.042 ns at the fast corner, 11 cells changed and 175 nets routed again against its base, no clock wire changed). The base failed: `signoff run signoff/dsc.toml --release` gave `SIGNOFF FAIL` on setup alone (-0.1045 ns on one endpoint, `window_b.bank_address[13]`; 29 other checks passed). Every own check of the run passed. The base's route stage allowed two repair rounds, and in R13 the second one left that path behind (run record R13). The flow now allows four (`flow/drt_repair.tcl`), and R14, the base's route stage with that flow on the same databases, ended at +0.162 ns of setup and +0.003 ns of hold in sign-off (`signoff run signoff/dsc.toml -D variant=r14`: every check passed but the record, which compares with R13's recorded -0.1045 ns). Release 1.0 is therefore not signed off until the release run is made again with the present flow. The miss stands in `signoff/pending`.
 
-**Status: signed off at 128 MHz and at 133.3 MHz.** `signoff run signoff/dsc.toml` judged R09 with `SIGNOFF PASS` (29 checks, setup +0.040 ns, hold +0.003 ns at the fast corner, DRC, LVS, router check, IR drop and power). `signoff run signoff/dsc_eco.toml` judged R11 with `SIGNOFF PASS` (30 checks, setup +0.130 ns at 7.5 ns, hold +0.041 ns; `--release` after the record, 31 checks), with 11 of 61,545 cells changed and 177 nets routed again. The DRC runs without the kit's extra rule groups, as a release of a block of over 10,000 cells does. What stays open is listed below and in `signoff/pending`.
+`make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. Earlier runs of the same design signed off both revisions: R09 (base, flow of commit `aa43829`, `SIGNOFF PASS`, 29 checks, setup +0.040 ns, hold +0.003 ns) and R11 (ECO scripts of commit `77e69a6` on R09, `SIGNOFF PASS`, 30 checks, then 31 at `--release`). The route stage's repair rounds do not repeat exactly from run to run (R09, R12 and R13 drift apart at different steps), which is why a base can pass in one run and miss in the next.
 
-**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R11 are databases of the frozen RTL.
+**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R14 are databases of the frozen RTL.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | setup met: +0.040 ns at the slow corner, routed and extracted by sign-off | R09, `aa43829` |
-| Core clock, after ECO | 7.5 ns | setup met: +0.130 ns at the slow corner after two ECO rounds (the base read -0.273 ns on 11 endpoints, TNS -1.351 ns); 11 cells changed (0.02%), 177 nets routed again, no clock wire changed | R11, `77e69a6` |
-| Fabric clock | 10 ns | met (no setup miss at any corner) | R09, `aa43829` |
-| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.173, +0.105, +0.041 ns | R09, `aa43829`; R11, `77e69a6` |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses (worst slew 0.448 ns against 0.595 at the slow corner, an SRAM data input) | R09, `aa43829` |
-| Clock-pin slew | 150 ps at the typical corner | 117.6 ps in both revisions, 0 of 7,096 pins over | R09, `aa43829`; R11, `77e69a6` |
-| Clock latency | reported for the chip's tree | `core_clk` 2.213 to 2.905 ns to registers at the slow corner, `axi_clk` 0.607 to 0.635 ns; both revisions within 2 ps (integration notes, section Clock latencies) | R09, `aa43829`; R11, `77e69a6` |
-| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | bench, `1ad75c1` |
-| Size | planned about 45,000 logic cells at F = 6 (first estimate 31,000, corrected from R01 in the specification, section Size) | 43,968 logic cells (sign-off's count of the synthesized netlist); 46,664 as the sum of units synthesized one by one (`make size-by-unit`) | R09, `aa43829` |
-| Routing, antennas | no violation | 0 router violations, 0 opens and shorts, antennas clean | R09, `aa43829` |
-| DRC, LVS | the kit's decks, no waiver | DRC clean (main, back-end and well decks; extra rule groups left out, as at a release); LVS clean | R09, `aa43829` |
-| Global routing | no overflow | 0 | R09, `aa43829` |
-| Static IR drop | 3% per rail | 0.15% on VDD, 0.17% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R09, `aa43829` |
-| Power | reported | 103.4 mW on the workload at the typical corner | R09, `aa43829` |
-| Utilization at the floorplan | 53% | 54.0% (cells 0.864 mm2, macros 0.770 mm2, core less keep-out 3.023 mm2) | R09, `aa43829` |
-| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west; die at most 3,320,000 um2 | 2203.2 x 1470.4 um (3,239,630 um2), keep-out 440.6 x 367.6 um, left open in the views' LEF | R09, `aa43829` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R09, `aa43829` |
-| Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlist | R09, `aa43829` |
-| Crossings, structure, constraints | as the specification's limits | pass | R09, `aa43829` |
-| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R09, `aa43829`; R11, `77e69a6` |
-| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with four survivors of the top-level bench, each caught by a unit testbench (`make survivors`) | R09, `1ad75c1` |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | missed in the release run: -0.1045 ns on one endpoint (`window_b.bank_address[13]`), routed and extracted by sign-off; met in R09 (+0.040 ns); R14, with four repair rounds on the same databases, +0.162 ns (hold +0.003 ns) | R13, `eff117e`; R09, `aa43829`; R14, `649c89d` |
+| Core clock, after ECO | 7.5 ns | setup met: +0.101 ns at the slow corner after two ECO rounds (the base read -0.417 ns on 11 endpoints, TNS -1.592 ns); 11 cells changed (0.02%), 175 nets routed again, no clock wire changed | R13, `eff117e` |
+| Fabric clock | 10 ns | met (no setup miss at any corner) in both revisions | R13, `eff117e` |
+| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.173, +0.103, +0.042 ns | R13, `eff117e` |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses (worst slew 0.445 ns against 0.595 at the slow corner, an SRAM data input) | R13, `eff117e` |
+| Clock-pin slew | 150 ps at the typical corner | 117.6 ps in both revisions, 0 of 7,096 pins over | R13, `eff117e` |
+| Clock latency | reported for the chip's tree | `core_clk` 2.213 to 2.911 ns to registers at the slow corner in both revisions, `axi_clk` 0.607 to 0.635 ns (integration notes, section Clock latencies, give R09 and R11, which differ from R13 by 8 ps at most) | R13, `eff117e` |
+| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | R13, `eff117e` |
+| Size | planned about 45,000 logic cells at F = 6 (first estimate 31,000, corrected from R01 in the specification, section Size) | 43,968 logic cells (sign-off's count of the synthesized netlist); 46,664 as the sum of units synthesized one by one (`make size-by-unit`) | R13, `eff117e`; size by unit on `1ad75c1` |
+| Routing, antennas | no violation | 0 router violations, 0 opens and shorts, antennas clean, both revisions | R13, `eff117e` |
+| DRC, LVS | the kit's decks, no waiver | DRC clean (main, back-end and well decks; extra rule groups left out, as at a release) and LVS clean, both revisions; with the extra rule groups, clean on R11 (`make drc-extra`) | R13, `eff117e`; R11, `77e69a6` |
+| Global routing | no overflow | 0 | R13, `eff117e` |
+| Static IR drop | 3% per rail | 0.15% on VDD, 0.17% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R13, `eff117e` |
+| Power | reported | 103.4 mW on the workload at the typical corner | R13, `eff117e` |
+| Utilization at the floorplan | 53% | 54.0% (cells 0.864 mm2, macros 0.770 mm2, core less keep-out 3.023 mm2) | R13, `eff117e` (floorplan equal to R09's) |
+| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west; die at most 3,320,000 um2 | 2203.2 x 1470.4 um (3,239,630 um2), keep-out 440.6 x 367.6 um, left open in the views' LEF | R13, `eff117e` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R13, `eff117e` |
+| Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlists of both revisions | R13, `eff117e` |
+| Crossings, structure, constraints | as the specification's limits | pass | R13, `eff117e` |
+| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R13, `eff117e` |
+| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with four survivors of the top-level bench, each caught by a unit testbench (`make survivors`) | R13, `eff117e`; unit testbenches on `5904ef6` |
 
 ## What is closed and what is open
 
@@ -50,9 +50,9 @@ Closed:
 - The reference model (`model/`), bit-exact with the RTL on every case, and its throughput model.
 - Murphi models of the window ring (`make model`, outside CI), which pass.
 - The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
-- The 128 MHz base: the RTL freeze (commit `1ad75c1`) through the flow to GDS with scan chains, the flow's wire capacitance fitted to the sign-off extraction (`scripts/fit_layer_rc.py`, `flow/layer_rc.tcl`), and repair rounds on the extracted block at the end of the routing session, each extraction in a process of its own. `signoff run signoff/dsc.toml` passes on R09 (`SIGNOFF PASS`, 29 checks).
-- The project's own scripts, each shown to fail on a bad input: the scan flush through every chain (`make scan`, `make scan-bad`), the four-state netlist check, the floorplan check, the ECO disturbance check, the check that each ECO round keeps macros, supply wiring, clock tree and clock wires (`make eco-frozen-check`, `make eco-frozen-check-bad`), the routed-wire check (`make wires-check`) and the views check (`make views-check`, `make views-check-bad`). On R09 the scan flush, the floorplan check, the routed-wire check and the feed points pass; on R11 the scan flush and the frozen-layout check of both rounds pass.
-- The 133.3 MHz revision (R11): ECO round 1 (`eco/round1.tcl`) repairs setup at 7.5 ns by resizing six cells on the base's extraction, and round 2 (`eco/round2.tcl`) puts a delay cell in front of the one pin under 0.02 ns of hold. Both route only the nets whose pins changed, on the base's wires. `signoff run signoff/dsc_eco.toml` passes on round 2, `scripts/check_eco.py` counts 11 changed cells against the base, and no clock wire changed.
+- The 128 MHz base: the RTL freeze (commit `1ad75c1`) through the flow to GDS with scan chains, the flow's wire capacitance fitted to the sign-off extraction (`scripts/fit_layer_rc.py`, `flow/layer_rc.tcl`), and repair rounds on the extracted block at the end of the routing session, each extraction in a process of its own. `signoff run signoff/dsc.toml` passed on R09 (`SIGNOFF PASS`, 29 checks), but not on the release run's base (R13, below).
+- The project's own scripts, each shown to fail on a bad input: the scan flush through every chain (`make scan`, `make scan-bad`), the four-state netlist check, the floorplan check, the ECO disturbance check, the check that each ECO round keeps macros, supply wiring, clock tree and clock wires (`make eco-frozen-check`, `make eco-frozen-check-bad`), the routed-wire check (`make wires-check`) and the views check (`make views-check`, `make views-check-bad`). All of them and their bad-input cases passed in the release run R13, on both revisions.
+- The 133.3 MHz revision, signed off at the release bars in the release run R13 (`SIGNOFF PASS`, 31 checks) and before that as R11: ECO round 1 (`eco/round1.tcl`) repairs setup at 7.5 ns by resizing six cells on the base's extraction, and round 2 (`eco/round2.tcl`) puts a delay cell in front of the one pin under 0.02 ns of hold. Both route only the nets whose pins changed, on the base's wires. `scripts/check_eco.py` counts 11 changed cells against the base in both runs, and no clock wire changed.
 - The hand-off views of both revisions (`make views`), held by `make views-check`, and the integration notes (`doc/integration.rst`).
 - The planned size, corrected in the specification (section Size) with a count by unit.
 
@@ -60,10 +60,10 @@ Open:
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes protection from diodes only flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
-- The release run: `make signoff` in one go from a clean checkout, with `signoff run --release --record` on both configurations, has not been made. Until it is, release 1.0 is not signed off.
-- The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. The databases up to the clock tree of a clean rebuild equalled R09's, but its first repair round legalized 0.1 um differently, and it ended at setup +0.179 ns and hold +0.0003 ns (sign-off, fast corner), against R09's +0.040 and +0.003 ns (run record R12). The release run's base may therefore differ from R09, with little hold margin either way.
+- The base in the release run: R13's base missed setup by 0.1045 ns on one endpoint (`signoff/pending`, `dsc:slack`), so release 1.0 is not signed off. The route stage now allows four repair rounds (R14 on the same databases: setup +0.162 ns and hold +0.003 ns in sign-off, where every check passed but the record, which holds R13's -0.1045 ns), and the release run has to be made again in one go from a clean checkout (about 4.5 h at 8 threads). `make ci` does not build the base to the route stage, so CI does not see the change.
+- The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. R09, R12 and R13 (the last two from clean builds) had equal databases up to global routing. R12 then drifted from R09 at the first repair round's legalization (0.1 um), and R13 in the router's first pass of that round's reroute (3,105 against 3,106 markers at 80%). They ended at setup +0.040, +0.179 and -0.105 ns and hold +0.003, +0.0003 and +0.003 ns (sign-off, fast corner for hold; run records R12 and R13). We have not found which steps are not repeatable.
 - The ECO rounds route only the changed nets, but the detailed router still takes up neighbouring signal wires that a new route or a moved pin meets: 162 nets in round 1 and 1 in round 2 of R11, none of them a clock net. Holding every other net as a special net left markers at two resized buffers whose pins lay under held wires, and releasing the nets in the markers did not converge (run record R11).
-- The base's hold at the fast corner has 3 ps to spare; the ECO rounds leave 41 ps.
+- The base's hold at the fast corner has 3 ps to spare or less in every run so far, on the same scan input (`interp_a.side_q[3]`); the ECO rounds leave 41 or 42 ps.
 
 The block is flat, so the flat-timing check across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no project script checks clock slew. Sign-off's own clock check holds it to 150 ps at the typical corner.
 
