@@ -60,7 +60,7 @@ Open:
 - The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes protection from diodes only flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
-- The base in the release run: R13's base missed setup by 0.1045 ns on one endpoint (`signoff/pending`, `dsc:slack`), so release 1.0 is not signed off. The route stage now allows four repair rounds (R14 on the same databases: setup +0.162 ns and hold +0.003 ns in sign-off, where every check passed but the record, which holds R13's -0.1045 ns), and the release run has to be made again in one go from a clean checkout (about 4.5 h at 8 threads). `make ci` does not build the base to the route stage, so CI does not see the change.
+- The base in the release run: R13's base missed setup by 0.1045 ns on one endpoint, so release 1.0 is not signed off; the release run R15, from a clean checkout of the present flow, is in progress. The route stage now allows four repair rounds (R14 on the same databases: setup +0.162 ns and hold +0.003 ns in sign-off, where every check passed but the record, which holds R13's -0.1045 ns), and the release run has to be made again in one go from a clean checkout (about 4.5 h at 8 threads). `make ci` does not build the base to the route stage, so CI does not see the change.
 - The repair rounds at the end of the base's route stage do not repeat exactly at a fixed thread count. R09, R12 and R13 (the last two from clean builds) had equal databases up to global routing. R12 then drifted from R09 at the first repair round's legalization (0.1 um), and R13 in the router's first pass of that round's reroute (3,105 against 3,106 markers at 80%). They ended at setup +0.040, +0.179 and -0.105 ns and hold +0.003, +0.0003 and +0.003 ns (sign-off, fast corner for hold; run records R12 and R13). We have not found which steps are not repeatable.
 - The ECO rounds route only the changed nets, but the detailed router still takes up neighbouring signal wires that a new route or a moved pin meets: 162 nets in round 1 and 1 in round 2 of R11, none of them a clock net. Holding every other net as a special net left markers at two resized buffers whose pins lay under held wires, and releasing the nets in the markers did not converge (run record R11).
 - The base's hold at the fast corner has 3 ps to spare or less in every run so far, on the same scan input (`interp_a.side_q[3]`); the ECO rounds leave 41 or 42 ps.
