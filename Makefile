@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
 .PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes drc-extra cases model signoff ci picture routed-picture clean
+	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes antenna-trace drc-extra drc-extra-base cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -259,10 +259,29 @@ drc-extra:
 	signoff run $(DRC_EXTRA)/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
 		--out build/signoff/drc_extra
 
+# The same on the base (FLOW_VARIANT names the base's variant)
+drc-extra-base:
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_common.toml > $(DRC_EXTRA)/dsc_common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/dsc_common.toml
+	sed 's|"signoff/dsc_common.toml"|"$(DRC_EXTRA)/dsc_common.toml"|' signoff/dsc.toml > $(DRC_EXTRA)/dsc.toml
+	grep -q '"$(DRC_EXTRA)/dsc_common.toml"' $(DRC_EXTRA)/dsc.toml
+	signoff run $(DRC_EXTRA)/dsc.toml -D variant=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
+		--out build/signoff/drc_extra_base
+
 # The kit's density deck and a stricter antenna deck on a variant's GDS,
 # outside sign-off (FLOW_VARIANT=eco2 for the ECO revision)
 deck-probes:
 	sh scripts/deck_probes.sh $(RESULTS)/6_final.gds build/probes/$(FLOW_VARIANT)
+
+# OpenROAD's antenna figures for the nets into the gates that the strict deck
+# flags (after deck-probes on the same variant)
+PROBES := build/probes/$(FLOW_VARIANT)
+antenna-trace:
+	ODB=$(RESULTS)/6_final.odb POINTS=$(PROBES)/antenna_strict.txt PLACES=$(PROBES)/antenna_places.txt \
+		openroad -no_splash -exit scripts/antenna_trace.tcl > $(PROBES)/antenna_trace.log 2>&1
+	$(PYTHON) scripts/antenna_trace.py $(PROBES)/antenna_places.txt $(PROBES)/antenna_trace.log > $(PROBES)/antenna_trace.txt
+	cat $(PROBES)/antenna_trace.txt
 
 # Verification
 bench:

@@ -16,9 +16,11 @@ klayout -b -r "$decks/density.drc" -rd input="$gds" -rd topcell=dsc -rd threads=
 grep -q 'TopMetal2  Density' "$out/density.log"
 grep 'Density % =' "$out/density.log" | sed 's/.*: //' > "$out/density.txt"
 
-# Antennas with protection from diodes only
-# The stock deck also takes a driver's diffusion that only a higher metal joins
-# to the gate, so this copy drops diffusion other than diodes at every layer.
+# Antennas with protection from diffusion counted layer by layer
+# The stock deck takes any diffusion on a net (a driver's drain or a diode) as
+# protection at every layer once the whole net joins it. This copy takes it only
+# at a layer whose partial net (the metal up to that layer that reaches the
+# gate) joins it, and holds every other layer to the limit without diffusion.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$out/antenna_strict.drc"
 for change in "'d' => diode }, \"put('has_diode', 0)\"" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area('; do

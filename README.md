@@ -57,7 +57,7 @@ Closed:
 - The planned size, corrected in the specification (section Size) with a count by unit.
 
 Open:
-- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes protection from diodes only flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none.
+- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes a diffusion's protection only at the layers whose partial net reaches it flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none; OpenROAD's per-pin report (`make antenna-trace`) reads the same five nets at 0.91 to 0.997 of the limit, so the router leaves them with almost no margin.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
 - The base in the release run: R13's base missed setup by 0.1045 ns on one endpoint, so release 1.0 is not signed off; the release run R15, from a clean checkout of the present flow, is in progress. The route stage now allows four repair rounds (R14 on the same databases: setup +0.162 ns and hold +0.003 ns in sign-off, where every check passed but the record, which holds R13's -0.1045 ns), and the release run has to be made again in one go from a clean checkout (about 4.5 h at 8 threads). `make ci` does not build the base to the route stage, so CI does not see the change.
@@ -81,8 +81,10 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make final` | The flow to GDS, with the repair on extracted parasitics at the end of the routing stage. |
 | `make eco` | The 133.3 MHz ECO rounds on the routed base (`eco/round1.tcl`, `eco/round2.tcl`, with `eco/procs.tcl`), each to its own GDS as flow variant `eco1`, `eco2`. `make eco-frozen-check` holds each round to the macros, supply wiring, clock tree and clock wires of its start. |
 | `make scan` | The scan flush through every chain of the routed netlist (`make scan-eco` for the last ECO round, `make scan-bad` for its broken copies). |
-| `make deck-probes` | The kit's density deck and a stricter copy of its antenna deck (diodes only, no driver diffusion) on a variant's GDS, outside sign-off, into `build/probes/VARIANT` (about 40 minutes at 2 threads). |
+| `make deck-probes` | The kit's density deck and a stricter copy of its antenna deck (a diffusion protects only the layers whose partial net reaches it) on a variant's GDS, outside sign-off, into `build/probes/VARIANT` (about 40 minutes at 2 threads). |
 | `make drc-extra` | Sign-off's DRC of the last ECO round with the kit's extra rule groups as well (over two hours). |
+| `make drc-extra-base` | The same on the base (`FLOW_VARIANT` names the base's variant). |
+| `make antenna-trace` | OpenROAD's antenna check with a per-pin report on every net into the cells and macros that hold the gates flagged by `make deck-probes` on the same variant, ranked against the limit (under a minute). |
 | `make size-by-unit` | Logic cells by unit, from the flow's synthesis settings with the top's instances kept as modules. |
 | `make signoff` | The release run, from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, the views of both revisions, `signoff run --record` and then `signoff run --release` on the base and the ECO configurations (a release run compares its figures with the record, so the record is written in a run of its own), the base's slack at 7.5 ns and the frozen check of each ECO round against its start. It takes about four and a half hours at 8 threads (the base to GDS about 2 h 15 min of it). |
 | `make views` | The hand-off views of the base into `build/views/dsc` and of the last ECO round into `build/views/dsc_eco`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and the two revisions against each other; `make views-check-bad` fails on each of its bad copies). |
