@@ -250,22 +250,22 @@ floorplan-check-bad: $(RESULTS)/3_3_place_gp.odb
 # Sign-off's DRC of the last ECO round with the kit's extra rule groups too,
 # which a release of a block this size leaves out (over two hours)
 DRC_EXTRA := build/drc_extra
-drc-extra:
+# A copy of one sign-off configuration ($(1)) with the extra rule groups on
+define drc_extra_config
 	mkdir -p $(DRC_EXTRA)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_common.toml > $(DRC_EXTRA)/dsc_common.toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/dsc_common.toml
-	sed 's|"signoff/dsc_common.toml"|"$(DRC_EXTRA)/dsc_common.toml"|' signoff/dsc_eco.toml > $(DRC_EXTRA)/dsc_eco.toml
-	grep -q '"$(DRC_EXTRA)/dsc_common.toml"' $(DRC_EXTRA)/dsc_eco.toml
+	sed 's|"signoff/dsc_common.toml"|"$(DRC_EXTRA)/dsc_common.toml"|' signoff/$(1).toml > $(DRC_EXTRA)/$(1).toml
+	grep -q '"$(DRC_EXTRA)/dsc_common.toml"' $(DRC_EXTRA)/$(1).toml
+endef
+drc-extra:
+	$(call drc_extra_config,dsc_eco)
 	signoff run $(DRC_EXTRA)/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
 		--out build/signoff/drc_extra
 
 # The same on the base (FLOW_VARIANT names the base's variant)
 drc-extra-base:
-	mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/dsc_common.toml > $(DRC_EXTRA)/dsc_common.toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/dsc_common.toml
-	sed 's|"signoff/dsc_common.toml"|"$(DRC_EXTRA)/dsc_common.toml"|' signoff/dsc.toml > $(DRC_EXTRA)/dsc.toml
-	grep -q '"$(DRC_EXTRA)/dsc_common.toml"' $(DRC_EXTRA)/dsc.toml
+	$(call drc_extra_config,dsc)
 	signoff run $(DRC_EXTRA)/dsc.toml -D variant=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
 		--out build/signoff/drc_extra_base
 

@@ -57,7 +57,7 @@ Closed:
 - The planned size, corrected in the specification (section Size) with a count by unit.
 
 Open:
-- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes a diffusion's protection only at the layers whose partial net reaches it flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none; OpenROAD's per-pin report (`make antenna-trace`) reads the same five nets at 0.91 to 0.997 of the limit, so the router leaves them with almost no margin.
+- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes a diffusion's protection only at the layers whose partial net reaches it flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none; OpenROAD's per-pin report (`make antenna-trace`) reads the same five nets at 0.89 to 0.997 of the limit, so the router leaves them with almost no margin.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
 - The base in the release run: R13's base missed setup by 0.1045 ns on one endpoint, so release 1.0 is not signed off; the release run R15, from a clean checkout of the present flow, is in progress. The route stage now allows four repair rounds (R14 on the same databases: setup +0.162 ns and hold +0.003 ns in sign-off, where every check passed but the record, which holds R13's -0.1045 ns), and the release run has to be made again in one go from a clean checkout (about 4.5 h at 8 threads). `make ci` does not build the base to the route stage, so CI does not see the change.
