@@ -611,7 +611,7 @@ Sign-off's antenna check (OpenROAD's, with the technology LEF's rules) passes on
 
 ``make antenna-trace`` (after ``make deck-probes`` on the same variant) runs OpenROAD's antenna check with a per-pin report on every net into the cells and macros that hold the flagged gates, and ranks the partial nets that no diffusion joins against the limit of 200. On R11 (``build/probes/eco2/antenna_trace.txt``, 26 s) the two standard-cell nets read 199.3 (``net8973`` into buffer ``fanout8981``, Metal3) and 199.2 (``net12552`` into the D pin of ``command.g_family[0].family_slice_recip[13]``, Metal3), and the closest SRAM pins are ``window_b`` bank 3 ``B_MEN`` (187.0, Metal4) and ``A_DIN[30]`` (186.4, Metal2) and ``window_a`` bank 3 ``A_ADDR[1]`` (181.6, Metal4) and ``A_DIN[6]`` (177.7, Metal4). The deck gives a gate inside a macro by its place only, so the SRAM nets are matched by layer and ratio, and the ``window_a`` gate is not tied to one of its two candidates. So the router leaves these nets at 0.89 to 0.997 of the limit on OpenROAD's count, with the driver joined only on a higher metal. KLayout's count is 0.4 to 0.5% higher on the two standard-cell nets (the wires' drawn area) and 9 to 31% higher on the SRAM nets (the macro's inside metal, which the SRAM's LEF gives as a partial metal area). The flow's antenna repair after global routing has no ratio margin (``repair_antennas -ratio_margin`` is not used). The chip's antenna check should cover the block's nets into the SRAMs and the two standard-cell nets. The same probes on the base R14 (``make deck-probes FLOW_VARIANT=r14``, then ``make antenna-trace``) read the same density on every layer to 0.01%, the same ten gate shapes at the same ratios, and the same OpenROAD figures on the same nets, since the ECO rounds do not touch them.
 
-Sign-off runs the kit's main, back-end and well DRC decks, with no marker on R09 and R11. The extra rule groups are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). Sign-off's DRC was also run once on R11 with them (``make drc-extra``, a copy of the configuration with that key set): 862 rules against the usual 590, no marker, 2 h 24 min at 3 threads. The base has not been run with them. The SRAMs are black boxes to the block's DRC and LVS, so the chip's own full DRC has to take in the inside of the macros.
+Sign-off runs the kit's main, back-end and well DRC decks, with no marker on R09 and R11. The extra rule groups are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). Sign-off's DRC was also run once on R11 with them (``make drc-extra``, a copy of the configuration with that key set): 862 rules against the usual 590, no marker, 2 h 24 min at 3 threads. On the base R14 (``make drc-extra-base FLOW_VARIANT=r14``) it ran the same 862 rules with no marker, in 2 h 48 min at 3 threads beside a run of 8 threads. The SRAMs are black boxes to the block's DRC and LVS, so the chip's own full DRC has to take in the inside of the macros.
 
 
 Open items

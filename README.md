@@ -31,7 +31,7 @@ The release run R13 (commit `eff117e`, a fresh clone with an empty build folder,
 | Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | R13, `eff117e` |
 | Size | planned about 45,000 logic cells at F = 6 (first estimate 31,000, corrected from R01 in the specification, section Size) | 43,968 logic cells (sign-off's count of the synthesized netlist); 46,664 as the sum of units synthesized one by one (`make size-by-unit`) | R13, `eff117e`; size by unit on `1ad75c1` |
 | Routing, antennas | no violation | 0 router violations, 0 opens and shorts, antennas clean, both revisions | R13, `eff117e` |
-| DRC, LVS | the kit's decks, no waiver | DRC clean (main, back-end and well decks; extra rule groups left out, as at a release) and LVS clean, both revisions; with the extra rule groups, clean on R11 (`make drc-extra`) | R13, `eff117e`; R11, `77e69a6` |
+| DRC, LVS | the kit's decks, no waiver | DRC clean (main, back-end and well decks; extra rule groups left out, as at a release) and LVS clean, both revisions; with the extra rule groups, clean on R11 (`make drc-extra`) and on the base R14 (`make drc-extra-base`) | R13, `eff117e`; R11, `77e69a6`; R14, `649c89d` |
 | Global routing | no overflow | 0 | R13, `eff117e` |
 | Static IR drop | 3% per rail | 0.15% on VDD, 0.17% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R13, `eff117e` |
 | Power | reported | 103.4 mW on the workload at the typical corner | R13, `eff117e` |
@@ -57,7 +57,7 @@ Closed:
 - The planned size, corrected in the specification (section Size) with a count by unit.
 
 Open:
-- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run once on R11 (`make drc-extra`, no marker) but not on the base. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes a diffusion's protection only at the layers whose partial net reaches it flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none; OpenROAD's per-pin report (`make antenna-trace`) reads the same five nets at 0.89 to 0.997 of the limit, so the router leaves them with almost no margin.
+- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run on R11 (`make drc-extra`) and on the base R14 (`make drc-extra-base`): 862 rules, no marker on either. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes a diffusion's protection only at the layers whose partial net reaches it flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none; OpenROAD's per-pin report (`make antenna-trace`) reads the same five nets at 0.89 to 0.997 of the limit, so the router leaves them with almost no margin.
 - The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
 - Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
 - The base in the release run: R13's base missed setup by 0.1045 ns on one endpoint, so release 1.0 is not signed off; the release run R15, from a clean checkout of the present flow, is in progress. The route stage now allows four repair rounds (R14 on the same databases: setup +0.162 ns and hold +0.003 ns in sign-off, where every check passed but the record, which holds R13's -0.1045 ns), and the release run has to be made again in one go from a clean checkout (about 4.5 h at 8 threads). `make ci` does not build the base to the route stage, so CI does not see the change.
