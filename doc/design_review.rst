@@ -46,7 +46,7 @@ The block was reviewed twice against its requirements. The first pass (R1 to R9)
      - The macro inputs (A_DIN, B_ADDR) need about 1.0 ns of hold at the slow corner, so 416 pins failed by 0.7 ns with a repair at the fast corner only.
      - minor
      - The macro clock pins are clocked early, about 800 hold delay cells are budgeted, and hold is repaired at both corners.
-     - Hold slack at the slow and fast corners in every sign-off run (R09: +0.121 and +0.003 ns, SRAM inputs included; R11: +0.173 and +0.041 ns; R13, the release run: +0.121 and +0.003 ns on the base, +0.173 and +0.042 ns after the ECO rounds)
+     - Hold slack at the slow and fast corners in every sign-off run (R09: +0.121 and +0.003 ns, SRAM inputs included; R11: +0.173 and +0.041 ns; R13 and R15, the release runs: +0.121 and +0.003 ns on the base, +0.173 and +0.042 ns after the ECO rounds in both)
    * - R8
      - Tie cells were missing from the area (254 constant pins per macro and the reset pin of every IHP flop).
      - minor

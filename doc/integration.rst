@@ -8,7 +8,7 @@ Revisions
 
 There are two revisions of the same block. The base closes at 128 MHz (R09). The 133.3 MHz revision (R11) was made by two timing-ECO rounds on R09's routed database.
 
-The release run R13 rebuilt both from a clean checkout. Its 133.3 MHz revision passed sign-off at the release bars with figures within a few picoseconds of R11's (setup +0.101 ns at 7.5 ns, hold +0.042 ns, six cells resized and one delay cell added, as in R11), but its base missed setup by 0.1045 ns on one endpoint, so the release is not signed off yet. The figures in these notes stay those of R09 and R11 until the release run is made again, and R13's clock latencies differ from them by 8 ps at most.
+The release run R15 (commit ``4568b0d``) rebuilt both from a clean checkout, and both passed sign-off at the release bars: the base with setup +0.162 ns at 7.8125 ns and hold +0.121 / +0.055 / +0.003 ns at the slow, typical and fast corners, and the 133.3 MHz revision with setup +0.102 ns at 7.5 ns and hold +0.173 / +0.108 / +0.042 ns, after five cells resized and one delay cell added (run record R15). These are the release's figures. The figures in the rest of these notes are those of R09 and R11, read before the release run. R15's abstract LEF, pin-order file and SDC files are byte-equal to theirs, its clock latencies differ from them by 8 ps at most, its static drop differs by 0.01 mV at most, and its clock-pin slew is the same 117.6 ps; what differs is the slack above and the cells of the ECO rounds. The release run before it, R13, signed off the 133.3 MHz revision, but its base missed setup by 0.1045 ns on one endpoint, when the route stage allowed only two repair rounds.
 
 .. list-table::
    :header-rows: 1

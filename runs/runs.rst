@@ -156,3 +156,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks)
      - 1.040 (sign-off)
      - r13_release_run.rst
+   * - R15
+     - 4568b0d
+     - Release run: ``make signoff`` from a fresh clone with an empty build folder, the base to GDS with up to four repair rounds, ECO rounds, checks, views, record and release runs of both configurations (both SIGNOFF PASS)
+     - +0.162 (base, sign-off); +0.102 at 7.5 ns after the ECO rounds (sign-off)
+     - 0 (base); 0 after the ECO rounds
+     - +0.003 (base, fast corner); +0.042 after the ECO rounds
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 1.040 (sign-off)
+     - r15_release_run.rst

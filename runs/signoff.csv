@@ -2,7 +2,7 @@ name,figure,value
 dsc,bench_cycles_per_voxel,1.1507
 dsc,bench_cycles_per_voxel_7p5,1.1567
 dsc,bench_envelope_cycles_per_voxel,1.0387
-dsc,cell_area_um2,1.0397e+06
+dsc,cell_area_um2,1.03972e+06
 dsc,core_area_um2,3.17838e+06
 dsc,die_area_um2,3.23963e+06
 dsc,excepted_endpoints,510
@@ -11,23 +11,23 @@ dsc,hold_slack_ns,0.003015
 dsc,max_delays_ns,57.8125
 dsc,period_ns,7.8125
 dsc,power_mw,103.377
-dsc,setup_slack_ns,-0.104501
+dsc,setup_slack_ns,0.161823
 dsc,synth_cells,87327
 dsc,timed_endpoints,31235
-dsc,wire_length_um,2.98713e+06
+dsc,wire_length_um,2.98716e+06
 dsc_eco,bench_cycles_per_voxel,1.1507
 dsc_eco,bench_cycles_per_voxel_7p5,1.1567
 dsc_eco,bench_envelope_cycles_per_voxel,1.0387
-dsc_eco,cell_area_um2,1.03979e+06
+dsc_eco,cell_area_um2,1.03982e+06
 dsc_eco,core_area_um2,3.17838e+06
 dsc_eco,die_area_um2,3.23963e+06
 dsc_eco,excepted_endpoints,776
 dsc_eco,exceptions,17
-dsc_eco,hold_slack_ns,0.042362
+dsc_eco,hold_slack_ns,0.042217
 dsc_eco,max_delays_ns,65.3125
 dsc_eco,period_ns,7.8125
 dsc_eco,power_mw,103.378
-dsc_eco,setup_slack_ns,0.101266
+dsc_eco,setup_slack_ns,0.10195
 dsc_eco,synth_cells,87327
 dsc_eco,timed_endpoints,47751
-dsc_eco,wire_length_um,2.98716e+06
+dsc_eco,wire_length_um,2.9872e+06
