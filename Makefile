@@ -101,6 +101,62 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
 
+# Functional round of release 1.1
+# eco/functional.tcl runs unchanged on the routed base (variant r1_1_base, timed
+# at 7.8125 ns) and on the last timing round (variant r1_1_eco, at 7.5 ns).
+R1_1_RESULTS = build/orfs/results/ihp-sg13g2/dsc/r1_1_$(1)
+functional_INPUTS := eco/functional.tcl eco/functional_procs.tcl eco/procs.tcl flow/route_eco.tcl \
+	scripts/eco_patch.py scripts/netlist.py
+.PHONY: functional functional-base functional-eco
+
+define functional_round
+$(call R1_1_RESULTS,$(1))/6_final.gds: $(2)/6_final.gds $(SYNTH_R1_1)/1_2_yosys.v $(STAMPS)/functional.sha256
+	mkdir -p $(call R1_1_RESULTS,$(1))
+	cp $(2)/6_final.odb $(call R1_1_RESULTS,$(1))/eco_start.odb
+	cp $(2)/6_final.sdc $(call R1_1_RESULTS,$(1))/eco_start.sdc
+	rm -f $(call R1_1_RESULTS,$(1))/6_1_fill.odb
+	CORE_PERIOD=$(3) ECO_NEW_NETLIST=$(CURDIR)/$(SYNTH_R1_1)/1_2_yosys.v \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) \
+		run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=functional CORNERS="slow typ fast"
+	test -f $(call R1_1_RESULTS,$(1))/6_1_fill.odb
+	cp $(call R1_1_RESULTS,$(1))/6_1_fill.sdc $(call R1_1_RESULTS,$(1))/6_final.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+
+functional-$(1): $(call R1_1_RESULTS,$(1))/6_final.gds
+endef
+$(eval $(call functional_round,base,$(RESULTS),7.8125))
+$(eval $(call functional_round,eco,$(call ECO_RESULTS,$(lastword $(ECO_ROUNDS))),7.5))
+
+functional: functional-base functional-eco
+
+# Release 1.1
+# The frozen RTL with the voxel-format change applied, and its synthesis with
+# the flow's own settings, which the functional round copies its cones from.
+RTL_R1_1 := build/rtl_r1_1
+RTL_R1_1_FILES := $(addprefix $(RTL_R1_1)/,$(notdir $(RTL)))
+SYNTH_R1_1 := build/orfs/results/ihp-sg13g2/dsc/r1_1_synth
+.PHONY: rtl-r1_1 synth-r1_1
+
+$(RTL_R1_1)/applied.sha256: $(STAMPS)/synth.sha256 eco/vox_format.patch
+	rm -rf $(RTL_R1_1) && mkdir -p $(RTL_R1_1)
+	cp $(RTL) $(RTL_R1_1)/
+	patch -p1 -s -d $(RTL_R1_1) < eco/vox_format.patch
+	sha256sum $(RTL_R1_1_FILES) > $@
+
+rtl-r1_1: $(RTL_R1_1)/applied.sha256
+
+$(SYNTH_R1_1)/1_2_yosys.v: $(RTL_R1_1)/applied.sha256
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) clean_synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) \
+		VERILOG_FILES="$(CURDIR)/$(RTL_R1_1)/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(addprefix $(CURDIR)/,$(RTL_R1_1_FILES)))" \
+		do-yosys-canonicalize do-yosys
+
+synth-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb

@@ -103,7 +103,7 @@ Ports
      - out
      - 16
      - core_clk
-     - Voxel, ``{coherence[3:0], amplitude[11:0]}``
+     - Voxel, ``{coherence[3:0], amplitude[11:0]}`` after reset (see VOX_FORMAT)
    * - ``vox_tvalid``
      - out
      - 1
@@ -210,7 +210,7 @@ The command link is a 32-bit valid/ready stream. A word is transferred on a risi
      -
      - none; the header is dropped and ``cmd_error`` is set
 
-A WRITE with a count of zero writes nothing and is not an error. The register index of a WRITE counts modulo 256. A data word for an index that has no register (0x05 to 0x0F, 0x1B to 0x1F, 0x2B and above) is dropped and sets ``cmd_error``.
+A WRITE with a count of zero writes nothing and is not an error. The register index of a WRITE counts modulo 256. A data word for an index that has no register (0x06 to 0x0F, 0x1B to 0x1F, 0x2B and above) is dropped and sets ``cmd_error``. Release 1.0 has no register at 0x05 either, so there a word for 0x05 is dropped and sets ``cmd_error`` too. From release 1.1 on it writes VOX_FORMAT and sets no error.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,6 +250,11 @@ WRITE packets fill shadow registers. A START copies every shadow register into t
      - 5:0, 13:8, 21:16
      - unsigned
      - nx - 1, ny - 1, nz - 1 (each extent 1 to 64)
+   * - 0x05
+     - VOX_FORMAT
+     - 0
+     - unsigned
+     - voxel format: 0 for ``{coherence, amplitude}``, 1 for ``{amplitude, coherence}`` (release 1.1 on)
    * - 0x10 + f
      - DEPTH
      - 14:0
@@ -369,7 +374,27 @@ A voxel is transferred on a rising edge of ``core_clk`` where ``vox_tvalid`` and
      -
      - high on the first voxel of a volume (i = j = k = 0)
 
-A voxel has the same format as an input sample, so the renderer can treat blended and single-family volumes alike. The blend of amplitude and coherence is defined in the specification, section Blend.
+After reset (VOX_FORMAT = 0) a voxel has the same format as an input sample, so the renderer can treat blended and single-family volumes alike. The blend of amplitude and coherence is defined in the specification, section Blend.
+
+From release 1.1 on, VOX_FORMAT chooses the order of the two fields, so the chip does not depend on which order the renderer takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VOX_FORMAT bit 0
+     - ``vox_tdata[15:12]``
+     - ``vox_tdata[11:4]``
+     - ``vox_tdata[3:0]``
+   * - 0 (reset)
+     - coherence[3:0]
+     - amplitude[11:4]
+     - amplitude[3:0]
+   * - 1
+     - amplitude[11:8]
+     - amplitude[7:0]
+     - coherence[3:0]
+
+The format belongs to a volume like every other register of the active set: the START copies it, and every voxel of that volume leaves in that format, also those still in the block or waiting at the port when the next START has been accepted with another format. A WRITE to VOX_FORMAT while a volume runs changes only the next volume, and bits 31:1 of its data word are ignored. ``vox_tdata`` never changes while ``vox_tvalid`` is high and ``vox_tready`` low, whatever the format.
 
 Error flag
 ----------

@@ -3,6 +3,8 @@ Ilmenite-DSC verification
 
 The top-level testbench drives the command link, answers the read port from a model of the frame buffer, and compares every voxel, its markers and the error flag with a case file. The case files are written by the reference model (``python3 -m model.make_cases``), which follows the specification bit for bit, so the bench itself needs no arithmetic. Each bench run reads one case file and plays its volumes in order.
 
+The model is set to release 1.0 or 1.1. The two differ only in VOX_FORMAT at register index 0x05, which release 1.1 adds (Ilmenite-DSC interface, sections Configuration registers and Voxel stream). Release 1.1's case files are written by the same command, and the release 1.0 files come out unchanged.
+
 Bench runs
 ----------
 
@@ -49,10 +51,22 @@ Bench runs
      - 7,264
      - All-zero coherence, each family out of field, a volume at the array face with the valid addresses starting at its frame base, a SLVERR beat on a word in use, illegal descriptors, an illegal header and register index, a WRITE of count zero with reserved registers, FRAME_SIZE of family A written before the rest of the family, and a 64 x 2 x 2 volume.
      - Random ``vox_tready``.
+   * - ``corners_r1_1``
+     - 7,264
+     - As ``corners``, except that the illegal register index is 0x06, which has no register in either release.
+     - As ``corners``.
+   * - ``formats``
+     - 1,073
+     - Nineteen small volumes in alternating voxel formats, among them four one-voxel volumes, VOX_FORMAT written as 0x80000001 and as 0xFFFFFFFE, and a volume with an illegal descriptor right behind a clean one. One volume writes VOX_FORMAT again behind its START, which must change only the volume after it. Another writes two words from 0x05. VOX_FORMAT takes the first, and the second, for 0x06, must set ``cmd_error``. Volumes without a VOX_FORMAT write follow a core reset, where format 0 is expected, and a fabric reset, where the format before it is kept. Each range line fits a single chunk of the ring, so all bursts of a volume are issued at its start and the next START is taken a few cycles after its last voxel issues.
+     - Command words offered without a gap. A START behind a clean volume must be accepted while that volume still has voxels in the block, and ``vox_tready`` is then held low for 100 to 500 cycles, so those voxels wait at the port while the next volume starts behind them. Otherwise ``vox_tready`` is high 80% of the time, with occasional stalls of up to 100 cycles.
+
+Release 1.0 has the first eleven runs (``design.json``). Release 1.1 builds the same bench on the RTL with the voxel-format change applied (``make rtl-r1_1`` writes it into ``build/rtl_r1_1``) and has twelve runs (``design_r1_1.json``). These are the same runs with ``corners_r1_1`` in place of ``corners``, plus ``formats``. Run on release 1.1, ``corners`` fails at its write to 0x05, and ``formats`` fails on release 1.0 in its first volume.
 
 Every volume's note in its case file says what it covers and whether ``cmd_error`` is expected. The expected voxels of an abandoned or reset volume are a prefix of the listed ones, and after a fabric reset the bench expects zero voxels from a point it cannot predict, so it checks that the split comes after the reset and that the flag is set.
 
-The error flag is sampled after the last voxel of each volume. The next volume's CLEAR is sent only after that, because a CLEAR accepted while the volume still runs could come before a late overflow. In ``back_to_back`` no volume sets the flag, so the words can be sent without a gap.
+The error flag is sampled after the last voxel of each volume. The next volume's CLEAR is sent only after that, because a CLEAR accepted while the volume still runs could come before a late overflow. In ``back_to_back`` no volume sets the flag, so the words can be sent without a gap. In ``formats`` the volumes behind the two that set the flag wait for them to retire.
+
+In ``formats`` the model refuses a voxel whose two orders give the same word (four equal nibbles), so a voxel in the wrong format never passes. The zero voxels of the illegal volume are the exception.
 
 Every run uses a 10 ns fabric clock and the core period that sign-off passes in ``+period_ns``, unless ``+axi_ns`` or ``+core_ns`` gives another. At the stated clocks the core drains the data crossing faster than the read port fills it, so the 5 ns fabric run is the only one in which ``m_axi_rready`` falls for a full crossing.
 
@@ -84,6 +98,8 @@ Each survivor has a unit testbench that catches it (``make survivors``, ``tests/
 
 The ring's bound slot holding through a clear is a property of the ring unit, not of the specification, which only requires both rings to be emptied at a volume's start. The unit bench takes it from the unit's ports. With the seed of ``make survivors`` the run takes under a minute, and 40 seeds of 1,000 clears each passed on the RTL.
 
+On release 1.1 (``signoff run signoff/dsc_r1_1.toml --only bench,coverage,mutants``) the twelve runs catch 28 of 30 mutants and 18 of 20 in control logic. The four survivors are the four above, in units that release 1.1 leaves unchanged, so the unit testbenches answer them as well. Three mutants of the draw fall in the output FIFO's new logic or next to it (the order register's load enable stuck high, one bit of an entry inverted and the bypass condition inverted), and all three are caught. The load enable stuck high can only be caught by ``formats``, since every other run keeps format 0, and it shows only because a START is taken while the previous volume's last voxels are still between the lookup and the output FIFO. The reset values of the order register and of the active VOX_FORMAT bit cannot be seen at the ports, because each is loaded before its first use after a reset.
+
 Fill writer probe
 ~~~~~~~~~~~~~~~~~
 
@@ -109,7 +125,7 @@ A case file holds one 32-bit word per line in hex (``$readmemh``), with ``//`` c
    * - Word
      - Content
    * - r + 0
-     - 0x5D5C0000 plus flags. Bit 0 is set when ``cmd_error`` is expected high after the last voxel of the volume. Bit 1 is left for the bench.
+     - 0x5D5C0000 plus flags. Bit 0 is set when ``cmd_error`` is expected high after the last voxel of the volume. Bit 1 is left for the bench. Bit 2 asks for a core reset and bit 3 for a fabric reset after the volume before has retired, and only ``formats`` sets them.
    * - r + 1
      - Nc, the number of command words
    * - r + 2
@@ -129,7 +145,7 @@ A case file holds one 32-bit word per line in hex (``$readmemh``), with ``//`` c
    * - r + 8 + Nc
      - Nv voxels, ``vox_tdata`` in bits 15:0, ``vox_tlast`` in bit 16 and ``vox_tuser`` in bit 17
 
-Every volume writes all its registers, so it can be replayed after a core reset. A volume's seed, masks, valid window and SLVERR address apply from its START handshake, when the previous volume has retired and no burst of it is left.
+Every volume writes all its registers, so it can be replayed after a core reset. The volumes of ``formats`` are the exception, since some of them leave VOX_FORMAT out on purpose and expect what the volumes before them or a reset left in it. That file is only played once, in order. A volume's seed, masks, valid window and SLVERR address apply from its START handshake, when the previous volume has retired and no burst of it is left.
 
 Frame content
 ~~~~~~~~~~~~~
@@ -176,6 +192,8 @@ Model checks
      - The first splitmix64 output
    * - Whole volume
      - A constant frame gives a constant voxel with the right markers, and the fan coordinates agree with floating-point geometry within the CORDIC bound
+   * - Voxel format
+     - A constant frame gives each order of the voxel with its markers unchanged, and bits 31:1 of VOX_FORMAT are ignored. A write to 0x05 sets ``cmd_error`` in release 1.0 only, the free indices set it in both, a write behind a START reaches only the next volume, and the format is kept until a core reset.
 
 ``python3 -m model.throughput --sweep`` prints the throughput figures and the envelope given in the specification, section Throughput and envelope.
 

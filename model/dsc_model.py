@@ -133,12 +133,25 @@ class Memory:
 
 # Registers and descriptor
 
+RELEASES = ("1.0", "1.1")
+
 VOLUME_REGISTERS = range(0x00, 0x05)
+VOX_FORMAT = 0x05
 FAMILY_OFFSETS = (0x00, 0x10)
 
 
-def register_exists(index):
+def register_exists(index, release="1.0"):
+    if index == VOX_FORMAT:
+        return release != "1.0"
     return index in VOLUME_REGISTERS or 0x10 <= index <= 0x1A or 0x20 <= index <= 0x2A
+
+
+def order_voxel(voxel, vox_format):
+    """Applies VOX_FORMAT bit 0 to a voxel {markers, coherence, amplitude}."""
+    if not vox_format & 1:
+        return voxel
+    data = voxel & 0xFFFF
+    return (voxel & ~0xFFFF) | ((data & 0xFFF) << 4) | (data >> 12)
 
 
 class Family:
@@ -247,16 +260,21 @@ class VolumeResult:
         self.tops = [[], []]
         self.bad_beats = []
         self.trace = []
+        self.vox_format = 0
 
 
 # Block
 
 class DscModel:
-    def __init__(self, F=FRACTION_BITS):
+    def __init__(self, F=FRACTION_BITS, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("unknown release %r" % (release,))
         self.F = F
+        self.release = release
         self.reset()
 
     def reset(self):
+        """Core reset. A fabric reset leaves the registers and the flag alone."""
         self.shadow = [0] * 0x2B
         self.error = False
 
@@ -273,7 +291,7 @@ class DscModel:
                 first = header & 0xFF
                 for n in range(count):
                     index = (first + n) & 0xFF
-                    if register_exists(index):
+                    if register_exists(index, self.release):
                         self.shadow[index] = words[position + n]
                     else:
                         self.error = True
@@ -281,7 +299,10 @@ class DscModel:
             elif kind == 0x2:
                 descriptor = words[position:position + 4]
                 position += 4
-                result = self.volume(list(self.shadow), descriptor, memory)
+                registers = list(self.shadow)
+                result = self.volume(registers, descriptor, memory)
+                result.vox_format = registers[VOX_FORMAT] & 1
+                result.voxels = [order_voxel(voxel, result.vox_format) for voxel in result.voxels]
                 self.error = self.error or result.error
                 result.error = self.error
                 results.append(result)

@@ -5,26 +5,38 @@ import math
 import os
 import random
 
-from .dsc_model import AmbiguousError
-from .geometry import BASE_A_B, CLEAR, START, Geometry, default_memory, simulate, write
+from .dsc_model import VOX_FORMAT, AmbiguousError, DscModel
+from .geometry import BASE_A_B, CLEAR, START, Geometry, default_memory, write
 from .throughput import ENVELOPE_EDGE, sweep_geometry, workload_geometry
 
 RECORD_TAG = 0x5D5C0000
+CORE_RESET_BEFORE = 1 << 2
+FABRIC_RESET_BEFORE = 1 << 3
 BASE_A, BASE_B = BASE_A_B
 
 
+def simulate(commands, memory, release="1.0"):
+    """Runs one volume's command list on a fresh model of the release."""
+    results = DscModel(release=release).run(commands, memory)
+    if len(results) != 1:
+        raise ValueError("a volume record needs exactly one START")
+    return results[0]
+
+
 class Record:
-    def __init__(self, note, commands, memory, result):
+    def __init__(self, note, commands, memory, result, release="1.0", flags=0):
         self.note = note
         self.commands = commands
         self.memory = memory
         self.result = result
+        self.release = release
+        self.flags = flags
 
 
-def record(note, geometry, seed, extra=(), reserved=False, **memory_options):
+def record(note, geometry, seed, extra=(), reserved=False, release="1.0", **memory_options):
     commands = geometry.commands(extra, reserved)
     memory = default_memory(geometry, seed, **memory_options)
-    return Record(note, commands, memory, simulate(commands, memory))
+    return Record(note, commands, memory, simulate(commands, memory, release), release)
 
 
 def describe(result):
@@ -49,10 +61,13 @@ def write_case(directory, name, title, records):
         memory = entry.memory
         total += len(result.voxels)
         lines.append("// volume %d: %s" % (number, entry.note))
-        lines.append("//   %d voxels, %s, cmd_error %s" % (
-            len(result.voxels), describe(result), "high" if result.error else "low"))
+        summary = "//   %d voxels, %s, cmd_error %s" % (
+            len(result.voxels), describe(result), "high" if result.error else "low")
+        if entry.release != "1.0":
+            summary += ", VOX_FORMAT %d" % result.vox_format
+        lines.append(summary)
         lines += ["%08x" % word for word in (
-            RECORD_TAG | int(result.error),
+            RECORD_TAG | int(result.error) | entry.flags,
             len(entry.commands),
             len(result.voxels),
             memory.seed & 0xFFFFFFFF,
@@ -266,11 +281,11 @@ def early_chunk_volume():
 
 # Corner cases
 
-def corner_records():
+def corner_records(release="1.0"):
     records = []
 
     geometry = small_volume(12, 12, 6)
-    entry = record("", geometry, 0xC0FFEE01, and_mask=0x0FFF)
+    entry = record("", geometry, 0xC0FFEE01, and_mask=0x0FFF, release=release)
     assert entry.result.in_field_counts[3] == len(entry.result.voxels)
     entry.note = "R6: AND mask 0x0fff, every coherence zero, both families in field"
     records.append(entry)
@@ -279,7 +294,7 @@ def corner_records():
     for index, base in ((0, BASE_A), (1, BASE_B)):
         geometry.fit_family(index, 900, (13, 13, 4, 4), 60.5, 4.0, 8, 3, base,
                             shift=(4.0, 0.0) if index == 0 else (0.0, 0.0))
-    entry = record("", geometry, 0xC0FFEE02)
+    entry = record("", geometry, 0xC0FFEE02, release=release)
     entry.note = "R6: family A partly out of field along the slice axis"
     records.append(entry)
 
@@ -287,7 +302,7 @@ def corner_records():
     for index, base in ((0, BASE_A), (1, BASE_B)):
         geometry.fit_family(index, 900, (13, 13, 4, 4), 60.5, 4.0, 8, 3, base,
                             shift=(0.0, -20.0) if index == 1 else (0.0, 0.0))
-    entry = record("", geometry, 0xC0FFEE03, and_mask=0x3FFF)
+    entry = record("", geometry, 0xC0FFEE03, and_mask=0x3FFF, release=release)
     assert entry.result.in_field_counts[3] == 0
     entry.note = "R6: family B wholly out of field, family A alone, low coherence"
     records.append(entry)
@@ -296,7 +311,7 @@ def corner_records():
     for index, base in ((0, BASE_A), (1, BASE_B)):
         geometry.fit_family(index, 900, (13, 13, 4, 4), 60.5, 4.0, 8, 3, base,
                             shift=(3.5, 0.0) if index == 0 else (-3.5, 0.0))
-    entry = record("", geometry, 0xC0FFEE04)
+    entry = record("", geometry, 0xC0FFEE04, release=release)
     assert all(entry.result.in_field_counts)
     entry.note = "R6: both families partly out of field, all four field combinations"
     records.append(entry)
@@ -307,7 +322,7 @@ def corner_records():
     geometry.fit_family(1, 400, (2, 2, 4, 4), 0.0, 4.0, 8, 3, BASE_B)
     for index in (0, 1):
         geometry.families[index]["range_origin"] = 400
-    entry = record("", geometry, 0xC0FFEE05, valid_low=BASE_A)
+    entry = record("", geometry, 0xC0FFEE05, valid_low=BASE_A, release=release)
     assert entry.result.floors[0][0] == 0 and not entry.result.error
     entry.note = ("R9: volume at the array face, rho0 = d, family A footprint at quad (0, 0), "
                   "valid addresses start at its FRAME_BASE")
@@ -322,38 +337,47 @@ def corner_records():
     qs0, qa0, qs, qa = geometry.descriptor[1][:4]
     address = (family["frame_base"] + (((qs0 + qs // 2) * family["nqa"] + qa0 + qa // 2)
                                        * family["nr"] + word) * 8)
-    entry = record("", geometry, 0xC0FFEE06, slverr_address=address)
+    entry = record("", geometry, 0xC0FFEE06, slverr_address=address, release=release)
     assert entry.result.error and entry.result.voxels != probe.result.voxels
     entry.note = "SLVERR on family B range %d, a word in use, samples read as zero" % word
     records.append(entry)
 
     geometry = small_volume(8, 8, 4)
     geometry.descriptor[0] = geometry.descriptor[0][:4] + (3, 2)
-    entry = record("illegal descriptor: family A D = 3", geometry, 0xC0FFEE07)
+    entry = record("illegal descriptor: family A D = 3", geometry, 0xC0FFEE07,
+                   release=release)
     assert entry.result.illegal
     records.append(entry)
 
     geometry = small_volume(8, 8, 4)
     geometry.descriptor[1] = (13, 13, 6, 6, 8, 3)
-    entry = record("illegal descriptor: family B 6 x 6 quads with D = 8", geometry, 0xC0FFEE08)
+    entry = record("illegal descriptor: family B 6 x 6 quads with D = 8", geometry, 0xC0FFEE08,
+                   release=release)
     assert entry.result.illegal
     records.append(entry)
 
     geometry = small_volume(8, 8, 4)
     entry = record("illegal header 0x4 before the START, voxels unaffected", geometry,
-                   0xC0FFEE09, extra=[0x40000000])
+                   0xC0FFEE09, extra=[0x40000000], release=release)
     assert entry.result.error and not entry.result.illegal
     records.append(entry)
 
+    # Release 1.1 has a register at 0x05, so its copy writes 0x06, free in both releases.
     geometry = small_volume(8, 8, 4)
-    entry = record("WRITE to register 0x05 (no register) and 0x2b, voxels unaffected",
-                   geometry, 0xC0FFEE0A, extra=write(0x05, [1]) + write(0x2B, [2]))
+    if release == "1.0":
+        note = "WRITE to register 0x05 (no register) and 0x2b, voxels unaffected"
+        free = 0x05
+    else:
+        note = "WRITE to register 0x06 (no register in either release) and 0x2b, voxels unaffected"
+        free = 0x06
+    entry = record(note, geometry, 0xC0FFEE0A, extra=write(free, [1]) + write(0x2B, [2]),
+                   release=release)
     assert entry.result.error and not entry.result.illegal
     records.append(entry)
 
     geometry = small_volume(8, 8, 4)
     entry = record("WRITE with count 0 and writes to the reserved registers, no error",
-                   geometry, 0xC0FFEE0B, extra=[0x10000003], reserved=True)
+                   geometry, 0xC0FFEE0B, extra=[0x10000003], reserved=True, release=release)
     assert not entry.result.error
     records.append(entry)
 
@@ -366,16 +390,121 @@ def corner_records():
                 + [START] + geometry.descriptor_words())
     memory = default_memory(geometry, 0xC0FFEE0C)
     entry = Record("FRAME_SIZE_A written on its own before the rest of family A, no error",
-                   commands, memory, simulate(commands, memory))
+                   commands, memory, simulate(commands, memory, release), release)
     assert not entry.result.error and entry.result.voxels == record(
         "", geometry, 0xC0FFEE0C).result.voxels
     records.append(entry)
 
     geometry = small_volume(64, 2, 2, step=4)
-    entry = record("64 x 2 x 2, the longest row, vox_tlast only on i = 63", geometry, 0xC0FFEE0D)
+    entry = record("64 x 2 x 2, the longest row, vox_tlast only on i = 63", geometry, 0xC0FFEE0D,
+                   release=release)
     assert not entry.result.error
     records.append(entry)
 
+    return records
+
+
+# Voxel format (release 1.1)
+
+def format_commands(geometry, value=None, place=None, after=None, extra=()):
+    """A volume's commands with VOX_FORMAT written at place.
+
+    place is "first" (right after the CLEAR), "volume" (a sixth word of the
+    volume registers' WRITE), "last" (just before the START) or None for no
+    write. extra goes just before the START, and after is a value written
+    behind the descriptor.
+    """
+    volume = geometry.volume_registers()
+    if place == "volume":
+        volume = volume + [value]
+    words = [CLEAR]
+    if place == "first":
+        words += write(VOX_FORMAT, [value])
+    words += write(0x00, volume)
+    words += write(0x10, geometry.family_registers(0)) + write(0x20, geometry.family_registers(1))
+    if place == "last":
+        words += write(VOX_FORMAT, [value])
+    words += list(extra)
+    words += [START] + geometry.descriptor_words()
+    if after is not None:
+        words += write(VOX_FORMAT, [after])
+    return words
+
+
+def format_volume(nx, ny, nz, step=8):
+    """A small volume whose whole range line fits one chunk of its ring.
+
+    Every burst of the volume is then issued at its start, so the next START
+    is taken a few cycles after the last voxel issues, with that voxel still
+    in the pipeline.
+    """
+    geometry = Geometry(-(nx - 1) * step // 2, -(ny - 1) * step // 2, 40, step, step, step,
+                        nx, ny, nz)
+    for index, base in ((0, BASE_A), (1, BASE_B)):
+        geometry.fit_family(index, 900, (13, 13, 2, 2), 2.5, 4.0, 16, 16, base, frame=(32, 32, 12))
+    return geometry
+
+
+def format_records():
+    behind = "right behind"
+    steps = [
+        dict(shape=(6, 6, 4), value=1, place="volume", note="VOX_FORMAT 1 in the volume WRITE"),
+        dict(shape=(1, 1, 1), value=0, place="first", note="one voxel, format 0, " + behind),
+        dict(shape=(1, 1, 1), value=1, place="last", note="one voxel, format 1, " + behind),
+        dict(shape=(1, 1, 1), value=0, place="volume", note="one voxel, format 0, " + behind),
+        dict(shape=(4, 4, 2), value=1, place="last", note="format 1, " + behind),
+        dict(shape=(3, 2, 1), value=0, place="first", note="format 0, " + behind),
+        dict(shape=(8, 8, 2), value=0x80000001, place="last",
+             note="VOX_FORMAT 0x80000001 reads as 1, " + behind),
+        dict(shape=(5, 5, 3), value=0xFFFFFFFE, place="volume",
+             note="VOX_FORMAT 0xfffffffe reads as 0, " + behind),
+        dict(shape=(2, 2, 1), value=1, place="first", illegal=True,
+             note="illegal descriptor " + behind
+             + ", its zero voxels issue without waiting for data"),
+        dict(shape=(8, 8, 4), value=1, place="first", after=0,
+             note="format 1, VOX_FORMAT 0 written behind the START"),
+        dict(shape=(6, 6, 2), after=1,
+             note="no VOX_FORMAT write, so format 0, VOX_FORMAT 1 written behind the START"),
+        dict(shape=(4, 4, 4), note="no VOX_FORMAT write, so format 1"),
+        dict(shape=(1, 1, 1), value=0, place="last", note="one voxel, format 0, " + behind),
+        dict(shape=(6, 4, 2), value=1, place="volume", note="format 1, " + behind),
+        dict(shape=(4, 4, 2), extra=write(VOX_FORMAT, [0, 1]), error=True,
+             note="one WRITE of VOX_FORMAT 0 and a word for 0x06, which is dropped and sets "
+             "cmd_error, " + behind),
+        dict(shape=(4, 4, 2), value=1, place="last", note="format 1, then a core reset"),
+        dict(shape=(6, 6, 2), flags=CORE_RESET_BEFORE,
+             note="after a core reset, no VOX_FORMAT write, so the reset value 0"),
+        dict(shape=(4, 4, 2), value=1, place="first", note="format 1, then a fabric reset"),
+        dict(shape=(6, 6, 2), flags=FABRIC_RESET_BEFORE,
+             note="after a fabric reset, no VOX_FORMAT write, so still format 1"),
+    ]
+    model = DscModel(release="1.1")
+    records = []
+    for number, step in enumerate(steps):
+        geometry = format_volume(*step["shape"])
+        illegal = step.get("illegal", False)
+        if illegal:
+            geometry.descriptor[0] = geometry.descriptor[0][:4] + (3, 2)
+        commands = format_commands(geometry, step.get("value"), step.get("place"),
+                                   step.get("after"), step.get("extra", ()))
+        memory = default_memory(geometry, 0xF0A73000 + number)
+        flags = step.get("flags", 0)
+        if flags & CORE_RESET_BEFORE:
+            model.reset()
+        result, = model.run(commands, memory)
+        assert result.illegal == illegal
+        assert result.error == (illegal or step.get("error", False))
+
+        # both orders must differ on every voxel, else a wrong order could pass
+        if not illegal:
+            for voxel in result.voxels:
+                data = voxel & 0xFFFF
+                assert data != ((data & 0xFFF) << 4 | data >> 12), (number, hex(voxel))
+        note = "%dx%dx%d, %s" % (step["shape"] + (step["note"],))
+        records.append(Record(note, commands, memory, result, "1.1", flags))
+
+    formats = [entry.result.vox_format for entry in records]
+    assert formats == [1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0, 1, 0, 1, 1], formats
     return records
 
 
@@ -444,6 +573,15 @@ def build(directory):
 
     totals["corners"] = write_case(
         directory, "corners", "R6, R9, read errors and command errors.", corner_records())
+
+    # Release 1.1
+    totals["corners_r1_1"] = write_case(
+        directory, "corners_r1_1", "Release 1.1: R6, R9, read errors and command errors.",
+        corner_records("1.1"))
+    totals["formats"] = write_case(
+        directory, "formats",
+        "Release 1.1: VOX_FORMAT per volume. Flag bit 2 asks for a core reset before the "
+        "volume, bit 3 for a fabric reset.", format_records())
     return totals
 
 

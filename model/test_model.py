@@ -8,7 +8,7 @@ import random
 import unittest
 
 from . import dsc_model as model
-from .geometry import CORDIC_UNITS_PER_LU, Geometry, default_memory, simulate
+from .geometry import CORDIC_UNITS_PER_LU, Geometry, default_memory, simulate, write
 
 F = model.FRACTION_BITS
 
@@ -158,6 +158,76 @@ class VolumeTest(unittest.TestCase):
                     range_bound = 12 * registers[6] / 2 ** 20
                     self.assertLessEqual(abs(a - expected_a), angle_bound + 2 ** -F)
                     self.assertLessEqual(abs(r - expected_r), range_bound + 2 ** -F)
+
+
+class FormatTest(unittest.TestCase):
+    def setUp(self):
+        geometry = Geometry(-12, -12, 100, 8, 8, 8, 4, 4, 2)
+        for index, base in ((0, 0x10000000), (1, 0x10400000)):
+            geometry.fit_family(index, 700, (12, 12, 4, 4), 50.5, 4.0, 8, 3, base)
+        self.geometry = geometry
+        self.memory = default_memory(geometry, 1, and_mask=0, or_mask=0x5123)
+
+    def run_model(self, release, *volumes, reset_before=()):
+        """Runs volumes on one model. Each is a list of extra words before the
+        START and a list after it."""
+        dsc = model.DscModel(release=release)
+        results = []
+        for number, (before, after) in enumerate(volumes):
+            if number in reset_before:
+                dsc.reset()
+            commands = self.geometry.commands(before) + list(after)
+            results += dsc.run(commands, self.memory)
+        return results
+
+    def data(self, result):
+        return {voxel & 0xFFFF for voxel in result.voxels}
+
+    def test_orders(self):
+        orders = ((0, 0x5123), (1, 0x1235), (0xFFFFFFFE, 0x5123), (0x80000001, 0x1235))
+        for value, expected in orders:
+            result, = self.run_model("1.1", (write(0x05, [value]), []))
+            self.assertEqual(self.data(result), {expected}, hex(value))
+            self.assertFalse(result.error)
+
+    def test_markers_kept(self):
+        plain, = self.run_model("1.1", ([], []))
+        ordered, = self.run_model("1.1", (write(0x05, [1]), []))
+        self.assertEqual([voxel >> 16 for voxel in plain.voxels],
+                         [voxel >> 16 for voxel in ordered.voxels])
+
+    def test_release_1_0(self):
+        plain, = self.run_model("1.0", ([], []))
+        written, = self.run_model("1.0", (write(0x05, [1]), []))
+        self.assertFalse(plain.error)
+        self.assertTrue(written.error)
+        self.assertEqual(written.voxels, plain.voxels)
+
+    def test_free_indices(self):
+        for index in (0x06, 0x0F, 0x1B, 0x1F, 0x2B, 0xFF):
+            for release in model.RELEASES:
+                result, = self.run_model(release, (write(index, [1]), []))
+                self.assertTrue(result.error, (release, hex(index)))
+                self.assertEqual(self.data(result), {0x5123})
+
+    def test_write_across_0x06(self):
+        for release, expected in (("1.0", 0x5123), ("1.1", 0x1235)):
+            result, = self.run_model(release, (write(0x05, [1, 1]), []))
+            self.assertTrue(result.error, release)
+            self.assertEqual(self.data(result), {expected}, release)
+
+    def test_write_during_volume(self):
+        first, second, third = self.run_model(
+            "1.1", (write(0x05, [1]), write(0x05, [0])), ([], write(0x05, [1])), ([], []))
+        self.assertEqual(self.data(first), {0x1235})
+        self.assertEqual(self.data(second), {0x5123})
+        self.assertEqual(self.data(third), {0x1235})
+
+    def test_kept_until_core_reset(self):
+        _, kept = self.run_model("1.1", (write(0x05, [1]), []), ([], []))
+        self.assertEqual(self.data(kept), {0x1235})
+        _, after_reset = self.run_model("1.1", (write(0x05, [1]), []), ([], []), reset_before=(1,))
+        self.assertEqual(self.data(after_reset), {0x5123})
 
 
 if __name__ == "__main__":

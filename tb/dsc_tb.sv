@@ -88,6 +88,8 @@ module dsc_tb;
   int tready_percent = 100;
   int stall_percent = 0;
   int stall_max = 0;
+  int start_stall_min = 0;
+  int start_stall_max = 0;
   int arready_percent = 100;
   int latency_min = 12;
   int latency_max = 12;
@@ -179,6 +181,7 @@ module dsc_tb;
   longint job_fabric_cycle [MAX_JOBS];
   longint job_offer_cycle [MAX_JOBS];
   int     job_offer_outstanding [MAX_JOBS];
+  bit     job_overlap [MAX_JOBS];
 
   // Bench state
   int     failures = 0;
@@ -528,6 +531,14 @@ module dsc_tb;
     job_started[job] = 1'b1;
     job_start_cycle[job] = core_cycle;
     started_since_reset = 1'b1;
+
+    // Hold the previous volume's last voxels at the port while this volume
+    // starts behind them
+    if (job > 0 && job_started[job - 1] && !job_vox_done[job - 1] && !job_abandoned[job - 1]) begin
+      job_overlap[job] = 1'b1;
+      if (start_stall_max > 0)
+        stall_left = random_range(start_stall_min, start_stall_max);
+    end
     stale <= 1'b0;
     frame_seed <= case_words[base + 3];
     frame_and <= case_words[base + 4][15:0];
@@ -889,6 +900,53 @@ module dsc_tb;
     run_all(1'b0);
   endtask
 
+  // Volumes back to back, with the resets that their flags ask for (bit 2
+  // core, bit 3 fabric) once the volume before has retired. A START behind a
+  // clean volume must be taken while that volume still has voxels in the
+  // block, or the case does not test the voxel order it was written for.
+  task automatic test_formats();
+    int last;
+    int behind [$];
+    int overlaps;
+    last = -1;
+    between_edges();
+    for (int volume = 0; volume < volume_count; volume++) begin
+      bit core;
+      bit fabric;
+      core = vol_flags[volume][2];
+      fabric = vol_flags[volume][3];
+      if (last >= 0 && (core || fabric))
+        wait_retired(last);
+      if (core) begin
+        core_reset_then(volume, fabric);
+        last = job_count - 1;
+      end else begin
+        if (fabric) begin
+          pulse_resets(1'b0, 1'b1);
+          if (last >= 0 && cmd_error != vol_flags[job_volume[last]][0])
+            fail($sformatf("cmd_error %b after a fabric reset between volumes, expected %b", cmd_error,
+                           vol_flags[job_volume[last]][0]));
+          between_edges();
+        end
+        if (last >= 0 && !job_retired[last] && vol_flags[job_volume[last]][0] == 1'b0)
+          behind.push_back(job_count);
+        last = submit(volume, 1'b1);
+      end
+    end
+    wait_retired(last);
+
+    overlaps = 0;
+    foreach (behind[n]) begin
+      if (job_overlap[behind[n]])
+        overlaps++;
+      else
+        fail($sformatf("START of volume %0d was accepted after every voxel of volume %0d had left",
+                       job_volume[behind[n]], job_volume[behind[n] - 1]));
+    end
+    $display("BENCH INFO %0d of %0d STARTs accepted with voxels of the previous volume in the block",
+             overlaps, behind.size());
+  endtask
+
   // Traffic profiles
   task automatic profile_ideal(int latency);
     cmd_gap_percent = 0;
@@ -909,6 +967,16 @@ module dsc_tb;
     latency_min = 6;
     latency_max = 40;
     gap_percent = 10;
+  endtask
+
+  // Long renderer stalls, one of them at every START that overtakes voxels
+  task automatic profile_formats();
+    profile_moderate();
+    tready_percent = 80;
+    stall_percent = 1;
+    stall_max = 100;
+    start_stall_min = 100;
+    start_stall_max = 500;
   endtask
 
   task automatic profile_random();
@@ -949,6 +1017,7 @@ module dsc_tb;
       job_fabric_cycle[job] = 0;
       job_offer_cycle[job] = 0;
       job_offer_outstanding[job] = 0;
+      job_overlap[job] = 1'b0;
     end
 
     // Options; +core_ns wins over the +period_ns the sign-off run appends
@@ -991,6 +1060,7 @@ module dsc_tb;
       "reset_core": profile_ideal(45);
       "back_to_back": profile_ideal(12);
       "random1", "random2": profile_random();
+      "formats": profile_formats();
       default: profile_moderate();
     endcase
 
@@ -1025,7 +1095,8 @@ module dsc_tb;
         test_throughput(figure, WORKLOAD_LIMIT);
       end
       "envelope": test_throughput("envelope_cycles_per_voxel", ENVELOPE_LIMIT);
-      "random1", "random2", "ring_edges", "corners": run_all(1'b1);
+      "random1", "random2", "ring_edges", "corners", "corners_r1_1": run_all(1'b1);
+      "formats": test_formats();
       "reset_core": test_reset_core();
       "back_to_back": test_back_to_back();
       "resets": test_resets();
