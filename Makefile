@@ -131,6 +131,55 @@ $(eval $(call functional_round,eco,$(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))
 
 functional: functional-base functional-eco
 
+# Each functional round against its start: macros, supply wiring, clock-tree
+# cells and clock wires, with only its listed new sinks added on leaf nets
+FUNCTIONAL_VARIANTS := base eco
+FUNCTIONAL_BAD := build/functional_bad
+.PHONY: functional-frozen-check functional-frozen-check-bad functional-netlist-check-bad scan-r1_1 wires-check-r1_1 xcheck-r1_1
+
+functional-frozen-check:
+	status=0; \
+	for variant in $(FUNCTIONAL_VARIANTS); do \
+		results=$(call R1_1_RESULTS,$$variant); \
+		log=build/orfs/reports/ihp-sg13g2/dsc/r1_1_$$variant/frozen_layout.log; \
+		mkdir -p $$(dirname $$log); \
+		START=$$results/eco_start.odb FINAL=$$results/6_final.odb SINKS=$$results/new_sinks.txt \
+			$(FROZEN_CHECK) > $$log 2>&1; \
+		result=$$?; \
+		echo "== r1_1_$$variant ($$log)"; grep -v '^\[' $$log; \
+		[ $$result -eq 0 ] && grep -q '^frozen layout check: 0 failures' $$log || status=1; \
+	done; \
+	exit $$status
+
+# The intact copy must pass; a new sink on a net between clock buffers, and a
+# new sink left out of the list, must fail.
+functional-frozen-check-bad:
+	rm -rf $(FUNCTIONAL_BAD) && mkdir -p $(FUNCTIONAL_BAD)
+	openroad -python -no_splash -exit -threads 1 tests/cases/functional_bad/make_bad.py \
+		$(call R1_1_RESULTS,eco)/6_final.odb $(call R1_1_RESULTS,eco)/new_sinks.txt $(FUNCTIONAL_BAD) \
+		> $(FUNCTIONAL_BAD)/make_bad.log 2>&1
+	grep -v '^\[' $(FUNCTIONAL_BAD)/make_bad.log
+	START=$(call R1_1_RESULTS,eco)/eco_start.odb FINAL=$(FUNCTIONAL_BAD)/intact.odb SINKS=$(FUNCTIONAL_BAD)/intact.txt \
+		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/intact.log 2>&1
+	grep -q '^frozen layout check: 0 failures' $(FUNCTIONAL_BAD)/intact.log
+	! START=$(call R1_1_RESULTS,eco)/eco_start.odb FINAL=$(FUNCTIONAL_BAD)/not_leaf.odb SINKS=$(FUNCTIONAL_BAD)/not_leaf.txt \
+		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/not_leaf.log 2>&1
+	grep -q '^FAIL  new sink on a clock net that is not a leaf' $(FUNCTIONAL_BAD)/not_leaf.log
+	! START=$(call R1_1_RESULTS,eco)/eco_start.odb FINAL=$(FUNCTIONAL_BAD)/unlisted.odb SINKS=$(FUNCTIONAL_BAD)/unlisted.txt \
+		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/unlisted.log 2>&1
+	grep -q '^FAIL  clock net pins changed: 1 ' $(FUNCTIONAL_BAD)/unlisted.log
+	@echo "functional frozen check: the intact copy passed and both bad copies failed"
+
+# The round's netlist check must fail on a copy of its patched netlist in
+# which one new cell reads the neighbouring voxel bit.
+functional-netlist-check-bad:
+	mkdir -p $(FUNCTIONAL_BAD)
+	$(PYTHON) tests/cases/functional_bad/spoil.py $(call R1_1_RESULTS,eco)/fn_patched.v $(FUNCTIONAL_BAD)/spoiled.v
+	! cmp -s $(call R1_1_RESULTS,eco)/fn_patched.v $(FUNCTIONAL_BAD)/spoiled.v
+	! $(PYTHON) scripts/eco_patch.py --new $(SYNTH_R1_1)/1_2_yosys.v --check $(FUNCTIONAL_BAD)/spoiled.v \
+		> $(FUNCTIONAL_BAD)/spoiled.log 2>&1
+	grep 'NOT EQUAL' $(FUNCTIONAL_BAD)/spoiled.log
+
 # Release 1.1
 # The frozen RTL with the voxel-format change applied, and its synthesis with
 # the flow's own settings, which the functional round copies its cones from.
@@ -165,14 +214,20 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 # Hand-off views
-# One set a revision: the base at 128 MHz in build/views/dsc, the last ECO round
-# at 133.3 MHz in build/views/dsc_eco. Each timing view and its clock latencies
-# are written in a session of its own (flow/views.tcl).
-VIEWS_SETS := dsc dsc_eco
+# One set a revision: release 1.0's base at 128 MHz in build/views/dsc and its
+# last ECO round at 133.3 MHz in build/views/dsc_eco, and release 1.1's two
+# functional rounds in build/views/dsc_r1_1 and build/views/dsc_eco_r1_1. Each
+# timing view and its clock latencies are written in a session of its own
+# (flow/views.tcl).
+VIEWS_SETS := dsc dsc_eco dsc_r1_1 dsc_eco_r1_1
 VIEWS_VARIANT_dsc ?= $(FLOW_VARIANT)
 VIEWS_PERIOD_dsc ?= 7.8125
 VIEWS_VARIANT_dsc_eco ?= $(ECO_LAST)
 VIEWS_PERIOD_dsc_eco ?= 7.5
+VIEWS_VARIANT_dsc_r1_1 ?= r1_1_base
+VIEWS_PERIOD_dsc_r1_1 ?= 7.8125
+VIEWS_VARIANT_dsc_eco_r1_1 ?= r1_1_eco
+VIEWS_PERIOD_dsc_eco_r1_1 ?= 7.5
 VIEWS_RESULTS = build/orfs/results/ihp-sg13g2/dsc/$(VIEWS_VARIANT_$(1))
 VIEWS_ORFS = CORE_PERIOD=$(VIEWS_PERIOD_$(1)) VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -227,8 +282,10 @@ VIEWS_AGAINST_BASE = --base-netlist $(VIEWS)/dsc/dsc.v --base-lef $(VIEWS)/dsc/d
 views-check:
 	status=0; \
 	$(call VIEWS_CHECK,$(VIEWS)/dsc) --fast $(VIEWS)/dsc/dsc_fast.lib || status=1; \
-	$(call VIEWS_CHECK,$(VIEWS)/dsc_eco) --fast $(VIEWS)/dsc_eco/dsc_fast.lib \
-		$(call VIEWS_AGAINST_BASE,$(VIEWS)/dsc/dsc_pins.csv) || status=1; \
+	for set in $(filter-out dsc,$(VIEWS_SETS)); do \
+		$(call VIEWS_CHECK,$(VIEWS)/$$set) --fast $(VIEWS)/$$set/dsc_fast.lib \
+			$(call VIEWS_AGAINST_BASE,$(VIEWS)/dsc/dsc_pins.csv) || status=1; \
+	done; \
 	exit $$status
 
 # Failures on a set whose fast view is the slow one, on a base pin-order file
@@ -376,6 +433,9 @@ xcheck: $(RESULTS)/1_synth.odb
 xcheck-bad: $(RESULTS)/1_synth.odb
 	tests/xcheck/run_bad.sh $(RESULTS)/1_2_yosys.v
 
+xcheck-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
+	XCHECK_BUILD=$(CURDIR)/build/xcheck_r1_1 tests/xcheck/run.sh $(SYNTH_R1_1)/1_2_yosys.v
+
 # Sign-off feed points where the chip's TopMetal2 straps cross the block's pins
 power-sources: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
@@ -386,12 +446,20 @@ power-sources: $(RESULTS)/6_final.gds
 wires-check: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
 
+wires-check-r1_1: $(call R1_1_RESULTS,base)/6_final.gds $(call R1_1_RESULTS,eco)/6_final.gds
+	DB=$(call R1_1_RESULTS,base)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
+	DB=$(call R1_1_RESULTS,eco)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
+
 # Scan shift simulation through every chain, and its failure on a broken chain
 scan: $(RESULTS)/6_final.gds
 	tests/scan/run.sh $(RESULTS)/6_final.v
 
 scan-eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
 	tests/scan/run.sh $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.v
+
+scan-r1_1: $(call R1_1_RESULTS,base)/6_final.gds $(call R1_1_RESULTS,eco)/6_final.gds
+	tests/scan/run.sh $(call R1_1_RESULTS,base)/6_final.v
+	tests/scan/run.sh $(call R1_1_RESULTS,eco)/6_final.v
 
 scan-bad: $(RESULTS)/6_final.gds
 	tests/scan/run_bad.sh $(RESULTS)/6_final.v
@@ -445,36 +513,41 @@ eco-frozen-check-bad:
 	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/missing.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/missing.log 2>&1
 	grep -q '^FAIL  no final database' $(FROZEN_BAD)/missing.log
 
-# Sign-off from a clean checkout
-# Every level is judged even when one fails, and the target fails at the end.
-# The base is also timed at 7.5 ns, where the ECO starts, and each ECO round's
-# changes are counted against the round before by the frozen check alone. Each
-# revision's figures are first recorded into runs/signoff.csv, in a run of
-# their own, since a release run compares them with the record. The base at
-# 7.5 ns misses by design, so only a missing report fails there.
+# Release run of release 1.1 from a clean checkout
+# The base to GDS and the timing rounds rebuild release 1.0's databases, which
+# the functional rounds start from. Release 1.0's own sign-off runs stand at
+# its commit and are not repeated here. The two functional rounds, and then
+# the sign-off runs of the two release 1.1 configurations, run side by side at
+# R1_1_CORES threads each. Each configuration's figures are first recorded into
+# runs/signoff.csv in a run of its own, since a release run compares them with
+# the record. Every step is judged even when one fails, and the target fails at
+# the end.
+R1_1_CORES ?= 7
+R1_1_CONFIGS := dsc_r1_1 dsc_eco_r1_1
+
 signoff:
 	$(MAKE) cases
 	$(MAKE) final eco
+	$(MAKE) rtl-r1_1 synth-r1_1
 	status=0; \
-	$(MAKE) -k floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco power-sources wires-check \
-		views views-check-bad || status=1; \
-	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) --record -j $(NUM_CORES) \
-		--out build/signoff/dsc_record || status=1; \
-	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --record -j $(NUM_CORES) \
-		--out build/signoff/dsc_eco_record || status=1; \
-	signoff run signoff/dsc.toml -D variant=$(FLOW_VARIANT) --release -j $(NUM_CORES) \
-		--out build/signoff/dsc || status=1; \
-	signoff run signoff/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --release -j $(NUM_CORES) \
-		--out build/signoff/dsc_eco || status=1; \
-	signoff run signoff/dsc_eco.toml -D variant=$(FLOW_VARIANT) -D base=$(FLOW_VARIANT) --only slack -j $(NUM_CORES) \
-		--out build/signoff/base_7p5; \
-	grep -q '"setup_slack_ns"' build/signoff/base_7p5/report.json || status=1; \
-	start=$(FLOW_VARIANT); for round in $(ECO_ROUNDS); do \
-		signoff run signoff/dsc_eco.toml -D variant=eco$$round -D base=$$start --only frozen -j $(NUM_CORES) \
-			--out build/signoff/frozen_round$$round || status=1; \
-		start=eco$$round; \
+	$(MAKE) -j 2 -k functional-base functional-eco NUM_CORES=$(R1_1_CORES) || status=1; \
+	$(MAKE) -k floorplan-check floorplan-check-bad xcheck xcheck-bad xcheck-r1_1 scan-r1_1 scan-bad power-sources \
+		wires-check-r1_1 views views-check-bad functional-frozen-check functional-frozen-check-bad \
+		functional-netlist-check-bad eco-frozen-check eco-frozen-check-bad || status=1; \
+	for step in record release; do \
+		pids=; \
+		for config in $(R1_1_CONFIGS); do \
+			signoff run signoff/$$config.toml --$$step -j $(R1_1_CORES) --out build/signoff/$${config}_$$step \
+				> build/signoff_$${config}_$$step.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do \
+			wait $$pid || status=1; \
+		done; \
+		for config in $(R1_1_CONFIGS); do \
+			echo "== signoff run signoff/$$config.toml --$$step"; tail -3 build/signoff_$${config}_$$step.log; \
+		done; \
 	done; \
-	$(MAKE) -k eco-check eco-check-bad eco-frozen-check eco-frozen-check-bad || status=1; \
 	exit $$status
 
 ci:

@@ -78,6 +78,46 @@ The block was reviewed twice against its requirements. The first pass (R1 to R9)
      - ``vox_tdata`` is ``{coherence, amplitude}``, the input sample format, with the coherence blend in the specification, section Blend. It still has to be confirmed by the owner of the renderer, so it stays an open interface item.
      - Every bench run (bit-exact against the model)
 
+Release 1.1
+-----------
+
+Release 1.1 adds the VOX_FORMAT register, which lets the sequencer choose the order of the two fields in ``vox_tdata``, and brings it into both routed revisions as a functional ECO (Ilmenite-DSC specification, sections Voxel order and Functional ECO of release 1.1). Its plan was reviewed once by reading, against the requirements, the released design and the sign-off command's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A swap that reads the active copy gives the previous volume's last voxels, still in the back end, the FIFO or its head, the new volume's order, and a swap after the head changes ``vox_tdata`` while ``vox_tvalid`` is high and ``vox_tready`` low.
+     - serious
+     - The order travels with the volume: a register beside the output FIFO takes the active bit with every issued voxel, and the swap sits at the FIFO's write side, never on the port's output path.
+     - ``formats`` (back-to-back volumes with alternating orders, STARTs taken while the previous volume waits behind a stalled renderer)
+   * - E2
+     - Index 0x05 set ``cmd_error`` in release 1.0 and the corners case wrote it, and changing the RTL, cases or design file in place would rebuild the base from the new RTL.
+     - serious
+     - Release 1.0 keeps its RTL, design file and cases. Release 1.1 is a patch in ``eco/`` that make applies to a copy, with its own design file, cases and sign-off configurations. The illegal-index case moves to 0x06, which stays free.
+     - ``corners`` on release 1.0 and ``corners_r1_1`` on release 1.1; the base's route stage, which runs from the unchanged RTL
+   * - E3
+     - The order bit selects sixteen multiplexers, a fanout of 16 against the limit of 8, and a flop in the command unit would drive about 1.5 mm of wire.
+     - minor
+     - The order register sits beside the output FIFO, and the round buffers its own new nets by groups of nearby loads and sizes the new cells on the extraction.
+     - Sign-off's electrical check on both release 1.1 revisions
+   * - E4
+     - Stitching the new registers into the nearest chain would leave the core-clock chains more than one flop apart.
+     - minor
+     - Each new register goes into one of the shortest core-clock chains, at the point that adds the least wire.
+     - ``make scan`` on both release 1.1 revisions (chain trace and flush)
+   * - E5
+     - The release run of both releases does not fit a session.
+     - minor
+     - Release 1.0's sign-off runs stand at their commit and are not repeated. The release run starts at the beginning of a session, and the two functional rounds and the sign-off runs of the two release 1.1 configurations run side by side.
+     - The release run's start and end times in its run record
+
 Noted, no change
 ----------------
 

@@ -3,10 +3,14 @@
 #   START=eco_start.odb FINAL=6_final.odb openroad -python -no_splash -exit scripts/check_frozen_layout.py
 #   openroad -python -no_splash -exit scripts/check_frozen_layout.py START.odb FINAL.odb
 #
+#   SINKS=new_sinks.txt ... for a functional round that adds registers
+#
 # A leaf clock buffer (one whose net reaches only clock pins of registers,
 # latches, clock gates and macros, or the tree's dummy loads) may be resized to
 # another sg13g2_buf_* and moved. The wires of a resized leaf buffer's nets are
-# not compared.
+# not compared. A functional round lists its new clock sinks, one
+# 'instance pin net' a line; each must sit on that net, which must be a leaf
+# net of the start, and those nets' wires are not compared either.
 import collections
 import os
 import sys
@@ -164,7 +168,37 @@ def is_leaf_buffer(inst):
     return True
 
 
-def check_clock_tree(start, final, resized):
+def is_leaf_net(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        if iterm.getMTerm().getSigType() != "CLOCK" and drives_net(iterm.getInst()):
+            return False
+        if iterm.getMTerm().getSigType() == "CLOCK" and any(
+                other.isOutputSignal() and other.getNet() is not None and other.getNet().getSigType() == "CLOCK"
+                for other in iterm.getInst().getITerms()):
+            return False
+    return True
+
+
+def read_sinks(path):
+    sinks = {}
+    if not path:
+        return sinks, None
+    if not os.path.isfile(path):
+        return sinks, f"no list of new clock sinks ({path!r})"
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                return sinks, f"unreadable line in the list of new clock sinks: {line.strip()!r}"
+            sinks[(fields[0], fields[1])] = fields[2]
+    return sinks, None
+
+
+def check_clock_tree(start, final, resized, sinks, sunk):
     failures = []
     before_nets, before_cells = clock_tree(start)
     after_nets, after_cells = clock_tree(final)
@@ -200,12 +234,31 @@ def check_clock_tree(start, final, resized):
     for text in allowed:
         print(f"allowed  leaf buffer {text}")
 
-    repinned = [name for name in before_nets.keys() & after_nets.keys()
-                if before_nets[name][1] != after_nets[name][1]]
+    repinned = []
+    for name in sorted(before_nets.keys() & after_nets.keys()):
+        before_pins = before_nets[name][1]
+        after_pins = after_nets[name][1]
+        if before_pins == after_pins:
+            continue
+        added = after_pins - before_pins
+        listed_here = {pin for pin in added if sinks.get(pin) == name}
+        if before_pins <= after_pins and added == listed_here:
+            if is_leaf_net(before_nets[name][0]):
+                for pin in sorted(added):
+                    print(f"allowed  new sink {pin[0]}/{pin[1]} on leaf net {name}")
+                    sunk.add(pin)
+                resized.add(("net", name))
+                continue
+            failures.append(f"new sink on a clock net that is not a leaf: {name} ({listed(added)})")
+            continue
+        repinned.append(name)
+    for pin, name in sorted(sinks.items()):
+        if pin not in sunk:
+            failures.append(f"listed new sink {pin[0]}/{pin[1]} is not a new sink of leaf net {name}")
     if repinned:
         failures.append(f"clock net pins changed: {len(repinned)} of {len(before_nets)} ({listed(repinned)})")
     summary = (f"{len(before_cells)} clock-tree cells and {len(before_nets)} clock nets compared, "
-               f"{len(allowed)} leaf buffer changes allowed")
+               f"{len(allowed)} leaf buffer changes and {len(sunk)} new sinks allowed")
     return failures, summary
 
 
@@ -263,8 +316,11 @@ def wire_shapes(wire):
 def check_clock_wires(start, final, resized):
     failures = []
     exempt = set()
+    exempt.update(name for kind, name in (item for item in resized if isinstance(item, tuple)))
     for block in (start, final):
         for name in resized:
+            if isinstance(name, tuple):
+                continue
             inst = block.findInst(name)
             exempt.update(iterm.getNet().getName() for iterm in inst.getITerms()
                           if iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK")
@@ -292,7 +348,8 @@ def check_clock_wires(start, final, resized):
         failures.append("clock wires: none in the start database")
     if changed:
         failures.append(f"clock wires changed: {len(changed)} of {compared} ({listed(changed)})")
-    summary = f"{compared} clock nets compared ({wires} routed), {len(exempt)} nets of resized leaf buffers left out"
+    summary = (f"{compared} clock nets compared ({wires} routed), "
+               f"{len(exempt)} nets of resized leaf buffers or with new sinks left out")
     return failures, summary
 
 
@@ -312,10 +369,16 @@ def main():
     start, final = blocks
     print(f"start {paths[0]}\nfinal {paths[1]}")
 
+    sinks, error = read_sinks(sys.argv[3] if len(sys.argv) >= 4 else os.environ.get("SINKS"))
+    if error:
+        print(f"FAIL  {error}")
+        print("frozen layout check: 1 failures")
+        return 1
     resized = set()
+    sunk = set()
     items = (("1 macros", lambda: check_macros(start, final)),
              ("2 power grid", lambda: check_supplies(start, final)),
-             ("3 clock tree", lambda: check_clock_tree(start, final, resized)),
+             ("3 clock tree", lambda: check_clock_tree(start, final, resized, sinks, sunk)),
              ("4 clock wires", lambda: check_clock_wires(start, final, resized)))
     summaries = []
     for title, check in items:
