@@ -441,6 +441,13 @@ power-sources: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
 	git diff --exit-code signoff/dsc_power.toml
 
+# core_clk's latency to the registers by kind of tree path, at the slow corner
+.PHONY: clock-spread
+clock-spread: $(RESULTS)/6_final.gds
+	CORE_PERIOD=7.8125 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+		run RUN_SCRIPT=$(CURDIR)/flow/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread CORNERS=slow
+
 # Routed wires that a new routing session can read back (no patch dropped, no
 # via-less corner); the check failed on R08's database
 wires-check: $(RESULTS)/6_final.gds
@@ -552,6 +559,8 @@ signoff:
 
 ci:
 	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+	$(MAKE) rtl-r1_1
+	signoff run signoff/dsc_r1_1.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_r1_1
 	$(MAKE) ci-flow
 	signoff run signoff/dsc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early
 	$(MAKE) floorplan-check floorplan-check-bad

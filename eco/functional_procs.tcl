@@ -131,8 +131,7 @@ proc eco::fn_netlist_check {netlist expect} {
 proc eco::fn_figures {label} {
   puts [format "figures %s: setup WNS %.3f ns, TNS %.3f ns" $label \
     [eco::worst_ns max] [eco::tns_ns]]
-  foreach corner [sta::corners] {
-    set name [$corner name]
+  foreach name $::env(CORNERS) {
     set worst 1e30
     foreach path [find_timing_paths -path_delay min -corner $name -group_path_count 1 -sort_by_slack] {
       set worst [expr {min($worst, [get_property $path slack])}]
