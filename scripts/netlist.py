@@ -27,37 +27,31 @@ class Cell:
                 and list(self.outputs.values())[0] == self.inputs[0])
 
 
+def _group_body(text, start):
+    """The body of a Liberty group whose opening brace ends just before start."""
+    depth = 1
+    position = start
+    while depth:
+        next_open = text.find("{", position)
+        next_close = text.find("}", position)
+        if next_open != -1 and next_open < next_close:
+            depth += 1
+            position = next_open + 1
+        else:
+            depth -= 1
+            position = next_close + 1
+    return text[start:position - 1]
+
+
 def _liberty_groups(text):
     """Yields (cell name, cell body) for every cell group."""
     for match in re.finditer(r"\bcell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
-        depth = 1
-        position = match.end()
-        while depth:
-            next_open = text.find("{", position)
-            next_close = text.find("}", position)
-            if next_open != -1 and next_open < next_close:
-                depth += 1
-                position = next_open + 1
-            else:
-                depth -= 1
-                position = next_close + 1
-        yield match.group(1), text[match.end():position - 1]
+        yield match.group(1), _group_body(text, match.end())
 
 
 def _pins(body):
     for match in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([A-Za-z0-9_\[\]:]+)\"?\s*\)\s*\{", body):
-        depth = 1
-        position = match.end()
-        while depth:
-            next_open = body.find("{", position)
-            next_close = body.find("}", position)
-            if next_open != -1 and next_open < next_close:
-                depth += 1
-                position = next_open + 1
-            else:
-                depth -= 1
-                position = next_close + 1
-        yield match.group(1), match.group(2), body[match.end():position - 1]
+        yield match.group(1), match.group(2), _group_body(body, match.end())
 
 
 def _function(expression):
