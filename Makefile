@@ -101,6 +101,32 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
 
+# Release 1.1
+# The frozen RTL with the voxel-format change applied, and its synthesis with
+# the flow's own settings, which the functional round copies its cones from.
+RTL_R1_1 := build/rtl_r1_1
+RTL_R1_1_FILES := $(addprefix $(RTL_R1_1)/,$(notdir $(RTL)))
+SYNTH_R1_1 := build/orfs/results/ihp-sg13g2/dsc/r1_1_synth
+.PHONY: rtl-r1_1 synth-r1_1
+
+$(RTL_R1_1)/applied.sha256: $(STAMPS)/synth.sha256 eco/vox_format.patch
+	rm -rf $(RTL_R1_1) && mkdir -p $(RTL_R1_1)
+	cp $(RTL) $(RTL_R1_1)/
+	patch -p1 -s -d $(RTL_R1_1) < eco/vox_format.patch
+	sha256sum $(RTL_R1_1_FILES) > $@
+
+rtl-r1_1: $(RTL_R1_1)/applied.sha256
+
+$(SYNTH_R1_1)/1_2_yosys.v: $(RTL_R1_1)/applied.sha256
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) clean_synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) \
+		VERILOG_FILES="$(CURDIR)/$(RTL_R1_1)/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(addprefix $(CURDIR)/,$(RTL_R1_1_FILES)))" \
+		do-yosys-canonicalize do-yosys
+
+synth-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
+
 # Functional round of release 1.1
 # eco/functional.tcl runs unchanged on the routed base (variant r1_1_base, timed
 # at 7.8125 ns) and on the last timing round (variant r1_1_eco, at 7.5 ns).
@@ -180,31 +206,6 @@ functional-netlist-check-bad:
 		> $(FUNCTIONAL_BAD)/spoiled.log 2>&1
 	grep 'NOT EQUAL' $(FUNCTIONAL_BAD)/spoiled.log
 
-# Release 1.1
-# The frozen RTL with the voxel-format change applied, and its synthesis with
-# the flow's own settings, which the functional round copies its cones from.
-RTL_R1_1 := build/rtl_r1_1
-RTL_R1_1_FILES := $(addprefix $(RTL_R1_1)/,$(notdir $(RTL)))
-SYNTH_R1_1 := build/orfs/results/ihp-sg13g2/dsc/r1_1_synth
-.PHONY: rtl-r1_1 synth-r1_1
-
-$(RTL_R1_1)/applied.sha256: $(STAMPS)/synth.sha256 eco/vox_format.patch
-	rm -rf $(RTL_R1_1) && mkdir -p $(RTL_R1_1)
-	cp $(RTL) $(RTL_R1_1)/
-	patch -p1 -s -d $(RTL_R1_1) < eco/vox_format.patch
-	sha256sum $(RTL_R1_1_FILES) > $@
-
-rtl-r1_1: $(RTL_R1_1)/applied.sha256
-
-$(SYNTH_R1_1)/1_2_yosys.v: $(RTL_R1_1)/applied.sha256
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) clean_synth
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) \
-		VERILOG_FILES="$(CURDIR)/$(RTL_R1_1)/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(addprefix $(CURDIR)/,$(RTL_R1_1_FILES)))" \
-		do-yosys-canonicalize do-yosys
-
-synth-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb

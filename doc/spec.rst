@@ -658,3 +658,12 @@ Timing closure
 The flow repairs timing at two corners (slow and fast) after the clock tree and after global routing, on estimated parasitics. After global routing it repairs slew, capacitance and hold once more behind the antenna repair, because the flow's own hold buffers and diodes come after its last repair_design. The flow's estimates use the platform's layer parasitics with Metal5's capacitance fitted to the sign-off extraction (``flow/layer_rc.tcl``): the platform gives Metal5 0.086 fF/um, and the routed nets of R05 fit 0.184 fF/um nominal, 0.207 at the slow corner. With the platform's value R07 read -1.861 ns of setup once routed and extracted, and with the fitted one R08, from the same placement and clock tree, read -0.005 ns. The routing session ends with rounds of repair on the extracted block (``flow/drt_repair.tcl``). Each round extracts the block with the kit's OpenRCX rules, with the wire capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off does. The extraction runs in an OpenROAD process of its own on a written copy of the database, because ``extract_parasitics`` drops the router's patch wires from the database that it reads (R08). Setup and hold are repaired on the extracted parasitics, with only the changed nets estimated by the resizer. Slew and capacitance are repaired on global-route parasitics with 50% margins. The ``test_mode`` net, which case analysis holds, is repaired with the case analysis lifted. In the first round, clock leaves whose far sinks see more than 165 ps at the slow corner get a buffer of their own, which kept the clock-pin slew at the typical corner under sign-off's 150 ps in R08 (101.6 ps). Unchanged cells stay locked while the new and resized cells are legalized, and the router then routes only the nets that changed. The repair runs inside the routing session because in a new session the router cannot take up its own wires at the SRAM pins (DRT-1010), and a whole new route moves timing by more than the repair gains (R05). The extraction in its own process, hold repair on the extraction and the first-round-only clock split follow R08 and have not run in a flow yet.
 
 The 133.3 MHz revision is reached by ECO rounds on the routed base (``eco/roundN.tcl``, ``make eco``). Each round reads the previous round's final database, sets the core period to 7.5 ns and times the block on its own extraction, made in a process of its own as in the base's route stage. Round 1 repairs setup by sizing. For the worst failing endpoint, every cell on its path is tried in each other drive strength of its family, and the move that gains most at the endpoint is kept if the block loses no total negative slack, gains no slew or capacitance miss, and hold through the cell stays above 0.03 ns. Delay cells and buffers count as one family, so a hold delay cell on a failing path can give way to a buffer where hold allows it. Registers, clock gates and cells on clock nets are not resized. Round 2 puts a delay cell in front of every pin whose hold slack is under 0.02 ns, where setup has 1 ns to spare. Neither round uses the resizer, because in a new session it estimates a changed net from the detailed wires and stopped on RSZ-0074 at its first move on R09. In both rounds the unchanged cells are locked while the new and resized ones are legalized, and only the nets whose pins changed lose their wires and are routed again. The clock tree's upper nets carry a non-default rule, and a new routing session reads about 270 spacing markers against it on their existing wires and reroutes them. The rule is therefore lifted for the router's run and put back afterwards. Where a new route crosses an existing wire, the detailed router still takes up that neighbour (162 signal nets besides the 12 changed ones in round 1 of R11, no clock net). A round changes only cell sizes and buffers. Netlist function, pins, outline and the clock tree stay as they are, which the ECO's sign-off configuration (``signoff/dsc_eco.toml``) checks against the base database in its ``[frozen]`` table, and ``scripts/check_frozen_layout.py`` also holds each round to the macros' places, every VDD and VSS wire and via, the clock-tree cells and the clock nets' wires. At most 4% of the base's cells may be added, removed, resized or moved, which ``scripts/check_eco.py`` holds from sign-off's figures. Every round ends in its own GDS.
+
+Functional ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 reaches both routed revisions by one scripted round, ``eco/functional.tcl`` (``make functional``), which runs unchanged on the routed base at 7.8125 ns and on the last timing round at 7.5 ns. Release 1.0's RTL stays as frozen, so ``make final eco`` still rebuilds both of its databases, and the change is a patch (``eco/vox_format.patch``) that make applies to a copy of the RTL in ``build/rtl_r1_1``. That copy is synthesized with the flow's own settings (``make synth-r1_1``), and its netlist is what the round matches and what sign-off's equivalence check holds the result to.
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from the new synthesis and the routed netlist. Register, port and macro names are the same in both, while gate and net names are not. Every net of both netlists is simulated on the same random values of the registers, inputs and macro outputs (8,192 patterns), and nets with the same values are taken as the same function. The inputs of registers, clock gates and macros and the outputs where the two netlists differ are the changed points (306 for the voxel format: the 18 FIFO entries and the head, 16 bits each, and the command unit's ``write_valid`` and ``cmd_error``). Where the new logic sits on an existing path, as the voxel multiplexers do between the blend's output and the FIFO, the loads of the value that it replaces move to the new logic's output, so the routed buffer trees behind it stay in place. That is tried for each new net within three gates of a changed point and each existing value within three gates of its inputs, and kept where it mends changed points and breaks none. The cones of the remaining changed points are copied from the new synthesis down to nets that already carry their functions and have room for more loads. New nets with more than eight loads get buffers for groups of nearby loads. ABC then proves the patched netlist equal to the new synthesis at every register, gate and macro input and every output. A counterexample becomes another simulation pattern and the patch is derived again, which catches changes that random values rarely show (the ``cmd_error`` cone needed two). Cells of the start that no longer drive anything are removed.
+
+The new registers are scan flops. Each goes into one of the shortest core-clock chains at the place that adds the least wire, and its clock pin hangs on the nearest leaf net of its own clock (``core_clk``, or the active set's clock gate for the active VOX_FORMAT bit) that has fewer than eight sinks, so no clock-tree cell is added or moved. The new cells are placed at the centre of what they connect to and legalized with every other cell locked, and only the nets whose pins changed are routed again. The round then writes the patched netlist and proves it again against the new synthesis, and the same check must fail on the start. New cells whose output slew on the extraction is over 0.3 ns get the next size, and setup and hold are repaired with the timing rounds' procedures if the new logic broke them. ``scripts/check_frozen_layout.py`` holds each round to its start's macros, supply wiring, clock-tree cells and clock wires, with only the new sinks that the round lists added on leaf nets, whose wires are then routed again.
