@@ -366,9 +366,9 @@ The lookup also keeps the plane floor of the voxel in the bank address registers
 Voxel order
 ~~~~~~~~~~~
 
-Release 1.1 adds the VOX_FORMAT register (Ilmenite-DSC interface, section Configuration registers). Its shadow bit is an enabled register on the core clock, and its active bit is copied with the rest of the active set. The output unit applies the order at the FIFO's write side. An order register there takes the active bit with every issued voxel (the credit ``take``), and a voxel written into the FIFO or the head is rotated by four bits when that register is 1, so ``{coherence, amplitude}`` becomes ``{amplitude, coherence}``. Nothing changes on the path from the head to ``vox_tdata``.
+Release 1.1 adds the VOX_FORMAT register (Ilmenite-DSC interface, section Configuration registers). Its shadow bit is an enabled register on the core clock, and its active bit is copied with the rest of the active set. The output unit applies the order at the FIFO's write side. An order register there takes the active bit in the cycle after each voxel issues, from the lookup's registered issue, and a voxel written into the FIFO or the head is rotated by four bits when that register is 1, so ``{coherence, amplitude}`` becomes ``{amplitude, coherence}``. Nothing changes on the path from the head to ``vox_tdata``. The registered issue keeps the issue net, which ends the hold path late in the cycle, off the new register.
 
-The order register holds a volume's own format for every voxel of it, although the active set can already hold the next volume's format while the back end, the FIFO and the head still carry the previous volume. A voxel is written 16 cycles after its issue. The next START can copy the shadow set only once the volume has retired, which is at least two cycles after its last voxel has issued, and the next volume's first voxel issues at the earliest 4 data words, the 25-cycle check, max(nx, ny) + 3 scan cycles and 22 pipeline cycles after that copy. So no voxel of the next volume issues before the last voxel of the previous one has been written, and the register never changes under a voxel in flight. The ``formats`` run holds the block to this with STARTs accepted while the previous volume's voxels wait behind a stalled renderer, and its tightest case (an illegal descriptor right behind a clean volume) still leaves 43 cycles between the last write and the next issue.
+The order register holds a volume's own format for every voxel of it, although the active set can already hold the next volume's format while the back end, the FIFO and the head still carry the previous volume. The active set changes at the earliest five cycles after the volume's last voxel has issued: two cycles for the volume to retire, one for ``cmd_ready`` to rise, and the START header and its first data word. The order register has taken its last sample of the volume four cycles before that. The next volume's first voxel issues at the earliest 4 data words, the 25-cycle check, max(nx, ny) + 3 scan cycles and 22 pipeline cycles after the copy, while a voxel is written 16 cycles after its issue, so no voxel of the next volume reaches the order register's sample before the last voxel of the previous one has been written. In the ``formats``, ``corners_r1_1`` and ``back_to_back`` runs the active bit changed at the earliest four cycles after the last registered issue, as above (a measurement on a copy of the RTL with a counter in the output unit, not part of the bench). The ``formats`` run holds the block to the order with STARTs accepted while the previous volume's voxels wait behind a stalled renderer, and its tightest case (an illegal descriptor right behind a clean volume) still leaves 43 cycles between the last write and the next issue.
 
 This is an RTL change after the freeze. It was made because the renderer's owner has not yet confirmed the voxel format, and the chip should not wait for that answer. The reset value keeps release 1.0's format, so software that never writes VOX_FORMAT sees no change. The change reaches both routed revisions as a functional ECO (section Functional ECO of release 1.1).
 

@@ -158,7 +158,7 @@ proc eco::fn_size_new_cells {{limit 0.3}} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     if {$worst <= $limit} continue
-    set sizes [dict get $::eco::families $family]
+    set sizes [lsort -dictionary [dict get $::eco::families $family]]
     set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
     if {$next eq ""} continue
     replace_cell [get_cells $name] $next

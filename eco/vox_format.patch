@@ -21,10 +21,27 @@ make applies it to a copy of rtl/ in build/rtl_r1_1 (patch -p1).
    );
  
    // scan generator
-@@ -572,6 +574,7 @@
+@@ -322,6 +324,7 @@
+   // lookup, rings and fill scheduling
+   logic                  no_credit;
+   logic                  issue;
++  logic                  issued;
+   logic                  issue_last;
+   logic                  issue_user;
+   logic [1:0]            issue_field;
+@@ -382,6 +385,7 @@
+     .no_credit       (no_credit),
+     .hold            (hold),
+     .issue           (issue),
++    .issued          (issued),
+     .issue_last      (issue_last),
+     .issue_user      (issue_user),
+     .issue_field     (issue_field),
+@@ -572,6 +576,8 @@
      .test_mode   (test_mode),
      .take        (issue),
      .no_credit   (no_credit),
++    .taken       (issued),
 +    .format      (vox_format),
      .write_valid (blend_side[2]),
      .write_data  (voxel),
@@ -110,30 +127,33 @@ make applies it to a copy of rtl/ in build/rtl_r1_1 (patch -p1).
  module dsc_out #(
    parameter int DEPTH = 16
  ) (
-@@ -12,6 +13,7 @@
+@@ -12,6 +13,8 @@
  
    input  logic        take,
    output logic        no_credit,
++  input  logic        taken,
 +  input  logic        format,
  
    input  logic        write_valid,
    input  logic [15:0] write_data,
-@@ -57,6 +59,24 @@
+@@ -57,6 +60,26 @@
      end
    end
  
 +  // voxel order
-+  // The order register takes the active format with every issued voxel. The
-+  // next volume's first voxel issues long after this volume's last voxel has
-+  // been written, so the register holds a volume's own format for all of its
-+  // voxels, while the active set may already hold the next volume's.
++  // The order register takes the active format in the cycle after each voxel
++  // issues (taken is the lookup's registered issue, which keeps the late issue
++  // net off this register). The active set changes at the earliest four cycles
++  // after a volume's last voxel issues, and the next volume's first voxel
++  // issues long after this volume's last voxel has been written, so the
++  // register holds a volume's own format for all of its voxels.
 +  logic        order;
 +  logic [15:0] voxel;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      order <= 1'b0;
-+    end else if (take) begin
++    end else if (taken) begin
 +      order <= format;
 +    end
 +  end
@@ -143,7 +163,7 @@ make applies it to a copy of rtl/ in build/rtl_r1_1 (patch -p1).
    // FIFO and output register
    // The voxel stream leaves from a register of its own (head), so that no port
    // sees the FIFO's read multiplexer. The head is loaded from the FIFO when it
-@@ -112,7 +132,7 @@
+@@ -112,7 +135,7 @@
      );
  
      always_ff @(posedge entry_clk) begin
@@ -152,7 +172,7 @@ make applies it to a copy of rtl/ in build/rtl_r1_1 (patch -p1).
      end
  
      assign entry[n] = value;
-@@ -128,7 +148,7 @@
+@@ -128,7 +151,7 @@
      end else if (refill) begin
        head <= entry[read_pointer];
      end else if (bypass) begin
@@ -160,4 +180,22 @@ make applies it to a copy of rtl/ in build/rtl_r1_1 (patch -p1).
 +      head <= {write_user, write_last, voxel};
      end
    end
+ 
+--- a/dsc_sched.sv
++++ b/dsc_sched.sv
+@@ -51,6 +51,7 @@
+   input  logic                  no_credit,
+   output logic                  hold,
+   output logic                  issue,
++  output logic                  issued,
+   output logic                  issue_last,
+   output logic                  issue_user,
+   output logic [1:0]            issue_field,
+@@ -243,7 +244,6 @@
+ 
+   // The oldest floor still in flight: the voxel in the bank address
+   // registers, else the plane at the lookup.
+-  logic            issued;
+   logic            issued_final;
+   logic [1:0][9:0] issued_floor;
  

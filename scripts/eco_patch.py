@@ -276,7 +276,7 @@ class Patch:
         mismatched = self.mismatches(self.old_sim, new_targets, old_targets)
         depth = {}
         level = [new_targets[key] for key in mismatched]
-        for distance_from_target in range(3):
+        for distance_from_target in range(self.args.depth):
             following = []
             for net in level:
                 if net in depth or net in self.new_sim.leaves or net not in self.new_design.drivers:
@@ -305,7 +305,7 @@ class Patch:
                                        and current not in self.new_registers_q):
                     found.append(current)
                     continue
-                if current in self.new_sim.leaves or steps >= 3 or current not in self.new_design.drivers:
+                if current in self.new_sim.leaves or steps >= self.args.depth or current not in self.new_design.drivers:
                     continue
                 master, pins = self.new.cells[self.new_design.drivers[current][0]]
                 work += [(pins[pin], steps + 1) for pin in self.library[master].inputs]
@@ -313,7 +313,7 @@ class Patch:
         readers = {}
         for instance, (master, pins) in self.old.cells.items():
             cell = self.library.get(master)
-            if cell is None or cell.sequential:
+            if cell is None or cell.sequential or not cell.functions:
                 continue
             for pin in cell.inputs:
                 readers.setdefault(pins.get(pin), []).append(instance)
@@ -823,6 +823,8 @@ def main():
     parser.add_argument("--exclude", nargs="*", default=["scan_out"],
                         help="output ports, by prefix, that only the layout drives")
     parser.add_argument("--rounds", type=int, default=20, help="proofs before giving up")
+    parser.add_argument("--depth", type=int, default=6,
+                        help="gates from a changed point within which new logic may replace an existing value")
     args = parser.parse_args()
     if args.check:
         return compare(args)
