@@ -399,6 +399,32 @@ Each clock port drives a tree of its own inside the block, so a clock edge at th
      - 0.267 / 0.294
      - 0.267 / 0.295
 
+The register latency of ``core_clk`` spreads over 0.70 ns at the slow corner (2.213 to 2.911 ns in R15, and the same in R16's base), and the chip must absorb that spread, since the port budgets count from the mean arrival. ``make clock-spread`` walks each register's clock path back to the port on R16's base (slow corner, the views' extraction, no derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path from the port
+     - Registers
+     - Latency (ns)
+   * - through a clock gate, 16 buffers
+     - 23
+     - 2.213 to 2.278
+   * - through a clock gate, 17 to 20 buffers
+     - 3,546
+     - 2.285 to 2.747
+   * - no clock gate, 21 buffers
+     - 24
+     - 2.440 to 2.546
+   * - no clock gate, 22 buffers
+     - 2,770
+     - 2.520 to 2.791
+   * - no clock gate, 23 buffers
+     - 125
+     - 2.683 to 2.911
+
+The tree builder balances the gated branches (the front end behind its hold gates and the command unit's register groups) against the free ones only coarsely. The gated registers reach their clock through 16 to 20 buffers and a gate, the free ones through 21 to 23 buffers, and the latest are the registers of ``window_a``'s side pipeline, about 1.1 mm from the clock port, while the earliest are ``map_b`` registers behind their gate. The tree is deep because the kit's fanout limit of 8 binds it too (clusters of 8, a buffer every 100 um) over a 2.2 x 1.5 mm block. The SRAM clock pins are clocked earlier on purpose (Ilmenite-DSC specification, section Clocks).
+
 The latencies are nominal, from the port to the clock pin with the views' scaled extraction and no derate, and equal the Liberty views' clock tree path arcs. ``axi_clk`` reaches no SRAM. They come from ``make views`` on R09 and R11 (``scripts/clock_latency.py``, which also writes ``build/views/dsc_latency.csv``). Because the ECO rounds kept every clock wire, the two revisions differ by 2 ps at most.
 
 Port budgets

@@ -46,10 +46,13 @@ eco::fn_write_sinks $work/fn_patch.tcl $work/new_sinks.txt
 write_verilog $work/fn_patched.v
 eco::fn_netlist_check $work/fn_patched.v 1
 eco::fn_netlist_check $work/fn_start.v 0
+exec python3 $project/tests/scan/trace_chains.py $work/fn_patched.v --chains $work/fn_chains.txt \
+  > $work/fn_chains.log
+puts [eco::fn_read $work/fn_chains.log]
 
 # Placement and routing
 eco::legalize
-eco::route_changed $::env(REPORTS_DIR)/fn_drc.rpt
+eco::fn_route_changed $::env(REPORTS_DIR)/fn_drc.rpt
 eco::extract $work/fn_routed.spef
 eco::report "after routing the patch"
 
@@ -57,20 +60,20 @@ eco::report "after routing the patch"
 # with the timing rounds' procedures where the patch broke it
 if {[eco::fn_size_new_cells]} {
   eco::legalize
-  eco::route_changed $::env(REPORTS_DIR)/fn_size_drc.rpt
+  eco::fn_route_changed $::env(REPORTS_DIR)/fn_size_drc.rpt
   eco::extract $work/fn_sized.spef
   eco::report "after sizing the new cells"
 }
 if {[sta::worst_slack_cmd max] < 0} {
   eco::size_for_setup 0.0 0.03 50
   eco::legalize
-  eco::route_changed $::env(REPORTS_DIR)/fn_setup_drc.rpt
+  eco::fn_route_changed $::env(REPORTS_DIR)/fn_setup_drc.rpt
   eco::extract $work/fn_setup.spef
   eco::report "after setup repair"
 }
 if {[eco::fn_mend_hold 0.02]} {
   eco::legalize
-  eco::route_changed $::env(REPORTS_DIR)/fn_hold_drc.rpt
+  eco::fn_route_changed $::env(REPORTS_DIR)/fn_hold_drc.rpt
   eco::extract $work/fn_hold.spef
   eco::report "after hold mending"
 }

@@ -201,3 +201,91 @@ proc eco::fn_mend_hold {margin} {
   global_connect
   return $mended
 }
+
+# Routing of the changed nets, as eco::route_changed, but with antenna diodes
+# put in by this script: repair_antennas stopped on signal 11 in
+# RepairAntennas::setDiodeLoc on both revisions of R16, after the patch had
+# removed cells. Each gate pin that check_antennas reports gets a diode next to
+# its cell, and only the nets that change are routed again.
+proc eco::fn_route_changed {drc_report} {
+  eco::destroy_changed_wires
+  set rules [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "non-default rules lifted for routing: [dict size $rules]"
+
+  source $::env(FLOW_DIR)/fastroute.tcl
+  log_cmd global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  set arguments [list -output_drc $drc_report -verbose 1]
+  log_cmd detailed_route {*}$arguments
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [eco::fn_antenna_pins [file rootname $drc_report]_antenna$round.rpt]
+    if {[llength $pins] == 0} break
+    log_cmd global_route -start_incremental
+    eco::fn_add_diodes $pins
+    eco::legalize
+    log_cmd global_route -end_incremental
+    log_cmd detailed_route {*}$arguments
+  }
+
+  set block [ord::get_db_block]
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+}
+
+# Gate pins with an antenna violation, from check_antennas's report
+proc eco::fn_antenna_pins {report} {
+  set violations [check_antennas -report_file $report]
+  set pins {}
+  set listed {}
+  set pin ""
+  foreach line [split [eco::fn_read $report] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst term]} {
+      set pin [list $inst $term]
+      lappend listed $pin
+    } elseif {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  # A report that marks no line takes every pin it lists.
+  if {$violations > 0 && [llength $pins] == 0} {
+    set pins [lsort -unique $listed]
+  }
+  if {$violations > 0 && [llength $pins] == 0} {
+    error "check_antennas found $violations violations, and its report names no pin"
+  }
+  puts "antenna violations at [llength $pins] pins: $pins"
+  return $pins
+}
+
+proc eco::fn_add_diodes {pins} {
+  variable fn_diodes
+  if {![info exists fn_diodes]} {
+    set fn_diodes 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  foreach pin $pins {
+    lassign $pin inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "antenna report names no cell $inst_name"
+    }
+    set net [[$inst findITerm $term] getNet]
+    set diode [odb::dbInst_create $block $master fmt_antenna_$fn_diodes]
+    incr fn_diodes
+    lassign [$inst getLocation] x y
+    lassign [eco::on_site $x $y] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts "diode [$diode getName] on [$net getName] at $inst_name/$term"
+  }
+  global_connect
+}

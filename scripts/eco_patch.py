@@ -421,7 +421,9 @@ class Patch:
 
         self.substitutions, remaining = self.substitute(new_targets, old_targets)
         moved = []
+        self.scan_kept = []
         for value, net in self.substitutions:
+            carriers = self.index[value]
             roots = self.roots(value)
             self.index[value] = roots
             for root in roots:
@@ -429,6 +431,16 @@ class Patch:
                     if instance == "port" or pin in SCAN_PINS or self.start.master(instance) == ANTENNA:
                         continue
                     moved.append(((instance, pin), net))
+            # Scan inputs behind the moved buffers must keep the register's own
+            # value, or the chain would shift through the new logic.
+            for carrier in carriers:
+                if carrier in roots:
+                    continue
+                for instance, pin in self.start.loads.get(carrier, []):
+                    if instance != "port" and pin in SCAN_PINS:
+                        self.scan_kept.append(((instance, pin), roots[0]))
+                        self.connections.append(((instance, pin), ("existing", roots[0])))
+                        self.used.add(roots[0])
         for value, net in self.substitutions:
             self.realize(net, copy=True)
         self.moved = moved
@@ -751,6 +763,8 @@ class Patch:
         print("cells removed: %d" % len(self.removed))
         for name in self.removed:
             print("  removed %s %s" % (name, self.start.master(name)))
+        for (instance, pin), root in self.scan_kept:
+            print("  scan input %s/%s kept on %s" % (instance, pin, root))
         for name, index, position, flop, cost in self.scan:
             print("  scan: %s into chain %d before %s (position %d, %.1f um more wire)"
                   % (name, index, flop, position, cost))
