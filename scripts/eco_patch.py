@@ -95,7 +95,7 @@ def sequential_targets(netlist, library, exclude=()):
 
 def clock_tree(design):
     """Clock nets by source (a clock port, or a clock gate's output) and the
-    leaf nets among them, whose loads are register, gate or macro clock pins."""
+    leaf nets among them, whose loads are register or macro clock pins only."""
     library = design.library
     source_of = {}
     frontier = []
@@ -117,6 +117,7 @@ def clock_tree(design):
             if cell.sequential and (pin in CLOCK_PINS or pin in cell.clock_pins):
                 sinks += 1
                 if "GCLK" in pins:
+                    passes += 1
                     gated = pins["GCLK"]
                     source_of[gated] = "gate:" + instance
                     frontier.append(gated)

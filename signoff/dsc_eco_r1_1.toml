@@ -15,9 +15,10 @@ gds = "build/orfs/results/ihp-sg13g2/dsc/$variant/6_final.gds"
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/dsc/$start/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["command.shadow_format*", "command.vox_format*", "out.order*", "fmt_*",
-          "command.write_valid*", "command.cmd_error*", "out.g_entry*", "out.head*"]
-reason = "the functional round keeps the 133.3 MHz revision's last timing round's pins, pin order, outline and clock tree, and changes the logic only at the voxel-format registers: the three new scan flops and their new cells (fmt_*), and the registers whose next state the change gives new inputs (the FIFO entries and head, write_valid and cmd_error)"
+except = ["command.shadow_format*", "command.vox_format*", "out.order*",
+          "command.write_valid*", "command.cmd_error*", "out.g_entry*", "out.head*",
+          "map_a.coordinate[0].partial_sum[4]", "cordic_a.rho_q[12]", "out.count[4]"]
+reason = "the functional round keeps the 133.3 MHz revision's last timing round's pins, pin order, outline and clock tree, and changes the logic only at the voxel-format registers: the three new scan flops, the registers whose next state the change gives new inputs (the FIFO entries and head, write_valid and cmd_error), and the three registers whose scan input the round moves to a new flop in its chain (the positions that the round chose on this start)"
 
 [[mode]]
 name = "func"
