@@ -96,7 +96,7 @@ Release 1.1 adds the VOX_FORMAT register, which lets the sequencer choose the or
      - A swap that reads the active copy gives the previous volume's last voxels, still in the back end, the FIFO or its head, the new volume's order, and a swap after the head changes ``vox_tdata`` while ``vox_tvalid`` is high and ``vox_tready`` low.
      - serious
      - The order travels with the volume: a register beside the output FIFO takes the active bit with every issued voxel, and the swap sits at the FIFO's write side, never on the port's output path.
-     - ``formats`` (back-to-back volumes with alternating orders, STARTs taken while the previous volume waits behind a stalled renderer)
+     - ``formats`` (back-to-back volumes with alternating orders, STARTs taken while the previous volume waits behind a stalled renderer), on the RTL and on both routed netlists by sign-off's gate-level simulation (R16)
    * - E2
      - Index 0x05 set ``cmd_error`` in release 1.0 and the corners case wrote it, and changing the RTL, cases or design file in place would rebuild the base from the new RTL.
      - serious
@@ -106,12 +106,12 @@ Release 1.1 adds the VOX_FORMAT register, which lets the sequencer choose the or
      - The order bit selects sixteen multiplexers, a fanout of 16 against the limit of 8, and a flop in the command unit would drive about 1.5 mm of wire.
      - minor
      - The order register sits beside the output FIFO, and the round buffers its own new nets by groups of nearby loads and sizes the new cells on the extraction.
-     - Sign-off's electrical check on both release 1.1 revisions
+     - Sign-off's electrical check on both release 1.1 revisions (R16: no slew, capacitance or fanout miss; five buffers on the order register's 32 loads)
    * - E4
      - Stitching the new registers into the nearest chain would leave the core-clock chains more than one flop apart.
      - minor
      - Each new register goes into one of the shortest core-clock chains, at the point that adds the least wire.
-     - ``make scan`` on both release 1.1 revisions (chain trace and flush)
+     - ``make scan-r1_1`` on both release 1.1 revisions (R16: chains of 927 and 928 core-clock flops, trace and flush pass)
    * - E5
      - Release 1.0's release run took 5 h 24 min (R15), and release 1.1 adds a synthesis, two functional rounds with detailed routing, two more sets of views and the record and release runs of two more configurations, so both releases in one run do not end within a session.
      - minor

@@ -1,7 +1,7 @@
 Ilmenite-DSC integration notes
 ==============================
 
-The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, and each names its run.
+The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, and release 1.1's from run R16; each names its run.
 
 Revisions
 ---------
@@ -63,6 +63,49 @@ R11 meets both periods, so the 133.3 MHz revision can also serve a chip at 128 M
      - clock latencies to registers and SRAM clock pins (section Clock latencies)
 
 ``make views-check`` fails if the two sets differ in ports, pin order or outline.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one configuration register, VOX_FORMAT at index 0x05, which chooses the order of the two fields in ``vox_tdata`` (Ilmenite-DSC interface, sections Configuration registers and Voxel stream). Its reset value keeps release 1.0's order, ``{coherence, amplitude}``, so a chip that never writes the register sees release 1.0's stream. A WRITE to 0x05 no longer sets ``cmd_error``. The register was added after the RTL freeze, because the renderer's owner has not yet confirmed the format and the chip should not wait for that answer, and it reaches both routed revisions as one functional ECO round (Ilmenite-DSC specification, section Functional ECO of release 1.1). The ports, pin order, outline, abstract LEF, macros, supply wiring and clock tree are release 1.0's, so the chip's floorplan does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 128 MHz, release 1.0 (R15)
+     - 128 MHz, release 1.1 (R16)
+     - 133.3 MHz, release 1.0 (R15)
+     - 133.3 MHz, release 1.1 (R16)
+   * - Made by
+     - the flow from the frozen RTL
+     - the functional round on the routed base
+     - timing rounds 1 and 2 on the base
+     - the functional round on timing round 2
+   * - Setup, slow corner
+     - +0.162 ns
+     - +0.162 ns
+     - +0.102 ns at 7.5 ns
+     - +0.069 ns at 7.5 ns, +0.357 ns at 7.8125 ns
+   * - Hold, slow, typical and fast corners
+     - +0.121, +0.055, +0.003 ns
+     - +0.181, +0.108, +0.042 ns
+     - +0.173, +0.108, +0.042 ns
+     - +0.183, +0.108, +0.042 ns
+   * - Registers
+     - 7,096
+     - 7,099
+     - 7,096
+     - 7,099
+   * - Sign-off
+     - ``SIGNOFF PASS`` at the release bars
+     - ``SIGNOFF PASS`` at the release bars (31 checks), not a release run
+     - ``SIGNOFF PASS`` at the release bars
+     - ``SIGNOFF PASS`` at the release bars (31 checks), not a release run
+
+The round changes each revision in the same way, since the patch is derived from the same new synthesis and both starts have the same netlist but for release 1.0's timing-round cells. It adds the three registers (``command.shadow_format`` and ``command.vox_format`` in the command unit, ``out.order`` beside the output FIFO), 40 cells that form the sixteen voxel multiplexers (two or three each) between the blend's output registers and the FIFO, the order register's load multiplexer, five buffers for the order register's 32 loads, five cells for the VOX_FORMAT shadow's load, 22 cells that rebuild the command unit's ``write_valid`` and ``cmd_error`` cones, and seven antenna diodes. It removes 17 cells of the old cones and the 36 antenna diodes on their nets. Sign-off counts 77 cells added and 17 removed on the 128 MHz revision, where the round also put one hold delay cell in front of the scan input of ``interp_a.side_q[3]`` (the base's 3 ps spot), and 76 added, 17 removed, one resized and one moved on the 133.3 MHz revision, where setup repair resized one cell on the path into ``out.no_credit``. Sign-off counts 446 and 293 nets routed again. The new registers hang on three leaf clock nets with room (``clknet_leaf_39_core_clk_regs`` with 6 sinks, ``clknet_leaf_465_core_clk_regs`` with 7, and the active set's ``clknet_leaf_63_command.copy_clk`` with 6), which were routed again, and no clock-tree cell changed. The router also moved a few segments of 12 (128 MHz) and 11 (133.3 MHz) other clock nets near the new cells, so the frozen-layout check fails on clock wires (section Open items). The round took 35 and 31 minutes at 7 threads. Release 1.1's clock latencies and port budgets are those of release 1.0 to within a few ps (sign-off's clock skew 0.708 ns, clock-pin slew 115.3 ps).
+
+``make views`` writes the views of release 1.1 into ``build/views/dsc_r1_1`` (128 MHz) and ``build/views/dsc_eco_r1_1`` (133.3 MHz), with the same files as release 1.0's, and ``make views-check`` holds their ports, pin order and outline equal to release 1.0's base.
 
 Outline and keep-out
 --------------------
@@ -523,51 +566,60 @@ The block has eight scan chains. Chains 0 to 6 shift on ``core_clk`` and chain 7
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, release 1.0
+     - Flops, release 1.1
      - ``scan_in`` at x (um)
      - ``scan_out`` at x (um)
    * - 0
      - ``core_clk``
      - 926
+     - 927
      - 531.36
      - 529.44
    * - 1
      - ``core_clk``
+     - 927
      - 927
      - 530.40
      - 534.24
    * - 2
      - ``core_clk``
      - 927
+     - 927
      - 599.52
      - 659.04
    * - 3
      - ``core_clk``
      - 927
+     - 928
      - 690.72
      - 826.08
    * - 4
      - ``core_clk``
+     - 927
      - 927
      - 880.80
      - 876.96
    * - 5
      - ``core_clk``
      - 927
+     - 928
      - 879.84
      - 876.00
    * - 6
      - ``core_clk``
+     - 927
      - 927
      - 878.88
      - 875.04
    * - 7
      - ``axi_clk``
      - 608
+     - 608
      - 877.92
      - 874.08
 
-The 7,096 scan flops are every flop of the block. The chain lengths come from the scan flush of R09's routed netlist (``make scan``, which passed on every chain), and the scan flush of R11's round 2 netlist passes with the same lengths. No chain ends on a synchronizer's first stage. Sign-off times the shift mode, with hold at +0.003 ns on R09 and +0.041 ns on R11 at the fast corner. No capture mode is timed and the block comes with no test patterns.
+The 7,096 scan flops are every flop of release 1.0, and release 1.1 adds three (VOX_FORMAT's shadow and active bits on chains 0 and 3, the output unit's order register on chain 5), so the core-clock chains still differ by one flop at most. Release 1.0's chain lengths come from the scan flush of R09's routed netlist (``make scan``, which passed on every chain), and the scan flush of R11's round 2 netlist passes with the same lengths. Release 1.1's come from the chain trace and scan flush of R16's functional rounds (``make scan-r1_1``). No chain ends on a synchronizer's first stage. Sign-off times the shift mode, with hold at +0.003 ns on R09 and +0.041 ns on R11 at the fast corner. No capture mode is timed and the block comes with no test patterns.
 
 SRAMs
 -----
@@ -640,7 +692,24 @@ Sign-off's antenna check (OpenROAD's, with the technology LEF's rules) passes on
 Sign-off runs the kit's main, back-end and well DRC decks, with no marker on R09 and R11. The extra rule groups are left out for a block of over 10,000 cells, as at a release (``[decks] extra_rules = false`` in the sign-off configuration). Sign-off's DRC was also run once on R11 with them (``make drc-extra``, a copy of the configuration with that key set): 862 rules against the usual 590, no marker, 2 h 24 min at 3 threads. On the base R14 (``make drc-extra-base FLOW_VARIANT=r14``) it ran the same 862 rules with no marker, in 2 h 48 min at 3 threads beside a run of 8 threads. The SRAMs are black boxes to the block's DRC and LVS, so the chip's own full DRC has to take in the inside of the macros.
 
 
+What the block does not have
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason and consequence
+   * - Spare cells
+     - None were placed, because every cell must serve the function. A later change that must stay in metal cannot be made on these databases; release 1.1's change placed new cells in free space and routed them again.
+   * - Decap cells
+     - None, because decap cells placed before detailed routing break the kit's Metal1 rules on this flow (the filler list holds fill cells only). The chip's own decoupling must cover the block.
+   * - Dynamic drop analysis
+     - Not run. Only the static drop is checked (sign-off, 3% a rail), so the chip must judge the block's switching current itself.
+   * - Memory test
+     - The SRAMs' BIST pins are tied inactive in the wrapper (section SRAMs) and scan does not reach the arrays, so the window banks cannot be tested from the chip.
+
 Open items
 ----------
 
-The voxel format, ``vox_tdata = {coherence[3:0], amplitude[11:0]}``, is defined by the specification (Ilmenite-DSC specification, section Blend) but still has to be confirmed by the renderer's owner. It stays on the sign-off pending list until then.
+Release 1.1 writes either order of the voxel's fields, chosen by VOX_FORMAT, with release 1.0's ``{coherence[3:0], amplitude[11:0]}`` after reset. Which order the chip will program still has to be confirmed by the renderer's owner, and it stays on the sign-off pending list until then.

@@ -166,3 +166,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 1.040 (sign-off)
      - r15_release_run.rst
+   * - R16
+     - ``0acc634`` (functional round), release 1.0's flow and timing rounds unchanged
+     - Clean build of release 1.0's base and timing rounds (R15's figures at every step), release 1.1's functional round on both revisions, sign-off of both 1.1 configurations (not a release run)
+     - +0.162 (128 MHz, sign-off); +0.069 at 7.5 ns (133.3 MHz, sign-off)
+     - 0
+     - +0.042 (both, fast corner)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 1.040 (sign-off)
+     - r16_release_1_1_rounds.rst

@@ -1,68 +1,68 @@
 # Ilmenite-DSC
 
-Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO.
+Ilmenite-DSC is the diverging-wave plane-to-volume scan converter of a row-column-array 3D ultrasound SoC. It maps every voxel of a Cartesian volume into two families of beamformed fan slices (one per transmit orientation), interpolates each family trilinearly from a window of eight two-port 256 x 32 SRAMs, blends the two by their coherence factors and streams the voxels to the volume renderer. It is one flat block, `dsc`, in IHP SG13G2, built with OpenROAD-flow-scripts, and targets 128 MHz in the base revision and 133.3 MHz after a timing ECO. Release 1.1 adds a configuration register, VOX_FORMAT, that chooses the order of the voxel's two fields.
 
-![Routed block](runs/r15/routed.png)
+![Routed block](runs/r16/routed.png)
 
-The picture is the routed database of the 133.3 MHz revision from the release run R15: the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west.
+The picture is release 1.1's 133.3 MHz revision from run R16: the two window sandwiches of four SRAMs each in the north-east, with the tap and write registers in the channels between them, and the keep-out in the south-west. The functional round's new cells are in the output unit at the south-east and in the command unit in the west.
 
-**Release 1.0: signed off in the release run R15 (commit `4568b0d`).** Release 1.0 consists of two revisions of the block, built from the frozen RTL by `make signoff` from a clean checkout:
+**Release 1.1: built and checked in run R16 (commit `0acc634`), not yet signed off.** Release 1.1 brings the VOX_FORMAT register (index 0x05, interface section Configuration registers) into both routed revisions of release 1.0 by one functional ECO round (`eco/functional.tcl`, `make functional`), applied unchanged to the routed 128 MHz base and to the 133.3 MHz revision's last timing round. The RTL change after the freeze is a patch, `eco/vox_format.patch`, that make applies to a copy of the frozen RTL, because the renderer's owner has not yet confirmed the voxel format and the chip should not wait for that answer. Its reset value keeps release 1.0's format. The revisions are signed off by `signoff/dsc_r1_1.toml` and `signoff/dsc_eco_r1_1.toml`, with the design file `design_r1_1.json`.
 
-- the 128 MHz base (`signoff/dsc.toml`), the flow to GDS (`make final`);
-- the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize five cells (six in R11 and R13, whose base was slower) and add one hold delay cell, keeping the base's pins, outline, function, macros, power grid, clock tree and clock wiring.
+Run R16 (this checkout's flow, scripts and configurations up to the commit above, a clean build on this machine at 8 threads for release 1.0's databases and 7 threads for each functional round) rebuilt release 1.0's base and timing rounds to R15's figures, ran the functional round on both, and judged them with `signoff run`: both 1.1 revisions passed every check but `frozen` and `record` in the first run; the `[frozen]` exceptions were then completed with the three registers whose scan input the round moved, the `--record` runs that followed gave `SIGNOFF PASS` on both (30 checks each), and `--release` runs on the same databases gave `SIGNOFF PASS` on both (31 checks each). The 128 MHz revision reads setup +0.162 ns and hold +0.181 / +0.108 / +0.042 ns, the 133.3 MHz revision +0.069 ns at 7.5 ns and hold +0.183 / +0.108 / +0.042 ns. Every own check passed but the frozen-layout check of the rounds, which finds segments of 12 and 11 clock nets besides the three new-sink leaf nets rerouted near the new cells (pending row `functional_frozen`). Release 1.1 is therefore not signed off: sign-off passes at the release bars, but one own check fails, and the release run, `make signoff` from a clean checkout at the beginning of a session, has not been made.
 
-The release run R15 (commit `4568b0d`, a fresh clone with an empty build folder beside the specification's lock folder, `make signoff NUM_CORES=8`, 5 h 24 min) signed off both revisions: `signoff run signoff/dsc.toml --release` gave `SIGNOFF PASS` (30 checks, setup +0.162 ns at 7.8125 ns, hold +0.121 / +0.055 / +0.003 ns at the slow, typical and fast corners), and `signoff run signoff/dsc_eco.toml --release` gave `SIGNOFF PASS` (31 checks, setup +0.102 ns at 7.5 ns, hold +0.173 / +0.108 / +0.042 ns; 10 cells changed and 171 nets routed again against its base, no clock wire changed). Every own check of the run passed (run record R15). The run before it, R13 (commit `eff117e`), signed off the 133.3 MHz revision, but its base missed setup by 0.1045 ns on one endpoint, because the base's route stage then allowed only two repair rounds; the stage now allows four (`flow/drt_repair.tcl`), and R15's base took the third.
+**Release 1.0: signed off in the release run R15 (commit `4568b0d`).** Release 1.0 consists of two revisions built from the frozen RTL (commit `1ad75c1`): the 128 MHz base (`signoff/dsc.toml`, `make final`) and the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize five cells and add one hold delay cell. R15, a fresh clone of `4568b0d` with `make signoff NUM_CORES=8`, gave `SIGNOFF PASS` at the release bars on both (base 30 checks, setup +0.162 ns at 7.8125 ns, hold +0.121 / +0.055 / +0.003 ns; 133.3 MHz revision 31 checks, +0.102 ns at 7.5 ns, hold +0.173 / +0.108 / +0.042 ns). Clean builds of the base do not all take the same path through the route stage's repair rounds at 8 threads, so release 1.0's figures are a range: a review run of `e067fb1` on another machine signed off both revisions with the base at +0.040 ns (-0.273 ns at 7.5 ns, TNS -1.351 ns) and the 133.3 MHz revision at +0.130 ns with 11 cells changed and 177 nets routed again, while R16's clean build on this machine read R15's figures at every repair round, ended at the same +0.162 ns and took the same two timing rounds. To rebuild release 1.0 as released, check out `4568b0d` and run its `make signoff`. In this checkout its RTL, flow, timing rounds and configurations are unchanged, so `make final eco` rebuilds both databases, and `signoff run signoff/dsc.toml` and `signoff run signoff/dsc_eco.toml` judge them.
 
-`make views` writes the hand-off views of both revisions into `build/views/dsc` and `build/views/dsc_eco` (database, GDS, abstract LEF with the keep-out open, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, pin-order file and clock latencies), and the integration notes (`doc/integration.rst`) describe how the chip takes the block. Earlier runs of the same design signed off both revisions: R09 (base, flow of commit `aa43829`, `SIGNOFF PASS`, 29 checks, setup +0.040 ns, hold +0.003 ns) and R11 (ECO scripts of commit `77e69a6` on R09, `SIGNOFF PASS`, 30 checks, then 31 at `--release`). The route stage's repair rounds do not repeat exactly from run to run (R09, R12 and R13 drift apart at different steps), which is why a base can pass in one run and miss in the next.
-
-**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test. R07 to R14 are databases of the frozen RTL.
+**RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test; release 1.1's VOX_FORMAT is the one such change, made as a patch so that release 1.0's RTL stays as frozen.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run, commit |
+Release 1.1's figures are sign-off's on R16's databases; release 1.0's are R15's release run, with the range over clean builds where they differ.
+
+| Target | Limit | Release 1.1, R16 | Release 1.0, R15 (range over clean builds) |
 | --- | --- | --- | --- |
-| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | met: +0.162 ns, routed and extracted by sign-off (R13's base had missed by 0.1045 ns on one endpoint with two repair rounds; R09 +0.040 ns) | R15, `4568b0d`; R13, `eff117e`; R09, `aa43829` |
-| Core clock, after ECO | 7.5 ns | setup met: +0.102 ns at the slow corner after two ECO rounds (the base read -0.151 ns at 7.5 ns, TNS -0.220 ns); 10 cells changed (0.02%), 171 nets routed again, no clock wire changed | R15, `4568b0d` |
-| Fabric clock | 10 ns | met (no setup miss at any corner) in both revisions | R15, `4568b0d` |
-| Hold | no negative slack at every corner | base: +0.121 ns slow, +0.055 ns typical, +0.003 ns fast, in both modes; after the ECO: +0.173, +0.108, +0.042 ns | R15, `4568b0d` |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses (worst slew 0.445 ns against 0.595 at the slow corner, an SRAM data input) | R15, `4568b0d` |
-| Clock-pin slew | 150 ps at the typical corner | 117.6 ps in both revisions, 0 of 7,096 pins over | R15, `4568b0d` |
-| Clock latency | reported for the chip's tree | `core_clk` 2.213 to 2.911 ns to registers at the slow corner in both revisions, `axi_clk` 0.607 to 0.635 ns (integration notes, section Clock latencies, give R09 and R11, which differ from R15 by 8 ps at most) | R15, `4568b0d` |
-| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | R15, `4568b0d` |
-| Size | planned about 45,000 logic cells at F = 6 (first estimate 31,000, corrected from R01 in the specification, section Size) | 43,968 logic cells (sign-off's count of the synthesized netlist); 46,664 as the sum of units synthesized one by one (`make size-by-unit`) | R15, `4568b0d`; size by unit on `1ad75c1` |
-| Routing, antennas | no violation | 0 router violations, 0 opens and shorts, antennas clean, both revisions | R15, `4568b0d` |
-| DRC, LVS | the kit's decks, no waiver | DRC clean (main, back-end and well decks; extra rule groups left out, as at a release) and LVS clean, both revisions; with the extra rule groups, clean on R11 (`make drc-extra`) and on the base R14 (`make drc-extra-base`) | R15, `4568b0d`; R11, `77e69a6`; R14, `649c89d` |
-| Global routing | no overflow | 0 | R15, `4568b0d` |
-| Static IR drop | 3% per rail | 0.15% on VDD, 0.17% on VSS, fed where the chip's TopMetal2 straps cross the block's pins | R15, `4568b0d` |
-| Power | reported | 103.4 mW on the workload at the typical corner | R15, `4568b0d` |
-| Utilization at the floorplan | 53% | 54.0% (cells 0.864 mm2, macros 0.770 mm2, core less keep-out 3.023 mm2) | R15, `4568b0d` (floorplan equal to R09's) |
-| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west; die at most 3,320,000 um2 | 2203.2 x 1470.4 um (3,239,630 um2), keep-out 440.6 x 367.6 um, left open in the views' LEF | R15, `4568b0d` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | checked by `make floorplan-check` | R15, `4568b0d` |
-| Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on the routed netlists of both revisions | R15, `4568b0d` |
-| Crossings, structure, constraints | as the specification's limits | pass | R15, `4568b0d` |
-| Scan | eight chains, each in one domain | 926 or 927 flops on each core-clock chain, 608 on the fabric chain, flush test passes on both revisions | R15, `4568b0d` |
-| Bench, coverage, mutants | sign-off bars | pass: bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% (all) and 90% (control) caught, with four survivors of the top-level bench, each caught by a unit testbench (`make survivors`) | R15, `4568b0d`; unit testbenches on `5904ef6` |
+| Core clock, base | 7.8125 ns at the slow corner, 5% OCV | met: +0.162 ns | met: +0.162 ns (+0.040 to +0.162 ns over R09, the review run, R15 and R16; R13's base missed by 0.1045 ns with two repair rounds) |
+| Core clock, 133.3 MHz revision | 7.5 ns | met: +0.069 ns (+0.357 ns at 7.8125 ns) | met: +0.102 ns (+0.102 to +0.130 ns) after two timing rounds from -0.151 ns (-0.151 to -0.273 ns), 10 or 11 cells changed, 171 or 177 nets routed again |
+| Functional round | function of the new RTL, base's pins, outline and clock tree | both revisions proved equal to the new synthesis; 77 and 76 cells added, 17 removed, 446 and 293 nets routed again, 3 new clock sinks on leaf nets, 35 and 31 min | |
+| Fabric clock | 10 ns | met in both revisions | met in both revisions |
+| Hold | no negative slack at every corner | 128 MHz: +0.181 / +0.108 / +0.042 ns (slow / typical / fast); 133.3 MHz: +0.183 / +0.108 / +0.042 ns; both modes | base: +0.121 / +0.055 / +0.003 ns; 133.3 MHz: +0.173 / +0.108 / +0.042 ns (fast +0.041 in the review run) |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 0 misses | 0 misses (worst slew 0.445 ns against 0.595 at the slow corner) |
+| Clock-pin slew | 150 ps at the typical corner | 115.3 ps | 117.6 ps |
+| Clock latency | reported for the chip's tree | `core_clk` skew 0.708 ns (sign-off); the register spread is broken down by tree path in the integration notes, section Clock latencies | `core_clk` 2.213 to 2.911 ns to registers at the slow corner, `axi_clk` 0.607 to 0.635 ns |
+| Throughput, 32 x 32 x 32 workload | at most 1.3 cycles per voxel | 1.151 at 7.8125 ns, 1.157 at 7.5 ns, 1.039 at the envelope's edge | the same |
+| Size | planned about 45,000 logic cells at F = 6 | 43,949 logic cells (the new synthesis) | 43,968 logic cells |
+| Routing, antennas | no violation | 0 router violations, opens and shorts, antennas clean, both revisions | the same |
+| DRC, LVS | the kit's decks, no waiver | clean on both revisions (extra rule groups left out, as at a release) | clean; with the extra rule groups, clean on R11 and the base R14 |
+| Static IR drop | 3% per rail | 0.17% | 0.15% on VDD, 0.17% on VSS |
+| Power | reported | 103.4 mW on the workload at the typical corner | 103.4 mW |
+| Utilization at the floorplan | 53% | the floorplan is release 1.0's | 54.0% |
+| Outline | 1.5:1, keep-out a fifth by a quarter at the south-west; die at most 3,320,000 um2 | release 1.0's, held by `make views-check` | 2203.2 x 1470.4 um (3,239,630 um2), keep-out 440.6 x 367.6 um |
+| Equivalence, gate-level simulation | netlist equal to RTL and synthesis | pass on both revisions against the new RTL and its synthesis | pass |
+| Crossings, structure, constraints | as the specification's limits | pass | pass |
+| Scan | eight chains, each in one domain | 927 or 928 flops on each core-clock chain, 608 on the fabric chain, trace and flush pass on both revisions | 926 or 927, 608 |
+| Bench, coverage, mutants | sign-off bars | bench 16 of 16 (12 runs), lines 99.6%, branches 99.1%, mutants 93.3% and 90%, the same four survivors as release 1.0, caught by `make survivors` | bench 15 of 15, lines 99.6%, branches 98.9%, mutants 93.3% and 90% |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/`) with the arithmetic defined bit by bit, the window ring rules, resets, crossings, scan and timing closure.
-- The reference model (`model/`), bit-exact with the RTL on every case, and its throughput model.
-- Murphi models of the window ring (`make model`, outside CI), which pass.
-- The full RTL at F = 6 (`rtl/`), which passes the testbench in every run.
-- The 128 MHz base: the RTL freeze (commit `1ad75c1`) through the flow to GDS with scan chains, the flow's wire capacitance fitted to the sign-off extraction (`scripts/fit_layer_rc.py`, `flow/layer_rc.tcl`), and repair rounds on the extracted block at the end of the routing session, each extraction in a process of its own. `signoff run signoff/dsc.toml --release` passed in the release run R15 (`SIGNOFF PASS`, 30 checks), as on R09 before (29 checks), but not on R13's base, whose route stage allowed two repair rounds.
-- The project's own scripts, each shown to fail on a bad input: the scan flush through every chain (`make scan`, `make scan-bad`), the four-state netlist check, the floorplan check, the ECO disturbance check, the check that each ECO round keeps macros, supply wiring, clock tree and clock wires (`make eco-frozen-check`, `make eco-frozen-check-bad`), the routed-wire check (`make wires-check`) and the views check (`make views-check`, `make views-check-bad`). All of them and their bad-input cases passed in the release run R15, on both revisions.
-- The 133.3 MHz revision, signed off at the release bars in the release run R15 (`SIGNOFF PASS`, 31 checks) and before that in R13 and as R11: ECO round 1 (`eco/round1.tcl`) repairs setup at 7.5 ns by resizing cells on the base's extraction (five in R15, six in R11 and R13), and round 2 (`eco/round2.tcl`) puts a delay cell in front of the one pin under 0.02 ns of hold. Both route only the nets whose pins changed, on the base's wires. `scripts/check_eco.py` counts 10 changed cells against the base in R15 (11 in R11 and R13), and no clock wire changed.
-- The hand-off views of both revisions (`make views`), held by `make views-check`, and the integration notes (`doc/integration.rst`).
-- The planned size, corrected in the specification (section Size) with a count by unit.
+- The specification (`doc/`) with the arithmetic defined bit by bit, the window ring rules, resets, crossings, scan, timing closure and release 1.1's voxel order and functional round.
+- The reference model (`model/`), bit-exact with the RTL of both releases on every case, and its throughput model; Murphi models of the window ring (`make model`, outside CI).
+- Release 1.0: the frozen RTL (`rtl/`, commit `1ad75c1`) through the flow to GDS and the two timing rounds, signed off at the release bars in R15 (see above).
+- Release 1.1's RTL (`eco/vox_format.patch` on the frozen RTL), its cases (`corners_r1_1`, `formats`) and bench, at the sign-off bars for bench, coverage and mutants, and run by `make ci` beside release 1.0's.
+- The functional round (`eco/functional.tcl`, `scripts/eco_patch.py`) on both revisions in R16, each proved equal to the new synthesis by the round's own ABC proof and by sign-off's equivalence and gate-level simulation, with every other sign-off check passing.
+- The project's own scripts, each shown to fail on a bad input: the scan trace and flush (`make scan`, `make scan-r1_1`, `make scan-bad`), the four-state netlist check (also on the release 1.1 synthesis, `make xcheck-r1_1`), the floorplan check, the ECO disturbance check, the frozen-layout check of the timing rounds and of the functional rounds with their new sinks (`make eco-frozen-check-bad`, `make functional-frozen-check-bad`), the functional round's netlist proof (`make functional-netlist-check-bad`), the routed-wire check and the views check. In R16 all of them passed on release 1.1 but the functional rounds' frozen-layout check (below).
+- The hand-off views of all four revisions (`make views`), held by `make views-check`, which also holds release 1.1's ports, pin order and outline to release 1.0's; the integration notes (`doc/integration.rst`).
 
 Open:
-- The kit's extra DRC rule groups, which sign-off leaves out for a block of this size as at a release, were run on R11 (`make drc-extra`) and on the base R14 (`make drc-extra-base`): 862 rules, no marker on either. Without metal fill every layer but GatPoly is under the kit's minimum density (`make deck-probes`, integration notes), so fill is left to the chip. A stricter antenna deck that takes a diffusion's protection only at the layers whose partial net reaches it flags five nets at ratios of 200.0 to 238.0 against 200 on R11, three of them into SRAMs, where sign-off's antenna check finds none; OpenROAD's per-pin report (`make antenna-trace`) reads the same five nets at 0.89 to 0.997 of the limit, so the router leaves them with almost no margin.
-- The voxel format `{coherence, amplitude}` still has to be confirmed with the renderer's owner.
-- Four mutants survive sign-off's mutation check, which runs only the top-level bench. Unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`), and the verification plan gives the reasons why the top-level bench cannot.
-- The repair rounds at the end of the base's route stage did not repeat exactly at a fixed thread count in R09, R12 and R13. R09, R12 and R13 (the last two from clean builds) had equal databases up to global routing. R12 then drifted from R09 at the first repair round's legalization (0.1 um), and R13 in the router's first pass of that round's reroute (3,105 against 3,106 markers at 80%). They ended at setup +0.040, +0.179 and -0.105 ns and hold +0.003, +0.0003 and +0.003 ns (sign-off, fast corner for hold; run records R12 and R13). We have not found which steps are not repeatable. With four rounds, R14 (R09's databases to the clock tree) and R15 (a clean build) then had route-stage logs equal line for line, which followed R13's through round 2 and ended at +0.162 ns; that is two samples. `make ci` does not build the base to the route stage, so CI does not see this stage.
-- The ECO rounds route only the changed nets, but the detailed router still takes up neighbouring signal wires that a new route or a moved pin meets: 162 nets in round 1 and 1 in round 2 of R11, none of them a clock net. Holding every other net as a special net left markers at two resized buffers whose pins lay under held wires, and releasing the nets in the markers did not converge (run record R11).
-- The base's hold at the fast corner has 3 ps to spare or less in every run so far, R15 included, on the same scan input (`interp_a.side_q[3]`); the ECO rounds leave 41 or 42 ps.
+- Release 1.1 has not had its release run: `make signoff` from a clean checkout, with `--record` and `--release` on both 1.1 configurations. R16's `--release` runs on its own databases passed (31 checks each), in a checkout that was not fresh.
+- The functional rounds change clock wires beyond their new sinks: the router moved segments (2 to 18 shapes) of 12 clock nets in the 128 MHz round and 11 in the 133.3 MHz round near the new cells, so `make functional-frozen-check` fails (pending row `functional_frozen`). Clock-tree cells and sinks are unchanged, and sign-off's clock checks pass. Holding the clock wires while the new cells are routed has not been tried.
+- The `[frozen]` exceptions of the 1.1 configurations name the three registers whose scan input the round moved on this start; a start that the route stage builds along another path (as in the review run) can give other positions.
+- The voxel order that the chip will program still has to be confirmed with the renderer's owner (pending row `voxel_format`).
+- The functional round copies the `cmd_error` cone down to the lookups' overflow terms (22 cells), because its search finds no existing net for the old index decode; those cells load nets near the issue path. On the 133.3 MHz revision the worst setup path, the hold path into the front end's clock gate enables, went from +0.102 to +0.069 ns, and `out.no_credit` needed one resize.
+- The kit's extra DRC rule groups were run on R11 and the base R14 only (862 rules, no marker). Without metal fill every layer but GatPoly is under the kit's minimum density, so fill is left to the chip. A stricter antenna deck flags five nets at 200.0 to 238.0 against 200 on R11, which OpenROAD reads at 0.89 to 0.997 of the limit (`make deck-probes`, `make antenna-trace`, integration notes).
+- Four mutants survive sign-off's mutation check on both releases; unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`).
+- The route stage's repair rounds do not repeat exactly between clean builds at 8 threads: R14, R15 and R16 ended at +0.162 ns, R09 and the review run of `e067fb1` at +0.040 ns, R12 at +0.179 ns, and R13, with two rounds, at -0.105 ns. We have not found which steps are not repeatable. After each repair the flow reads the round's SPEF again, which no longer matches the nets that repair changed (1,001 STA-1651 warnings in the review run), so the hold step after setup repair times those nets without their parasitics. `make ci` does not build the base to the route stage.
+- `core_clk` reaches its registers between 2.21 and 2.91 ns at the slow corner (sign-off's skew 0.708 ns), from a tree with clusters of 8 and a buffer every 100 um, in which gated branches get 16 to 20 buffers and free ones 21 to 23 (`make clock-spread`, integration notes).
+- The block has no spare cells, no decap cells and no dynamic drop analysis, and its SRAMs cannot be tested from the chip (integration notes, section What the block does not have).
 
 The block is flat, so the flat-timing check across a hierarchy does not apply. The SDC sets no clock-path transition limit, so no project script checks clock slew. Sign-off's own clock check holds it to 150 ps at the typical corner.
 
@@ -72,7 +72,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, sign-off's early run, the floorplan check and the four-state netlist check, each with a run on a bad input, and the unit testbenches of the four surviving mutants. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on release 1.0 and on release 1.1, the flow through global placement with its checks, sign-off's early run, the floorplan check and the four-state netlist check, each with a run on a bad input, and the unit testbenches of the four surviving mutants. `.ci/run` calls it. |
 | `make survivors` | The unit testbenches of the ring and the reset synchronizer on the RTL and on the four mutants that survive the top-level bench, each of which they must catch (under a minute). |
 | `make bench` | The testbench alone (`tb/run_bench.sh`, about 18 s). |
 | `make cases` | Regenerates the bench's case files from the reference model. |
@@ -85,8 +85,10 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make drc-extra-base` | The same on the base (`FLOW_VARIANT` names the base's variant). |
 | `make antenna-trace` | OpenROAD's antenna check with a per-pin report on every net into the cells and macros that hold the gates flagged by `make deck-probes` on the same variant, ranked against the limit (under a minute). |
 | `make size-by-unit` | Logic cells by unit, from the flow's synthesis settings with the top's instances kept as modules. |
-| `make signoff` | The release run, from a clean checkout: cases, the flow to GDS, the ECO rounds, the project's own checks, the views of both revisions, `signoff run --record` and then `signoff run --release` on the base and the ECO configurations (a release run compares its figures with the record, so the record is written in a run of its own), the base's slack at 7.5 ns and the frozen check of each ECO round against its start. It takes about four and a half hours at 8 threads (the base to GDS about 2 h 15 min of it). |
-| `make views` | The hand-off views of the base into `build/views/dsc` and of the last ECO round into `build/views/dsc_eco`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and the two revisions against each other; `make views-check-bad` fails on each of its bad copies). |
+| `make signoff` | Release 1.1's release run, from a clean checkout: cases, the flow to GDS and the timing rounds (release 1.0's databases), the release 1.1 RTL and its synthesis, both functional rounds side by side, the project's own checks, the views of all revisions, `signoff run --record` and then `--release` on both 1.1 configurations side by side (a release run compares its figures with the record, so the record is written in a run of its own), and the rounds' cell changes. In R16 the steps took about 1 h 20 min (base), 20 min (timing rounds), 36 min (functional rounds), 12 min (each sign-off run) at 8 and 7 threads. Release 1.0's own sign-off runs stand at its commit and are not repeated. |
+| `make functional` | The functional round of release 1.1 on the routed base (variant `r1_1_base`, 7.8125 ns) and on the last timing round (`r1_1_eco`, 7.5 ns): `eco/functional.tcl` with `scripts/eco_patch.py`, which matches the new synthesis (`make synth-r1_1`, of the patched RTL that `make rtl-r1_1` writes to `build/rtl_r1_1`) against the routed netlist, proves the patch with ABC and prints what it adds and removes. `make functional-frozen-check` holds each round to its start with its listed new sinks. |
+| `make clock-spread` | `core_clk`'s register latency by kind of tree path, at the slow corner. |
+| `make views` | The hand-off views of release 1.0's base into `build/views/dsc`, its last ECO round into `build/views/dsc_eco`, and release 1.1's revisions into `build/views/dsc_r1_1` and `build/views/dsc_eco_r1_1`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and every revision against release 1.0's base; `make views-check-bad` fails on each of its bad copies). |
 
 Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count. `FLOW_VARIANT` (default `base`) names the flow's results folder; R08 ran as variant `rc` beside R07, with the same steps as `base`, and R09 took R08's results up to the clock tree, whose inputs it shared. `signoff run signoff/dsc.toml -D variant=NAME` judges a variant, and `make signoff` passes the variant it built. `scripts/fit_layer_rc.py` regenerates the capacitance fit behind `flow/layer_rc.tcl` from a routed DEF and its SPEF.
 
@@ -101,7 +103,7 @@ Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and
 | `tests/` | Case files, unit benches, the four-state netlist check, the scan flush |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS configuration and the floorplan, grid, pin, scan and repair scripts |
-| `eco/` | The 133.3 MHz ECO rounds and their procedures |
-| `scripts/` | Floorplan, ECO disturbance, frozen-layout, routed-wire and views checks, the keep-out step of the views, the clock latency table, the size by unit, the layer capacitance fit |
+| `eco/` | The 133.3 MHz timing rounds and their procedures, release 1.1's RTL patch and its functional round |
+| `scripts/` | The functional patch and its netlist reader, floorplan, ECO disturbance, frozen-layout, routed-wire and views checks, the keep-out step of the views, the clock latency table, the size by unit, the layer capacitance fit |
 | `signoff/` | Sign-off configuration, the specification's locked limits, open items |
 | `runs/` | Run table and run records |
