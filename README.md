@@ -53,7 +53,7 @@ Closed:
 - The hand-off views of all four revisions (`make views`), held by `make views-check`, which also holds release 1.1's ports, pin order and outline to release 1.0's; the integration notes (`doc/integration.rst`).
 
 Open:
-- Release 1.1 has not had its release run: `make signoff` from a clean checkout, with `--record` and `--release` on both 1.1 configurations. R16's `--release` runs on its own databases passed (31 checks each), in a checkout that was not fresh.
+- Release 1.1 has not had its release run: `make signoff` from a clean checkout, with `--record` and `--release` on both 1.1 configurations. R16's `--release` runs on its own databases passed (31 checks each), in a checkout that was not fresh. The new `make signoff` recipe has not yet run as one command; R16 ran its steps one by one.
 - The functional rounds change clock wires beyond their new sinks: the router moved segments (2 to 18 shapes) of 12 clock nets in the 128 MHz round and 11 in the 133.3 MHz round near the new cells, so `make functional-frozen-check` fails (pending row `functional_frozen`). Clock-tree cells and sinks are unchanged, and sign-off's clock checks pass. Holding the clock wires while the new cells are routed has not been tried.
 - The `[frozen]` exceptions of the 1.1 configurations name the three registers whose scan input the round moved on this start; a start that the route stage builds along another path (as in the review run) can give other positions.
 - The voxel order that the chip will program still has to be confirmed with the renderer's owner (pending row `voxel_format`).
