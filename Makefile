@@ -130,6 +130,9 @@ synth-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
 # Functional round of release 1.1
 # eco/functional.tcl runs unchanged on the routed base (variant r1_1_base, timed
 # at 7.8125 ns) and on the last timing round (variant r1_1_eco, at 7.5 ns).
+# The report and the GDS are made by two flow calls one after the other: under
+# make signoff's -j 2 the flow took both goals of one call side by side, and
+# the GDS step read 6_final.def before the report step had written it (R17).
 R1_1_RESULTS = build/orfs/results/ihp-sg13g2/dsc/r1_1_$(1)
 functional_INPUTS := eco/functional.tcl eco/functional_procs.tcl eco/procs.tcl flow/route_eco.tcl \
 	scripts/eco_patch.py scripts/netlist.py
@@ -148,7 +151,9 @@ $(call R1_1_RESULTS,$(1))/6_final.gds: $(2)/6_final.gds $(SYNTH_R1_1)/1_2_yosys.
 	test -f $(call R1_1_RESULTS,$(1))/6_1_fill.odb
 	cp $(call R1_1_RESULTS,$(1))/6_1_fill.sdc $(call R1_1_RESULTS,$(1))/6_final.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) do-6_report
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) do-gds
 
 functional-$(1): $(call R1_1_RESULTS,$(1))/6_final.gds
 endef
@@ -197,6 +202,20 @@ functional-frozen-check-bad:
 		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/unlisted.log 2>&1
 	grep -q '^FAIL  clock net pins changed: 1 ' $(FUNCTIONAL_BAD)/unlisted.log
 	@echo "functional frozen check: the intact copy's clock tree passed with its new sinks, and both bad copies failed it"
+
+# The functional round's clock-wire hold on the 133.3 MHz revision's final
+# database: every clock wire goes to FIXED and back unchanged, a spoiled
+# encoding is rejected, and a probe cell put under a clock wire is found and
+# moved while one put clear is left (tests/cases/clock_hold/check.tcl).
+CLOCK_HOLD := build/clock_hold
+.PHONY: clock-hold-check
+clock-hold-check:
+	rm -rf $(CLOCK_HOLD) && mkdir -p $(CLOCK_HOLD)
+	DB=$(call R1_1_RESULTS,eco)/6_final.odb openroad -no_splash -exit -threads 1 tests/cases/clock_hold/check.tcl \
+		> $(CLOCK_HOLD)/check.log 2>&1
+	grep -v '^\[' $(CLOCK_HOLD)/check.log
+	! grep -q '^FAIL' $(CLOCK_HOLD)/check.log
+	grep -q '^clock hold cases: all passed' $(CLOCK_HOLD)/check.log
 
 # The round's netlist check must fail on a copy of its patched netlist in
 # which one new cell reads the neighbouring voxel bit.
@@ -555,7 +574,7 @@ signoff:
 	$(MAKE) -j 2 -k functional-base functional-eco NUM_CORES=$(R1_1_CORES) || status=1; \
 	$(MAKE) -k floorplan-check floorplan-check-bad xcheck xcheck-bad xcheck-r1_1 scan-r1_1 scan-bad power-sources \
 		wires-check-r1_1 views views-check-bad functional-frozen-check functional-frozen-check-bad \
-		functional-netlist-check-bad eco-frozen-check eco-frozen-check-bad || status=1; \
+		functional-netlist-check-bad clock-hold-check eco-frozen-check eco-frozen-check-bad || status=1; \
 	for step in record release; do \
 		pids=; \
 		for config in $(R1_1_CONFIGS); do \

@@ -667,3 +667,5 @@ Release 1.1 reaches both routed revisions by one scripted round, ``eco/functiona
 No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from the new synthesis and the routed netlist. Register, port and macro names are the same in both, while gate and net names are not. Every net of both netlists is simulated on the same random values of the registers, inputs and macro outputs (8,192 patterns), and nets with the same values are taken as the same function. The inputs of registers, clock gates and macros and the outputs where the two netlists differ are the changed points (306 for the voxel format: the 18 FIFO entries and the head, 16 bits each, and the command unit's ``write_valid`` and ``cmd_error``). Where the new logic sits on an existing path, as the voxel multiplexers do between the blend's output and the FIFO, the loads of the value that it replaces move to the new logic's output, so the routed buffer trees behind it stay in place. That is tried for each new net within three gates of a changed point and each existing value within three gates of its inputs, and kept where it mends changed points and breaks none. The cones of the remaining changed points are copied from the new synthesis down to nets that already carry their functions and have room for more loads. New nets with more than eight loads get buffers for groups of nearby loads. ABC then proves the patched netlist equal to the new synthesis at every register, gate and macro input and every output. A counterexample becomes another simulation pattern and the patch is derived again, which catches changes that random values rarely show (the ``cmd_error`` cone needed two). Cells of the start that no longer drive anything are removed.
 
 The new registers are scan flops. Each goes into one of the shortest core-clock chains at the place that adds the least wire, and its clock pin hangs on the nearest leaf net of its own clock (``core_clk``, or the active set's clock gate for the active VOX_FORMAT bit) that has fewer than eight sinks, so no clock-tree cell is added or moved. The new cells are placed at the centre of what they connect to and legalized with every other cell locked, and only the nets whose pins changed are routed again. The round then writes the patched netlist and proves it again against the new synthesis, and the same check must fail on the start. New cells whose output slew on the extraction is over 0.3 ns get the next size, and setup and hold are repaired with the timing rounds' procedures if the new logic broke them. ``scripts/check_frozen_layout.py`` holds each round to its start's macros, supply wiring, clock-tree cells and clock wires, with only the new sinks that the round lists added on leaf nets, whose wires are then routed again.
+
+While the round routes, the clock wires are held. The detailed router rips up and reroutes any net with a routed wire next to a violation it repairs, and in R16 it moved segments of 12 and 11 clock nets near the new cells. Before each routing, every clock net that keeps its wire (those with a new sink have just lost theirs) is encoded again with wire type FIXED, which the router reads as a fixed net that it neither rips up nor writes back; the new encoding must give the old wire's opcodes and data index by index, or the round stops. The global router's incremental update destroys the wire of any net that it marks dirty, held or not, so each held wire that is gone or differs after a global route is built again from the calls kept when it was held. After the routing the held wires go back to ROUTED in the same way. A held wire is an obstacle that the router cannot move, so a signal pin that a clock net's Metal2 wire covers, or comes within Metal2 spacing of, cannot be reached: a first trial on R16's base ended with 16 Metal2 shorts at 8 new cells after 20 iterations. Before each routing, every cell that the round placed or changed and that has such a pin is moved to the nearest free site (same row first, up to 40 sites and three rows away) where none of its pins has one. ``make clock-hold-check`` runs these procedures on a routed database with bad inputs (Ilmenite-DSC verification, the paragraph on the functional round).

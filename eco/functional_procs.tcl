@@ -208,7 +208,9 @@ proc eco::fn_mend_hold {margin} {
 # removed cells. Each gate pin that check_antennas reports gets a diode next to
 # its cell, and only the nets that change are routed again.
 proc eco::fn_route_changed {drc_report} {
+  eco::fn_clear_clock_wires
   eco::destroy_changed_wires
+  eco::fn_hold_clock_wires
   set rules [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -221,6 +223,7 @@ proc eco::fn_route_changed {drc_report} {
 
   source $::env(FLOW_DIR)/fastroute.tcl
   log_cmd global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  eco::fn_restore_held_wires
   set arguments [list -output_drc $drc_report -verbose 1]
   log_cmd detailed_route {*}$arguments
   for {set round 1} {$round <= 3} {incr round} {
@@ -229,14 +232,197 @@ proc eco::fn_route_changed {drc_report} {
     log_cmd global_route -start_incremental
     eco::fn_add_diodes $pins
     eco::legalize
+    eco::fn_clear_clock_wires
     log_cmd global_route -end_incremental
+    eco::fn_restore_held_wires
     log_cmd detailed_route {*}$arguments
   }
 
+  eco::fn_release_clock_wires
   set block [ord::get_db_block]
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
   }
+}
+
+# Clock wires held while the patch is routed
+# The detailed router rips up and reroutes any net with a ROUTED wire next to a
+# violation it repairs, clock nets included: in R16 it moved segments of 12 and
+# 11 clock nets near the new cells, which the frozen-layout check rejected. A
+# wire of type FIXED is read by the router as a fixed net, an obstacle that it
+# neither rips up nor writes back. Every clock net that keeps a wire (the ones
+# whose pins the patch changed have just lost theirs) is encoded again with
+# wire type FIXED for the router's run and back to ROUTED after it. Each new
+# encoding must give the old wire's opcodes and data index by index (wire-type
+# bits aside), or the round stops.
+namespace eval eco {
+  variable fn_held {}
+}
+
+proc eco::fn_hold_clock_wires {} {
+  variable fn_held
+  variable fn_held_wires
+  set fn_held {}
+  set fn_held_wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set stream [eco::fn_wire_stream [$net getWire]]
+    set calls [eco::fn_wire_calls [$net getWire] FIXED]
+    eco::fn_encode_wire $net $calls FIXED $stream
+    lappend fn_held [$net getName]
+    dict set fn_held_wires [$net getName] [list $calls $stream]
+  }
+  puts "clock nets held with FIXED wires for routing: [llength $fn_held]"
+}
+
+# The global router's incremental update destroys the wire of every net that
+# it marks dirty, held or not: in the trial of R18 on the 133.3 MHz revision it
+# took the wire of a cordic leaf net after antenna diodes were put next to one
+# of its sinks. Each held net whose wire is gone or differs gets its held wire
+# back before the detailed router runs.
+proc eco::fn_restore_held_wires {} {
+  variable fn_held
+  variable fn_held_wires
+  set block [ord::get_db_block]
+  set restored {}
+  foreach name $fn_held {
+    set net [$block findNet $name]
+    lassign [dict get $fn_held_wires $name] calls stream
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [eco::fn_wire_stream $wire] eq $stream} continue
+    eco::fn_encode_wire $net $calls FIXED $stream
+    lappend restored $name
+  }
+  puts "held clock wires restored after global routing: [llength $restored] $restored"
+}
+
+proc eco::fn_release_clock_wires {} {
+  variable fn_held
+  set block [ord::get_db_block]
+  set released 0
+  foreach name $fn_held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "held clock net $name lost its wire during routing"
+    }
+    eco::fn_set_wire_type $net ROUTED
+    incr released
+  }
+  set fn_held {}
+  puts "clock nets released to ROUTED wires: $released"
+}
+
+# A wire's opcodes and data, one item per index, with the wire type of the
+# path opcodes (PATH, SHORT, JUNCTION, VWIRE) masked
+proc eco::fn_wire_stream {wire} {
+  set stream {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [$wire getOpcode $index]
+    if {($opcode & 0x1F) in {0 1 2 13}} {
+      set opcode [expr {$opcode & 0x1F}]
+    }
+    lappend stream "$opcode:[$wire getData $index]"
+  }
+  return $stream
+}
+
+# The encoder calls that build a wire again with another wire type. A
+# junction's path gets its first point from the junction, so the point that
+# the decoder gives after it is not added again (an extension on it goes into
+# newPathExt). RECT offsets are read from the data after their opcode.
+proc eco::fn_wire_calls {wire type} {
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1F) == 14} {
+      lappend rects $index
+    }
+  }
+  set calls {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set junction_point 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$junction_point && $opcode != $odb::dbWireDecoder_RULE} {
+      set junction_point 0
+      if {$opcode == $odb::dbWireDecoder_POINT} continue
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [lindex $calls end] command junction
+        set rule [lrange [lindex $calls end] 3 end]
+        lset calls end [list newPathExt $junction [lindex [$decoder getPoint_ext] 2] $type {*}$rule]
+        continue
+      }
+      error "junction without its point in [[$wire getNet] getName]"
+    }
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        set call [list newPath [$decoder getLayer] $type]
+      } $odb::dbWireDecoder_JUNCTION {
+        set call [list newPath [$decoder getJunctionValue] $type]
+        set junction_point 1
+      } $odb::dbWireDecoder_SHORT {
+        set call [list newPathShort [$decoder getJunctionValue] [$decoder getLayer] $type]
+      } $odb::dbWireDecoder_VWIRE {
+        set call [list newPathVirtualWire [$decoder getJunctionValue] [$decoder getLayer] $type]
+      } $odb::dbWireDecoder_POINT {
+        set call [list addPoint {*}[lrange [$decoder getPoint] 0 1]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        # three integers select the encoder's point with an extension
+        set call [list addPoint {*}[lrange [$decoder getPoint_ext] 0 2]]
+      } $odb::dbWireDecoder_VIA {
+        set call [list addVia [$decoder getVia]]
+      } $odb::dbWireDecoder_TECH_VIA {
+        set call [list addTechVia [$decoder getTechVia]]
+      } $odb::dbWireDecoder_RECT {
+        if {[llength $rects] == 0} {
+          error "RECT without its opcode in [[$wire getNet] getName]"
+        }
+        set index [lindex $rects 0]
+        set rects [lrange $rects 1 end]
+        set call [list addRect]
+        for {set step 0} {$step < 4} {incr step} {
+          lappend call [$wire getData [expr {$index + $step}]]
+        }
+      } $odb::dbWireDecoder_ITERM {
+        set call [list addITerm [$decoder getITerm]]
+      } $odb::dbWireDecoder_BTERM {
+        set call [list addBTerm [$decoder getBTerm]]
+      } $odb::dbWireDecoder_RULE {
+        lset calls end [concat [lindex $calls end] [list [$decoder getRule]]]
+        continue
+      } default {
+        error "wire opcode $opcode not handled in [[$wire getNet] getName]"
+      }
+    lappend calls $call
+  }
+  return $calls
+}
+
+proc eco::fn_set_wire_type {net type} {
+  set wire [$net getWire]
+  eco::fn_encode_wire $net [eco::fn_wire_calls $wire $type] $type [eco::fn_wire_stream $wire]
+}
+
+# A net's wire built from encoder calls; the new wire replaces the net's wire,
+# if it has one, only if it has the expected opcodes and data
+proc eco::fn_encode_wire {net calls type expected} {
+  set wire [$net getWire]
+  set new [odb::dbWire_create [$net getBlock]]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $new
+  foreach call $calls {
+    $encoder {*}$call
+  }
+  $encoder end
+  if {[eco::fn_wire_stream $new] ne $expected} {
+    odb::dbWire_destroy $new
+    error "wire of [$net getName] not reproduced with wire type $type"
+  }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $new attach $net
 }
 
 # Gate pins with an antenna violation, from check_antennas's report
@@ -278,6 +464,14 @@ proc eco::fn_add_diodes {pins} {
       error "antenna report names no cell $inst_name"
     }
     set net [[$inst findITerm $term] getNet]
+    # A held clock net must be free for the router to reach its new diode.
+    variable fn_held
+    set held [lsearch -exact $fn_held [$net getName]]
+    if {$held >= 0} {
+      eco::fn_set_wire_type $net ROUTED
+      set fn_held [lreplace $fn_held $held $held]
+      puts "clock net [$net getName] released for a diode"
+    }
     set diode [odb::dbInst_create $block $master fmt_antenna_$fn_diodes]
     incr fn_diodes
     lassign [$inst getLocation] x y
@@ -288,4 +482,199 @@ proc eco::fn_add_diodes {pins} {
     puts "diode [$diode getName] on [$net getName] at $inst_name/$term"
   }
   global_connect
+}
+
+# Changed cells kept clear of the clock wires
+# With the clock wires held, a signal pin that a clock net's Metal2 wire passes
+# over, or comes within Metal2 spacing of, cannot be reached: the router's via
+# onto Metal2 shorts with the wire, and the router cannot move it. A trial on
+# R16's base left 16 such shorts at 8 new cells after 20 iterations. Before each
+# routing, every cell that the round placed or changed and that has such a pin
+# is moved to the nearest free site (same row first, up to 40 sites and three
+# rows away) where none of its pins has one; unchanged cells stay where they are.
+# Metal2 boxes of the clock nets' wires, each grown by the given margin
+proc eco::fn_clock_boxes {layer_name margin} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous ""
+    set layer ""
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || \
+            $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {$previous ne "" && $layer eq $layer_name} {
+          lassign $previous px py
+          set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2 + $margin}]
+          lappend boxes [list [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
+                           [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
+        }
+        set previous [list $x $y]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $previous x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
+          lappend boxes [list [expr {$x + [$box xMin] - $margin}] [expr {$y + [$box yMin] - $margin}] \
+                           [expr {$x + [$box xMax] + $margin}] [expr {$y + [$box yMax] + $margin}]]
+        }
+        set layer [[$decoder getLayer] getName]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Clock-wire boxes binned by 20 um tiles, for the pin tests below
+proc eco::fn_bin_boxes {boxes} {
+  set bins [dict create]
+  set tile 20000
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $tile}]} {$bx <= $x2 / $tile} {incr bx} {
+      for {set by [expr {$y1 / $tile}]} {$by <= $y2 / $tile} {incr by} {
+        dict lappend bins $bx,$by $box
+      }
+    }
+  }
+  return $bins
+}
+
+# Signal pins of a cell that a clock-wire box overlaps
+proc eco::fn_blocked_pins {inst bins} {
+  set tile 20000
+  set blocked {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set hit 0
+    for {set bx [expr {[$pin xMin] / $tile}]} {$bx <= [$pin xMax] / $tile && !$hit} {incr bx} {
+      for {set by [expr {[$pin yMin] / $tile}]} {$by <= [$pin yMax] / $tile && !$hit} {incr by} {
+        if {![dict exists $bins $bx,$by]} continue
+        foreach box [dict get $bins $bx,$by] {
+          lassign $box x1 y1 x2 y2
+          if {$x1 < [$pin xMax] && $x2 > [$pin xMin] && $y1 < [$pin yMax] && $y2 > [$pin yMin]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend blocked [[$iterm getMTerm] getName]
+    }
+  }
+  return $blocked
+}
+
+# Cells that the round placed or changed, moved off the clock wires
+proc eco::fn_clear_clock_wires {} {
+  variable insts
+  set block [ord::get_db_block]
+  set spacing [[[ord::get_db_tech] findLayer Metal2] getSpacing]
+  set bins [eco::fn_bin_boxes [eco::fn_clock_boxes Metal2 $spacing]]
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] &&
+        [dict get $insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[llength [eco::fn_blocked_pins $inst $bins]] > 0} {
+      lappend movable $inst
+    }
+  }
+  puts "changed cells with a pin under a clock wire: [llength $movable]"
+  if {[llength $movable] == 0} {
+    return 0
+  }
+
+  # Rows by their y, and the cells and blockages that take up each row
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set site [[$row getSite] getWidth]
+    dict set rows $y [list $x [expr {$x + [$row getSiteCount] * $site}] $site [$row getOrient] [[$row getSite] getHeight]]
+  }
+  set first [lindex [lsort -integer [dict keys $rows]] 0]
+  set height [lindex [dict get $rows $first] 4]
+  set taken [dict create]
+  set occupants [list]
+  foreach inst [$block getInsts] {
+    lappend occupants [list [$inst getBBox] [$inst getName]]
+  }
+  foreach blockage [$block getBlockages] {
+    lappend occupants [list [$blockage getBBox] blockage]
+  }
+  foreach occupant $occupants {
+    lassign $occupant box name
+    set low [expr {max(0, ([$box yMin] - $first) / $height)}]
+    set high [expr {([$box yMax] - 1 - $first) / $height}]
+    for {set k $low} {$k <= $high} {incr k} {
+      dict lappend taken [expr {$first + $k * $height}] [list [$box xMin] [$box xMax] $name]
+    }
+  }
+
+  set moved 0
+  foreach inst $movable {
+    set name [$inst getName]
+    lassign [$inst getLocation] x0 y0
+    set orient0 [$inst getOrient]
+    set width [[$inst getMaster] getWidth]
+    set candidates {}
+    foreach dy {0 1 -1 2 -2 3 -3} {
+      set y [expr {$y0 + $dy * $height}]
+      if {![dict exists $rows $y]} continue
+      lassign [dict get $rows $y] row_x row_end site orient
+      for {set step -40} {$step <= 40} {incr step} {
+        set x [expr {$x0 + $step * $site}]
+        if {$x < $row_x || $x + $width > $row_end} continue
+        lappend candidates [list [expr {abs($step * $site) + abs($dy * $height)}] $x $y $orient]
+      }
+    }
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance x y orient
+      set free 1
+      if {![dict exists $taken $y]} { dict set taken $y {} }
+      foreach item [dict get $taken $y] {
+        lassign $item x1 x2 other
+        if {$other ne $name && $x1 < $x + $width && $x2 > $x} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      if {[llength [eco::fn_blocked_pins $inst $bins]] == 0} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      $inst setOrient $orient0
+      $inst setLocation $x0 $y0
+      puts "left under a clock wire: $name"
+      continue
+    }
+    # the cell's old rows free up, its new row is taken
+    dict for {row_y items} $taken {
+      set kept {}
+      foreach item $items {
+        if {[lindex $item 2] ne $name} { lappend kept $item }
+      }
+      dict set taken $row_y $kept
+    }
+    dict lappend taken $y [list $x [expr {$x + $width}] $name]
+    puts "moved off a clock wire: $name by [format %.2f [expr {($x - $x0) / 1000.0}]], [format %.2f [expr {($y - $y0) / 1000.0}]] um"
+    incr moved
+  }
+  check_placement -verbose
+  return $moved
 }
