@@ -176,3 +176,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 1.040 (sign-off)
      - r16_release_1_1_rounds.rst
+   * - R17
+     - ``4d92403``
+     - Release run of release 1.1: ``make signoff`` from a fresh clone with an empty build folder, release 1.0's base and timing rounds, the functional round on both revisions (run twice after a race in its GDS step), own checks, views, record and release runs of both 1.1 configurations (both SIGNOFF PASS); the functional frozen-layout check failed on 12 and 11 clock nets
+     - +0.162 (128 MHz, sign-off); +0.069 at 7.5 ns (133.3 MHz, sign-off)
+     - 0
+     - +0.042 (both, fast corner)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 1.040 (sign-off)
+     - r17_release_run.rst
