@@ -208,6 +208,8 @@ proc eco::fn_mend_hold {margin} {
 # removed cells. Each gate pin that check_antennas reports gets a diode next to
 # its cell, and only the nets that change are routed again.
 proc eco::fn_route_changed {drc_report} {
+  variable fn_free
+  set fn_free {}
   eco::fn_clear_clock_wires
   eco::destroy_changed_wires
   eco::fn_hold_clock_wires
@@ -257,15 +259,21 @@ proc eco::fn_route_changed {drc_report} {
 # bits aside), or the round stops.
 namespace eval eco {
   variable fn_held {}
+  variable fn_free {}
 }
 
 proc eco::fn_hold_clock_wires {} {
   variable fn_held
   variable fn_held_wires
+  variable fn_free
   set fn_held {}
   set fn_held_wires [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net getName] in $fn_free} {
+      puts "clock net [$net getName] not held: a changed cell could not be moved off it"
+      continue
+    }
     set stream [eco::fn_wire_stream [$net getWire]]
     set calls [eco::fn_wire_calls [$net getWire] FIXED]
     eco::fn_encode_wire $net $calls FIXED $stream
@@ -490,8 +498,14 @@ proc eco::fn_add_diodes {pins} {
 # onto Metal2 shorts with the wire, and the router cannot move it. A trial on
 # R16's base left 16 such shorts at 8 new cells after 20 iterations. Before each
 # routing, every cell that the round placed or changed and that has such a pin
-# is moved to the nearest free site (same row first, up to 40 sites and three
-# rows away) where none of its pins has one; unchanged cells stay where they are.
+# is moved to the nearest free site (same row first, up to 60 sites and four
+# rows away, in any piece of a row that the macros split) where none of its
+# pins has one; unchanged cells stay where they are. The router does not report
+# a short with a held wire: in R18's trial on the 133.3 MHz revision, a resized
+# cell that the search then missed (it took only one piece of each split row)
+# had its input wired onto a held clock wire, which sign-off's LVS found. A cell
+# that still finds no site leaves the clock nets over its pins free for the
+# router, which may then move them, and the frozen-layout check names them.
 # Metal2 boxes of the clock nets' wires, each grown by the given margin
 proc eco::fn_clock_boxes {layer_name margin} {
   set boxes {}
@@ -514,7 +528,7 @@ proc eco::fn_clock_boxes {layer_name margin} {
           lassign $previous px py
           set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2 + $margin}]
           lappend boxes [list [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
-                           [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
+                           [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}] [$net getName]]
         }
         set previous [list $x $y]
       } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
@@ -523,7 +537,7 @@ proc eco::fn_clock_boxes {layer_name margin} {
         foreach box [$via getBoxes] {
           if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} continue
           lappend boxes [list [expr {$x + [$box xMin] - $margin}] [expr {$y + [$box yMin] - $margin}] \
-                           [expr {$x + [$box xMax] + $margin}] [expr {$y + [$box yMax] + $margin}]]
+                           [expr {$x + [$box xMax] + $margin}] [expr {$y + [$box yMax] + $margin}] [$net getName]]
         }
         set layer [[$decoder getLayer] getName]
       }
@@ -574,9 +588,28 @@ proc eco::fn_blocked_pins {inst bins} {
   return $blocked
 }
 
+# Clock nets whose boxes come over a cell's signal pins
+proc eco::fn_blocking_nets {inst bins} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    dict for {key boxes} $bins {
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2 net
+        if {$x1 < [$pin xMax] && $x2 > [$pin xMin] && $y1 < [$pin yMax] && $y2 > [$pin yMin] && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Cells that the round placed or changed, moved off the clock wires
 proc eco::fn_clear_clock_wires {} {
   variable insts
+  variable fn_free
   set block [ord::get_db_block]
   set spacing [[[ord::get_db_tech] findLayer Metal2] getSpacing]
   set bins [eco::fn_bin_boxes [eco::fn_clock_boxes Metal2 $spacing]]
@@ -599,10 +632,11 @@ proc eco::fn_clear_clock_wires {} {
   foreach row [$block getRows] {
     lassign [$row getOrigin] x y
     set site [[$row getSite] getWidth]
-    dict set rows $y [list $x [expr {$x + [$row getSiteCount] * $site}] $site [$row getOrient] [[$row getSite] getHeight]]
+    # rows beside the macros come in several pieces at the same y
+    dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * $site}] $site [$row getOrient] [[$row getSite] getHeight]]
   }
   set first [lindex [lsort -integer [dict keys $rows]] 0]
-  set height [lindex [dict get $rows $first] 4]
+  set height [lindex [dict get $rows $first] 0 4]
   set taken [dict create]
   set occupants [list]
   foreach inst [$block getInsts] {
@@ -627,14 +661,16 @@ proc eco::fn_clear_clock_wires {} {
     set orient0 [$inst getOrient]
     set width [[$inst getMaster] getWidth]
     set candidates {}
-    foreach dy {0 1 -1 2 -2 3 -3} {
+    foreach dy {0 1 -1 2 -2 3 -3 4 -4} {
       set y [expr {$y0 + $dy * $height}]
       if {![dict exists $rows $y]} continue
-      lassign [dict get $rows $y] row_x row_end site orient
-      for {set step -40} {$step <= 40} {incr step} {
-        set x [expr {$x0 + $step * $site}]
-        if {$x < $row_x || $x + $width > $row_end} continue
-        lappend candidates [list [expr {abs($step * $site) + abs($dy * $height)}] $x $y $orient]
+      foreach piece [dict get $rows $y] {
+        lassign $piece row_x row_end site orient
+        for {set step -60} {$step <= 60} {incr step} {
+          set x [expr {$x0 + $step * $site}]
+          if {$x < $row_x || $x + $width > $row_end} continue
+          lappend candidates [list [expr {abs($step * $site) + abs($dy * $height)}] $x $y $orient]
+        }
       }
     }
     set placed 0
@@ -660,7 +696,18 @@ proc eco::fn_clear_clock_wires {} {
     if {!$placed} {
       $inst setOrient $orient0
       $inst setLocation $x0 $y0
-      puts "left under a clock wire: $name"
+      set nets [eco::fn_blocking_nets $inst $bins]
+      lappend fn_free {*}$nets
+      puts "left under a clock wire: $name; not held for the router: $nets"
+      # nets already held are let go at once
+      variable fn_held
+      foreach net_name $nets {
+        set held [lsearch -exact $fn_held $net_name]
+        if {$held >= 0} {
+          eco::fn_set_wire_type [$block findNet $net_name] ROUTED
+          set fn_held [lreplace $fn_held $held $held]
+        }
+      }
       continue
     }
     # the cell's old rows free up, its new row is taken
