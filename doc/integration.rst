@@ -103,7 +103,7 @@ Release 1.1 adds one configuration register, VOX_FORMAT at index 0x05, which cho
      - ``SIGNOFF PASS`` at the release bars
      - ``SIGNOFF PASS`` at the release bars (31 checks) in the release run; one own check fails (below)
 
-The round changes each revision in the same way, since the patch is derived from the same new synthesis and both starts have the same netlist but for release 1.0's timing-round cells. It adds the three registers (``command.shadow_format`` and ``command.vox_format`` in the command unit, ``out.order`` beside the output FIFO), 40 cells that form the sixteen voxel multiplexers (two or three each) between the blend's output registers and the FIFO, the order register's load multiplexer, five buffers for the order register's 32 loads, five cells for the VOX_FORMAT shadow's load, 22 cells that rebuild the command unit's ``write_valid`` and ``cmd_error`` cones, and seven antenna diodes. It removes 17 cells of the old cones and the 36 antenna diodes on their nets. Sign-off counts 77 cells added and 17 removed on the 128 MHz revision, where the round also put one hold delay cell in front of the scan input of ``interp_a.side_q[3]`` (the base's 3 ps spot), and 76 added, 17 removed, one resized and one moved on the 133.3 MHz revision, where setup repair resized one cell on the path into ``out.no_credit``. Sign-off counts 446 and 293 nets routed again. The new registers hang on three leaf clock nets with room (``clknet_leaf_39_core_clk_regs`` with 6 sinks, ``clknet_leaf_465_core_clk_regs`` with 7, and the active set's ``clknet_leaf_63_command.copy_clk`` with 6), which were routed again, and no clock-tree cell changed. The router also moved a few segments of 12 (128 MHz) and 11 (133.3 MHz) other clock nets near the new cells, so the frozen-layout check fails on clock wires (section Open items). The round took 35 and 31 minutes at 7 threads in R16, and 40 and 36 minutes side by side at 7 threads in the release run R17, whose figures are R16's. The functional round after release 1.1 (run R18, not released) holds the clock wires while it routes; in its trials the clock wires of 0 and 1 other nets changed, but neither trial is signed off. Release 1.1's clock latencies and port budgets are those of release 1.0 to within a few ps (sign-off's clock skew 0.708 ns, clock-pin slew 115.3 ps).
+The round changes each revision in the same way, since the patch is derived from the same new synthesis and both starts have the same netlist but for release 1.0's timing-round cells. It adds the three registers (``command.shadow_format`` and ``command.vox_format`` in the command unit, ``out.order`` beside the output FIFO), 40 cells that form the sixteen voxel multiplexers (two or three each) between the blend's output registers and the FIFO, the order register's load multiplexer, five buffers for the order register's 32 loads, five cells for the VOX_FORMAT shadow's load, 22 cells that rebuild the command unit's ``write_valid`` and ``cmd_error`` cones, and seven antenna diodes. It removes 17 cells of the old cones and the 36 antenna diodes on their nets. Sign-off counts 77 cells added and 17 removed on the 128 MHz revision, where the round also put one hold delay cell in front of the scan input of ``interp_a.side_q[3]`` (the base's 3 ps spot), and 76 added, 17 removed, one resized and one moved on the 133.3 MHz revision, where setup repair resized one cell on the path into ``out.no_credit``. Sign-off counts 446 and 293 nets routed again. The new registers hang on three leaf clock nets with room (``clknet_leaf_39_core_clk_regs`` with 6 sinks, ``clknet_leaf_465_core_clk_regs`` with 7, and the active set's ``clknet_leaf_63_command.copy_clk`` with 6), which were routed again, and no clock-tree cell changed. The router also moved a few segments of 12 (128 MHz) and 11 (133.3 MHz) other clock nets near the new cells, so the frozen-layout check fails on clock wires (section Open items). The round took 35 and 31 minutes at 7 threads in R16, and 40 and 36 minutes side by side at 7 threads in the release run R17, whose figures are R16's. A clock-wire hold for the functional round, tried after release 1.1 (run R18), left 0 and 1 other clock nets changed in its trials, but none of them is signed off and it is off in the project's flow. Release 1.1's clock latencies and port budgets are those of release 1.0 to within a few ps (sign-off's clock skew 0.708 ns, clock-pin slew 115.3 ps).
 
 ``make views`` writes the views of release 1.1 into ``build/views/dsc_r1_1`` (128 MHz) and ``build/views/dsc_eco_r1_1`` (133.3 MHz), with the same files as release 1.0's, and ``make views-check`` holds their ports, pin order and outline equal to release 1.0's base.
 

@@ -11,6 +11,13 @@ source $::env(FLOW_DIR)/route_eco.tcl
 source [file join [file dirname [info script]] procs.tcl]
 source [file join [file dirname [info script]] functional_procs.tcl]
 
+# The clock-wire hold while the patch is routed (eco::fn_route_changed) is off,
+# so the round routes as in release 1.1. In the trials of R18 it left 0 and 1
+# other clock nets changed, but one trial had a short onto a held wire and the
+# last one an open on the clock net it left unheld and a setup miss of 7 ps at
+# 7.5 ns; neither is signed off. Set to 1 to try it.
+set eco::fn_hold 0
+
 set round_start [clock seconds]
 set project [file dirname [file dirname [file normalize [info script]]]]
 set work $::env(RESULTS_DIR)

@@ -209,10 +209,15 @@ proc eco::fn_mend_hold {margin} {
 # its cell, and only the nets that change are routed again.
 proc eco::fn_route_changed {drc_report} {
   variable fn_free
+  variable fn_hold
   set fn_free {}
-  eco::fn_clear_clock_wires
+  if {$fn_hold} {
+    eco::fn_clear_clock_wires
+  }
   eco::destroy_changed_wires
-  eco::fn_hold_clock_wires
+  if {$fn_hold} {
+    eco::fn_hold_clock_wires
+  }
   set rules [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -225,7 +230,9 @@ proc eco::fn_route_changed {drc_report} {
 
   source $::env(FLOW_DIR)/fastroute.tcl
   log_cmd global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
-  eco::fn_restore_held_wires
+  if {$fn_hold} {
+    eco::fn_restore_held_wires
+  }
   set arguments [list -output_drc $drc_report -verbose 1]
   log_cmd detailed_route {*}$arguments
   for {set round 1} {$round <= 3} {incr round} {
@@ -234,13 +241,19 @@ proc eco::fn_route_changed {drc_report} {
     log_cmd global_route -start_incremental
     eco::fn_add_diodes $pins
     eco::legalize
-    eco::fn_clear_clock_wires
+    if {$fn_hold} {
+      eco::fn_clear_clock_wires
+    }
     log_cmd global_route -end_incremental
-    eco::fn_restore_held_wires
+    if {$fn_hold} {
+      eco::fn_restore_held_wires
+    }
     log_cmd detailed_route {*}$arguments
   }
 
-  eco::fn_release_clock_wires
+  if {$fn_hold} {
+    eco::fn_release_clock_wires
+  }
   set block [ord::get_db_block]
   dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
@@ -260,6 +273,8 @@ proc eco::fn_route_changed {drc_report} {
 namespace eval eco {
   variable fn_held {}
   variable fn_free {}
+  # set by eco/functional.tcl
+  variable fn_hold 0
 }
 
 proc eco::fn_hold_clock_wires {} {

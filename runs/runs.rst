@@ -186,3 +186,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 1.040 (sign-off)
      - r17_release_run.rst
+   * - R18
+     - ``09dfcc6`` to ``856d991`` (functional round with the clock-wire hold), on R16's starts
+     - Trials of the functional round with the clock wires held while it routes, both revisions, at 3 and 4 threads beside R17 (not a release): 0 and then 1 other clock net changed; one trial shorted a pin onto a held wire, the last left an open on the net it did not hold and missed 7.5 ns; the hold is left off
+     - +0.162 (128 MHz, flow); -0.007 at 7.5 ns (133.3 MHz, last trial, sign-off)
+     - -0.007 (133.3 MHz, last trial)
+     - +0.033 (128 MHz, fast corner, flow); +0.042 (133.3 MHz)
+     - 0
+     - 1 short (third trial), 1 open (fourth trial), sign-off's router check
+     -
+     - r18_clock_hold_trials.rst

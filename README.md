@@ -10,7 +10,7 @@ The picture is release 1.1's 133.3 MHz revision from its release run R17: the tw
 
 R17, a fresh clone of `4d92403` beside the specification's lock folder with an empty build folder, ran `make signoff NUM_CORES=8` in one go at the beginning of a session, from 02:39 to 07:09 (4 h 31 min): release 1.0's base and timing rounds (R15's figures at every step), the functional round on both revisions, the project's own checks, the views, and `signoff run --record` and then `--release` on both 1.1 configurations. Both gave `SIGNOFF PASS` at `--release` (31 checks each): the 128 MHz revision with setup +0.162 ns and hold +0.181 / +0.108 / +0.042 ns, the 133.3 MHz revision with +0.069 ns at 7.5 ns and hold +0.183 / +0.108 / +0.042 ns, R16's figures. Every own check passed but the functional rounds' frozen-layout check, which finds segments of 12 and 11 clock nets besides the three new-sink leaf nets rerouted near the new cells (pending row `functional_frozen`), so `make signoff` exited with status 2. To rebuild release 1.1 as released, check out `4d92403` and run its `make signoff` (under its `-j 2` the functional rounds' GDS step fails once and make runs both rounds again, as in R17; `make functional` without `-j` does not race).
 
-**After release 1.1 (not released):** the functional round now holds the clock wires while it routes the patch and moves the cells it changed off clock wires first (commit `09dfcc6` and later), and the rounds' report and GDS steps no longer race. Run R18 tried it on R16's databases beside R17; see the open items for what it showed. This checkout's `make signoff` builds with that round, so its databases are not release 1.1's.
+**After release 1.1 (not released):** the functional round can hold the clock wires while it routes the patch, after moving the cells it changed off clock wires (commits `09dfcc6` to this one), and the rounds' report and GDS steps no longer race. Run R18 tried the hold on R16's starts beside R17; its trials are not signed off (open items), so `eco/functional.tcl` leaves it off (`eco::fn_hold 0`) and the round routes as in release 1.1. This checkout's `make signoff` differs from release 1.1's by the race fix and one more own check (`make clock-hold-check`); it has not been run as one command.
 
 **Release 1.0: signed off in the release run R15 (commit `4568b0d`).** Release 1.0 consists of two revisions built from the frozen RTL (commit `1ad75c1`): the 128 MHz base (`signoff/dsc.toml`, `make final`) and the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize five cells and add one hold delay cell. R15, a fresh clone of `4568b0d` with `make signoff NUM_CORES=8`, gave `SIGNOFF PASS` at the release bars on both (base 30 checks, setup +0.162 ns at 7.8125 ns, hold +0.121 / +0.055 / +0.003 ns; 133.3 MHz revision 31 checks, +0.102 ns at 7.5 ns, hold +0.173 / +0.108 / +0.042 ns). Clean builds of the base do not all take the same path through the route stage's repair rounds at 8 threads, so release 1.0's figures are a range: a review run of `e067fb1` on another machine signed off both revisions with the base at +0.040 ns (-0.273 ns at 7.5 ns, TNS -1.351 ns) and the 133.3 MHz revision at +0.130 ns with 11 cells changed and 177 nets routed again, while R16's clean build on this machine read R15's figures at every repair round, ended at the same +0.162 ns and took the same two timing rounds. To rebuild release 1.0 as released, check out `4568b0d` and run its `make signoff`. In this checkout its RTL, flow, timing rounds and configurations are unchanged, so `make final eco` rebuilds both databases, and `signoff run signoff/dsc.toml` and `signoff run signoff/dsc_eco.toml` judge them.
 
@@ -57,7 +57,7 @@ Closed:
 Open:
 - Release 1.1's `make signoff` (commit `4d92403`) asks the flow for the functional rounds' report and GDS in one call, and under its `-j 2` the GDS step read `6_final.def` before it was written. In R17 both GDS steps failed once and the own checks' make ran both rounds again, one after the other at 8 threads, which cost about 1 h 15 min; the figures did not change. Commit `09dfcc6` makes them two calls; that recipe has not yet run as one command.
 - Release 1.1's functional rounds change clock wires beyond their new sinks: the router moved segments (2 to 18 shapes) of 12 clock nets in the 128 MHz round and 11 in the 133.3 MHz round near the new cells (R16, and the same in R17), so `make functional-frozen-check` fails (pending row `functional_frozen`). Clock-tree cells and sinks are unchanged, and sign-off's clock checks pass.
-- This checkout's functional round (after release 1.1, not released) holds the clock wires as FIXED while it routes, rebuilds any that the global router destroys, and moves changed cells whose pins lie under clock Metal2 wires (run R18). Its trials on R16's starts changed 0 and then 1 other clock net, but none is signed off: the router does not check a held wire against the nets it routes, so a pin left under one becomes a short that only sign-off finds (it happened once, and the site search was then mended), the fallback that leaves a clock net unheld is not covered by `make clock-hold-check`, and in the last trial the 133.3 MHz round missed 7.5 ns by 7 ps (flow's extraction) after its one setup-repair pass chose a wide buffer that the legalizer moved 18.6 um.
+- The clock-wire hold of the functional round (off in this checkout, `eco::fn_hold` in `eco/functional.tcl`) holds the clock wires as FIXED while the round routes, rebuilds any that the global router destroys, and moves changed cells whose pins lie under clock Metal2 wires (run R18). Its trials on R16's starts changed 0 and then 1 other clock net, but none is signed off. The router does not check a held wire against the nets it routes, so a pin left under one became a short that only sign-off found (third trial; the site search was then mended). In the fourth trial on the 133.3 MHz revision, setup repair chose a wide buffer that the legalizer moved 18.6 um and that no free site kept clear; the clock net over it was left unheld and ended without a wire (sign-off: an open, parasitics missing on it), and setup missed 7.5 ns by 7 ps. That fallback is not covered by `make clock-hold-check`. The 128 MHz round of the fourth trial passed the frozen-layout check with +0.162 ns; it was not run through sign-off.
 - The `[frozen]` exceptions of the 1.1 configurations name the three registers whose scan input the round moved on this start; a start that the route stage builds along another path (as in the review run) can give other positions.
 - The voxel order that the chip will program still has to be confirmed with the renderer's owner (pending row `voxel_format`).
 - The functional round copies the `cmd_error` cone down to the lookups' overflow terms (22 cells), because its search finds no existing net for the old index decode; those cells load nets near the issue path. On the 133.3 MHz revision the worst setup path, the hold path into the front end's clock gate enables, went from +0.102 to +0.069 ns, and `out.no_credit` needed one resize.
@@ -88,7 +88,7 @@ The project needs these tools on the machine: `signoff` (the sign-off command, w
 | `make drc-extra-base` | The same on the base (`FLOW_VARIANT` names the base's variant). |
 | `make antenna-trace` | OpenROAD's antenna check with a per-pin report on every net into the cells and macros that hold the gates flagged by `make deck-probes` on the same variant, ranked against the limit (under a minute). |
 | `make size-by-unit` | Logic cells by unit, from the flow's synthesis settings with the top's instances kept as modules. |
-| `make signoff` | Release 1.1's release run, from a clean checkout: cases, the flow to GDS and the timing rounds (release 1.0's databases), the release 1.1 RTL and its synthesis, both functional rounds side by side, the project's own checks, the views of all revisions, `signoff run --record` and then `--release` on both 1.1 configurations side by side (a release run compares its figures with the record, so the record is written in a run of its own), and the rounds' cell changes. In the release run R17 the steps took 1 h 23 min (base), 28 min (timing rounds), 40 min (functional rounds side by side, then again one after the other, see the open items), 13 min (the own checks and views), 13 min (each pair of sign-off runs) at 8 and 7 threads, 4 h 31 min in all. Release 1.0's own sign-off runs stand at its commit and are not repeated. At this checkout the functional round is the one after release 1.1 (R18), and the own checks include `make clock-hold-check`. |
+| `make signoff` | Release 1.1's release run, from a clean checkout: cases, the flow to GDS and the timing rounds (release 1.0's databases), the release 1.1 RTL and its synthesis, both functional rounds side by side, the project's own checks, the views of all revisions, `signoff run --record` and then `--release` on both 1.1 configurations side by side (a release run compares its figures with the record, so the record is written in a run of its own), and the rounds' cell changes. In the release run R17 the steps took 1 h 23 min (base), 28 min (timing rounds), 40 min (functional rounds side by side, then again one after the other, see the open items), 13 min (the own checks and views), 13 min (each pair of sign-off runs) at 8 and 7 threads, 4 h 31 min in all. Release 1.0's own sign-off runs stand at its commit and are not repeated. At this checkout the rounds' report and GDS are two flow calls, and the own checks include `make clock-hold-check`. |
 | `make functional` | The functional round of release 1.1 on the routed base (variant `r1_1_base`, 7.8125 ns) and on the last timing round (`r1_1_eco`, 7.5 ns): `eco/functional.tcl` with `scripts/eco_patch.py`, which matches the new synthesis (`make synth-r1_1`, of the patched RTL that `make rtl-r1_1` writes to `build/rtl_r1_1`) against the routed netlist, proves the patch with ABC and prints what it adds and removes. `make functional-frozen-check` holds each round to its start with its listed new sinks, and `make clock-hold-check` runs the round's clock-wire hold on bad inputs. |
 | `make clock-spread` | `core_clk`'s register latency by kind of tree path, at the slow corner. |
 | `make views` | The hand-off views of release 1.0's base into `build/views/dsc`, its last ECO round into `build/views/dsc_eco`, and release 1.1's revisions into `build/views/dsc_r1_1` and `build/views/dsc_eco_r1_1`: database, GDS, LEF with the keep-out open, Liberty at each corner (each written in a session of its own, `flow/views.tcl`), netlist, SPEF, both SDC files, pin-order file and clock latencies, then the latency table (`scripts/clock_latency.py`) and `make views-check` (ports, outline, pin order, keep-out, corner order, and every revision against release 1.0's base; `make views-check-bad` fails on each of its bad copies). |
