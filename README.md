@@ -10,9 +10,9 @@ The picture is release 1.1's 133.3 MHz revision from its release run R17: the tw
 
 R17, a fresh clone of `4d92403` beside the specification's lock folder with an empty build folder, ran `make signoff NUM_CORES=8` in one go at the beginning of a session, from 02:39 to 07:09 (4 h 31 min): release 1.0's base and timing rounds (R15's figures at every step), the functional round on both revisions, the project's own checks, the views, and `signoff run --record` and then `--release` on both 1.1 configurations. Both gave `SIGNOFF PASS` at `--release` (31 checks each): the 128 MHz revision with setup +0.162 ns and hold +0.181 / +0.108 / +0.042 ns, the 133.3 MHz revision with +0.069 ns at 7.5 ns and hold +0.183 / +0.108 / +0.042 ns, R16's figures. Every own check passed but the functional rounds' frozen-layout check, which finds segments of 12 and 11 clock nets besides the three new-sink leaf nets rerouted near the new cells (pending row `functional_frozen`), so `make signoff` exited with status 2. To rebuild release 1.1 as released, check out `4d92403` and run its `make signoff` (under its `-j 2` the functional rounds' GDS step fails once and make runs both rounds again, as in R17; `make functional` without `-j` does not race).
 
-**After release 1.1 (not released):** the functional round can hold the clock wires while it routes the patch, after moving the cells it changed off clock wires (commits `09dfcc6` to this one), and the rounds' report and GDS steps no longer race. Run R18 tried the hold on R16's starts beside R17; its trials are not signed off (open items), so `eco/functional.tcl` leaves it off (`eco::fn_hold 0`) and the round routes as in release 1.1. This checkout's `make signoff` differs from release 1.1's by the race fix and one more own check (`make clock-hold-check`); it has not been run as one command.
+**After release 1.1 (not released):** the functional round can hold the clock wires while it routes the patch, after moving the cells it changed off clock wires (commits `09dfcc6` to `8b8ec43`), and the rounds' report and GDS steps no longer race. Run R18 tried the hold on R16's starts beside R17; its trials are not signed off (open items), so `eco/functional.tcl` leaves it off (`eco::fn_hold 0`) and the round routes as in release 1.1. This checkout's `make signoff` differs from release 1.1's by the race fix and one more own check (`make clock-hold-check`); it has not been run as one command.
 
-**Release 1.0: signed off in the release run R15 (commit `4568b0d`).** Release 1.0 consists of two revisions built from the frozen RTL (commit `1ad75c1`): the 128 MHz base (`signoff/dsc.toml`, `make final`) and the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize five cells and add one hold delay cell. R15, a fresh clone of `4568b0d` with `make signoff NUM_CORES=8`, gave `SIGNOFF PASS` at the release bars on both (base 30 checks, setup +0.162 ns at 7.8125 ns, hold +0.121 / +0.055 / +0.003 ns; 133.3 MHz revision 31 checks, +0.102 ns at 7.5 ns, hold +0.173 / +0.108 / +0.042 ns). Clean builds of the base do not all take the same path through the route stage's repair rounds at 8 threads, so release 1.0's figures are a range: a review run of `e067fb1` on another machine signed off both revisions with the base at +0.040 ns (-0.273 ns at 7.5 ns, TNS -1.351 ns) and the 133.3 MHz revision at +0.130 ns with 11 cells changed and 177 nets routed again, while R16's clean build on this machine read R15's figures at every repair round, ended at the same +0.162 ns and took the same two timing rounds. To rebuild release 1.0 as released, check out `4568b0d` and run its `make signoff`. In this checkout its RTL, flow, timing rounds and configurations are unchanged, so `make final eco` rebuilds both databases, and `signoff run signoff/dsc.toml` and `signoff run signoff/dsc_eco.toml` judge them.
+**Release 1.0: signed off in the release run R15 (commit `4568b0d`).** Release 1.0 consists of two revisions built from the frozen RTL (commit `1ad75c1`): the 128 MHz base (`signoff/dsc.toml`, `make final`) and the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize five cells and add one hold delay cell. R15, a fresh clone of `4568b0d` with `make signoff NUM_CORES=8`, gave `SIGNOFF PASS` at the release bars on both (base 30 checks, setup +0.162 ns at 7.8125 ns, hold +0.121 / +0.055 / +0.003 ns; 133.3 MHz revision 31 checks, +0.102 ns at 7.5 ns, hold +0.173 / +0.108 / +0.042 ns). Clean builds of the base do not all take the same path through the route stage's repair rounds at 8 threads, so release 1.0's figures are a range: a review run of `e067fb1` on another machine signed off both revisions with the base at +0.040 ns (-0.273 ns at 7.5 ns, TNS -1.351 ns) and the 133.3 MHz revision at +0.130 ns with 11 cells changed and 177 nets routed again, while R16's clean build and R17's release run on this machine read R15's figures at every repair round, ended at the same +0.162 ns and took the same two timing rounds. To rebuild release 1.0 as released, check out `4568b0d` and run its `make signoff`. In this checkout its RTL, flow, timing rounds and configurations are unchanged, so `make final eco` rebuilds both databases, and `signoff run signoff/dsc.toml` and `signoff run signoff/dsc_eco.toml` judge them.
 
 **RTL freeze: commit `1ad75c1`.** Its change registers the fill writer's bank write port, because R05's worst setup path ran from the read FIFO through the fill writer straight into the SRAM write ports across the die (-0.99 ns at 7.8125 ns). Later RTL changes need a reason from a report, a review or a failing test; release 1.1's VOX_FORMAT is the one such change, made as a patch so that release 1.0's RTL stays as frozen.
 
@@ -63,7 +63,7 @@ Open:
 - The functional round copies the `cmd_error` cone down to the lookups' overflow terms (22 cells), because its search finds no existing net for the old index decode; those cells load nets near the issue path. On the 133.3 MHz revision the worst setup path, the hold path into the front end's clock gate enables, went from +0.102 to +0.069 ns, and `out.no_credit` needed one resize.
 - The kit's extra DRC rule groups were run on R11 and the base R14 only (862 rules, no marker). Without metal fill every layer but GatPoly is under the kit's minimum density, so fill is left to the chip. A stricter antenna deck flags five nets at 200.0 to 238.0 against 200 on R11, which OpenROAD reads at 0.89 to 0.997 of the limit (`make deck-probes`, `make antenna-trace`, integration notes).
 - Four mutants survive sign-off's mutation check on both releases; unit testbenches of the ring and the reset synchronizer catch all four (`make survivors`).
-- The route stage's repair rounds do not repeat exactly between clean builds at 8 threads: R14, R15 and R16 ended at +0.162 ns, R09 and the review run of `e067fb1` at +0.040 ns, R12 at +0.179 ns, and R13, with two rounds, at -0.105 ns. We have not found which steps are not repeatable. After each repair the flow reads the round's SPEF again, which no longer matches the nets that repair changed (1,001 STA-1651 warnings in the review run), so the hold step after setup repair times those nets without their parasitics. `make ci` does not build the base to the route stage.
+- The route stage's repair rounds do not repeat exactly between clean builds at 8 threads: R14, R15, R16 and R17 ended at +0.162 ns, R09 and the review run of `e067fb1` at +0.040 ns, R12 at +0.179 ns, and R13, with two rounds, at -0.105 ns. We have not found which steps are not repeatable. After each repair the flow reads the round's SPEF again, which no longer matches the nets that repair changed (1,001 STA-1651 warnings in the review run), so the hold step after setup repair times those nets without their parasitics. `make ci` does not build the base to the route stage.
 - `core_clk` reaches its registers between 2.21 and 2.91 ns at the slow corner (sign-off's skew 0.708 ns), from a tree with clusters of 8 and a buffer every 100 um, in which gated branches get 16 to 20 buffers and free ones 21 to 23 (`make clock-spread`, integration notes).
 - The block has no spare cells, no decap cells and no dynamic drop analysis, and its SRAMs cannot be tested from the chip (integration notes, section What the block does not have).
 
