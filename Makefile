@@ -205,13 +205,16 @@ functional-frozen-check-bad:
 
 # The functional round's clock-wire hold on the 133.3 MHz revision's final
 # database: every clock wire goes to FIXED and back unchanged, a spoiled
-# encoding is rejected, and a probe cell put under a clock wire is found and
-# moved while one put clear is left (tests/cases/clock_hold/check.tcl).
+# encoding is rejected, a probe cell put under a clock wire is found and moved
+# while one put clear is left, a resized cell moved 12 um gets its old size and
+# place back while one left in place keeps its size, and a probe under a clock
+# wire with no free site near stops the round (tests/cases/clock_hold/check.tcl).
 CLOCK_HOLD := build/clock_hold
 .PHONY: clock-hold-check
 clock-hold-check:
 	rm -rf $(CLOCK_HOLD) && mkdir -p $(CLOCK_HOLD)
-	DB=$(call R1_1_RESULTS,eco)/6_final.odb openroad -no_splash -exit -threads 1 tests/cases/clock_hold/check.tcl \
+	DB=$(call R1_1_RESULTS,eco)/6_final.odb LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		openroad -no_splash -exit -threads 1 tests/cases/clock_hold/check.tcl \
 		> $(CLOCK_HOLD)/check.log 2>&1
 	grep -v '^\[' $(CLOCK_HOLD)/check.log
 	! grep -q '^FAIL' $(CLOCK_HOLD)/check.log

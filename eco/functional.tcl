@@ -11,12 +11,15 @@ source $::env(FLOW_DIR)/route_eco.tcl
 source [file join [file dirname [info script]] procs.tcl]
 source [file join [file dirname [info script]] functional_procs.tcl]
 
-# The clock-wire hold while the patch is routed (eco::fn_route_changed) is off,
-# so the round routes as in release 1.1. In the trials of R18 it left 0 and 1
-# other clock nets changed, but one trial had a short onto a held wire and the
-# last one an open on the clock net it left unheld and a setup miss of 7 ps at
-# 7.5 ns; neither is signed off. Set to 1 to try it.
-set eco::fn_hold 0
+# The clock nets keep their wires while the patch is routed: each is held as a
+# fixed wire for the router (eco::fn_route_changed), and every changed cell is
+# moved off them first (Ilmenite-DSC specification, section Functional ECO of
+# release 1.1). Set to 0, the router may move clock wires near the patch, as it
+# did in release 1.1 at commit 4d92403.
+set eco::fn_hold 1
+# A resized cell that the legalizer moves further than this (um) keeps its old
+# size (eco::fn_fit_resized)
+set fit_move 5.0
 
 set round_start [clock seconds]
 set project [file dirname [file dirname [file normalize [info script]]]]
@@ -71,13 +74,17 @@ if {[eco::fn_size_new_cells]} {
   eco::extract $work/fn_sized.spef
   eco::report "after sizing the new cells"
 }
-if {[sta::worst_slack_cmd max] < 0} {
-  eco::size_for_setup 0.0 0.03 50
-  eco::legalize
-  eco::fn_route_changed $::env(REPORTS_DIR)/fn_setup_drc.rpt
-  eco::extract $work/fn_setup.spef
-  eco::report "after setup repair"
+# A second pass of setup repair starts from the extraction of the first one's
+# routing, where the first pass's moves have their wires.
+foreach pass {1 2} {
+  if {[sta::worst_slack_cmd max] >= 0} break
+  set suffix [expr {$pass == 1 ? "" : $pass}]
+  eco::fn_repair_setup $fit_move
+  eco::fn_route_changed $::env(REPORTS_DIR)/fn_setup${suffix}_drc.rpt
+  eco::extract $work/fn_setup${suffix}.spef
+  eco::report "after setup repair $pass"
 }
+eco::fn_release_kept
 if {[eco::fn_mend_hold 0.02]} {
   eco::legalize
   eco::fn_route_changed $::env(REPORTS_DIR)/fn_hold_drc.rpt

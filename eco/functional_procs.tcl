@@ -208,11 +208,10 @@ proc eco::fn_mend_hold {margin} {
 # removed cells. Each gate pin that check_antennas reports gets a diode next to
 # its cell, and only the nets that change are routed again.
 proc eco::fn_route_changed {drc_report} {
-  variable fn_free
   variable fn_hold
-  set fn_free {}
   if {$fn_hold} {
     eco::fn_clear_clock_wires
+    eco::fn_require_clear
   }
   eco::destroy_changed_wires
   if {$fn_hold} {
@@ -243,6 +242,7 @@ proc eco::fn_route_changed {drc_report} {
     eco::legalize
     if {$fn_hold} {
       eco::fn_clear_clock_wires
+      eco::fn_require_clear
     }
     log_cmd global_route -end_incremental
     if {$fn_hold} {
@@ -272,7 +272,7 @@ proc eco::fn_route_changed {drc_report} {
 # bits aside), or the round stops.
 namespace eval eco {
   variable fn_held {}
-  variable fn_free {}
+  variable fn_stuck {}
   # set by eco/functional.tcl
   variable fn_hold 0
 }
@@ -280,15 +280,10 @@ namespace eval eco {
 proc eco::fn_hold_clock_wires {} {
   variable fn_held
   variable fn_held_wires
-  variable fn_free
   set fn_held {}
   set fn_held_wires [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-    if {[$net getName] in $fn_free} {
-      puts "clock net [$net getName] not held: a changed cell could not be moved off it"
-      continue
-    }
     set stream [eco::fn_wire_stream [$net getWire]]
     set calls [eco::fn_wire_calls [$net getWire] FIXED]
     eco::fn_encode_wire $net $calls FIXED $stream
@@ -521,6 +516,11 @@ proc eco::fn_add_diodes {pins} {
 # had its input wired onto a held clock wire, which sign-off's LVS found. A cell
 # that still finds no site leaves the clock nets over its pins free for the
 # router, which may then move them, and the frozen-layout check names them.
+# In R18's fourth trial that fallback lost the wire of the one clock net it
+# left free (an open that sign-off found). It is gone: a resized cell that
+# finds no clear site gets its old size back (eco::fn_fit_resized), and any
+# other changed cell left under a clock wire stops the round before the router
+# runs (eco::fn_require_clear).
 # Metal2 boxes of the clock nets' wires, each grown by the given margin
 proc eco::fn_clock_boxes {layer_name margin} {
   set boxes {}
@@ -624,7 +624,8 @@ proc eco::fn_blocking_nets {inst bins} {
 # Cells that the round placed or changed, moved off the clock wires
 proc eco::fn_clear_clock_wires {} {
   variable insts
-  variable fn_free
+  variable fn_stuck
+  set fn_stuck {}
   set block [ord::get_db_block]
   set spacing [[[ord::get_db_tech] findLayer Metal2] getSpacing]
   set bins [eco::fn_bin_boxes [eco::fn_clock_boxes Metal2 $spacing]]
@@ -711,18 +712,8 @@ proc eco::fn_clear_clock_wires {} {
     if {!$placed} {
       $inst setOrient $orient0
       $inst setLocation $x0 $y0
-      set nets [eco::fn_blocking_nets $inst $bins]
-      lappend fn_free {*}$nets
-      puts "left under a clock wire: $name; not held for the router: $nets"
-      # nets already held are let go at once
-      variable fn_held
-      foreach net_name $nets {
-        set held [lsearch -exact $fn_held $net_name]
-        if {$held >= 0} {
-          eco::fn_set_wire_type [$block findNet $net_name] ROUTED
-          set fn_held [lreplace $fn_held $held $held]
-        }
-      }
+      lappend fn_stuck $name
+      puts "left under a clock wire: $name (clock nets [eco::fn_blocking_nets $inst $bins])"
       continue
     }
     # the cell's old rows free up, its new row is taken
@@ -739,4 +730,96 @@ proc eco::fn_clear_clock_wires {} {
   }
   check_placement -verbose
   return $moved
+}
+
+# A round that would route a changed cell whose signal pin lies under a held
+# clock wire stops here, since the router would short the pin's via onto the
+# wire without reporting it.
+proc eco::fn_require_clear {} {
+  variable fn_stuck
+  if {[llength $fn_stuck] > 0} {
+    error "changed cells with a signal pin under a clock wire and no clear site within 60 sites and four rows: $fn_stuck"
+  }
+}
+
+# Resized cells that must keep their size
+# The timing rounds' sizing (eco::size_for_setup) judges a move with the cell
+# in place. A larger cell that does not fit beside its neighbours is moved by
+# the legalizer, and in R18's fourth trial on the 133.3 MHz revision a buffer
+# sized from sg13g2_buf_4 to sg13g2_buf_16 went 18.6 um away, to where no site
+# kept its pins clear of the clock wires; the routed result missed 7.5 ns by
+# 7 ps where the sizing had counted on +9 ps. After each legalization, every
+# cell that the sizing resized and that either moved more than max_move um
+# from where it stood or has a pin under a clock wire with no clear site near
+# gets its old cell and place back, and is marked do-not-touch, so that the
+# sizing looks for another move. The marks are taken off at the round's end.
+namespace eval eco {
+  variable fn_kept {}
+}
+
+proc eco::fn_fit_resized {max_move} {
+  variable insts
+  variable resized
+  variable fn_stuck
+  variable fn_kept
+  set block [ord::get_db_block]
+  eco::fn_clear_clock_wires
+  set reverted 0
+  foreach name [dict keys $resized] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $insts $name]} continue
+    lassign [dict get $insts $name] master0 location0
+    lassign $location0 x0 y0
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $x0, $y - $y0) / 1000.0}]
+    set stuck [expr {$name in $fn_stuck}]
+    if {$distance <= $max_move && !$stuck} continue
+    set master [[$inst getMaster] getName]
+    replace_cell [get_cells $name] $master0
+    $inst setLocation $x0 $y0
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] row_x row_y
+      if {$row_y == $y0} {
+        $inst setOrient [$row getOrient]
+        break
+      }
+    }
+    $inst setDoNotTouch 1
+    lappend fn_kept $name
+    dict unset resized $name
+    set index [lsearch -exact $fn_stuck $name]
+    if {$index >= 0} {
+      set fn_stuck [lreplace $fn_stuck $index $index]
+    }
+    puts [format "size kept: %s back from %s to %s (moved %.2f um%s)" $name $master $master0 \
+      $distance [expr {$stuck ? ", pins under a clock wire with no clear site" : ""}]]
+    incr reverted
+  }
+  puts "resized cells given their old size back: $reverted"
+  return $reverted
+}
+
+# Setup repair of the round: the timing rounds' sizing, legalized, with every
+# resize that the legalizer cannot keep in place taken back and the sizing run
+# again without it, at most five times
+proc eco::fn_repair_setup {max_move} {
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    eco::size_for_setup 0.0 0.03 50
+    eco::legalize
+    if {[eco::fn_fit_resized $max_move] == 0} {
+      return
+    }
+    eco::legalize
+  }
+  error "setup repair: resizes still taken back after five passes"
+}
+
+proc eco::fn_release_kept {} {
+  variable fn_kept
+  set block [ord::get_db_block]
+  foreach name $fn_kept {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  puts "cells kept at their size in setup repair: [llength $fn_kept] $fn_kept"
+  set fn_kept {}
 }

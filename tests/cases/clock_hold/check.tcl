@@ -6,7 +6,13 @@
 #   2. the comparison rejects a call list with one point moved by one site;
 #   3. a new cell put with a signal pin under a clock net's Metal2 wire is
 #      found and moved clear, and the same cell in a row without clock wire
-#      nearby is neither found nor moved.
+#      nearby is neither found nor moved;
+#   4. a resized cell left in place keeps its size, and moved 10 um or more
+#      it gets its old cell and place back and is kept from sizing until the
+#      round's end;
+#   5. a new cell under a clock wire with every site around it taken (a soft
+#      placement blockage, which the site search counts as taken) is left in
+#      place and stops the round.
 # Each case prints PASS or FAIL; any FAIL, or a case that cannot run, ends the
 # script with an error.
 
@@ -17,6 +23,10 @@ source $project/flow/route_eco.tcl
 source $project/eco/procs.tcl
 source $project/eco/functional_procs.tcl
 
+# the standard cells' Liberty, for the sizing in case 4
+foreach lib $::env(LIBERTY) {
+  read_liberty $lib
+}
 read_db $::env(DB)
 set block [ord::get_db_block]
 set failures 0
@@ -158,6 +168,116 @@ try_place $probe {*}$clear_at
 set moved [eco::fn_clear_clock_wires]
 verdict [expr {$moved == 0 && [$probe getLocation] eq [lrange $clear_at 0 1]}] \
   "probe clear of clock wires at [lrange $clear_at 0 1] left in place"
+
+# 4. A resized cell that stays in place keeps its new size; moved 10 um or
+#    more, it gets its old cell and place back and is kept from sizing.
+odb::dbInst_destroy $probe
+proc row_taken {block y height skip} {
+  set intervals {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $skip} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $y + $height && [$box yMax] > $y} {
+      lappend intervals [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $intervals
+}
+proc is_free {intervals x width} {
+  foreach interval $intervals {
+    lassign $interval x1 x2
+    if {$x1 < $x + $width && $x2 > $x} {
+      return 0
+    }
+  }
+  return 1
+}
+set pairs {sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_2}
+set victim ""
+set db [ord::get_db]
+eco::load_families
+foreach inst [$block getInsts] {
+  set old [[$inst getMaster] getName]
+  if {![dict exists $pairs $old] || ![eco::resizable $inst]} continue
+  set new [dict get $pairs $old]
+  lassign [$inst getLocation] x0 y0
+  set row ""
+  foreach candidate [$block getRows] {
+    lassign [$candidate getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$candidate getSiteCount] * [[$candidate getSite] getWidth]}]
+    if {$row_y == $y0 && $x0 >= $row_x && $x0 < $row_end} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} continue
+  set site [[$row getSite] getWidth]
+  set height [[$row getSite] getHeight]
+  set new_width [[$db findMaster $new] getWidth]
+  set intervals [row_taken $block $y0 $height $inst]
+  if {![is_free $intervals $x0 $new_width]} continue
+  replace_cell [get_cells [$inst getName]] $new
+  if {[llength [eco::fn_blocked_pins $inst $bins]] > 0} {
+    replace_cell [get_cells [$inst getName]] $old
+    continue
+  }
+  # a free site 25 to 200 sites along the same row piece, pins clear
+  set far ""
+  for {set k 25} {$k <= 200 && $far eq ""} {incr k} {
+    foreach x [list [expr {$x0 + $k * $site}] [expr {$x0 - $k * $site}]] {
+      if {$x < $row_x || $x + $new_width > $row_end || ![is_free $intervals $x $new_width]} continue
+      $inst setLocation $x $y0
+      set clear [expr {[llength [eco::fn_blocked_pins $inst $bins]] == 0}]
+      $inst setLocation $x0 $y0
+      if {$clear} {
+        set far $x
+        break
+      }
+    }
+  }
+  if {$far eq ""} {
+    replace_cell [get_cells [$inst getName]] $old
+    continue
+  }
+  set victim $inst
+  break
+}
+if {$victim eq ""} {
+  error "no resizable cell with room to grow in place and a free site 25 sites or more away"
+}
+set name [$victim getName]
+set eco::resized [dict create $name $old]
+set kept_in_place [eco::fn_fit_resized 5.0]
+verdict [expr {$kept_in_place == 0 && [[$victim getMaster] getName] eq $new &&
+               [$victim getLocation] eq [list $x0 $y0] && [dict exists $eco::resized $name]}] \
+  "$name resized from $old to $new in place: size kept"
+$victim setLocation $far $y0
+set taken_back [eco::fn_fit_resized 5.0]
+verdict [expr {$taken_back == 1 && [[$victim getMaster] getName] eq $old &&
+               [$victim getLocation] eq [list $x0 $y0] && [$victim isDoNotTouch] &&
+               ![dict exists $eco::resized $name] && ![eco::resizable $victim]}] \
+  "$name resized to $new and moved [format %.2f [expr {abs($far - $x0) / 1000.0}]] um: given back $old at its place and kept from sizing"
+eco::fn_release_kept
+verdict [expr {![$victim isDoNotTouch]}] "$name free for sizing again at the round's end"
+
+# 5. A new cell under a clock wire with every site around it taken stops the
+#    round before routing.
+set probe [odb::dbInst_create $block $master clock_hold_probe2]
+[$probe findITerm A] connect $probe_net
+try_place $probe {*}$blocked_at
+lassign $blocked_at bx by
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# a soft blockage, which the placement check passes over the cells under it
+set blockage [odb::dbBlockage_create $block [expr {$bx - 70 * 480}] [expr {$by - 5 * $row_height}] \
+  [expr {$bx + 70 * 480}] [expr {$by + 6 * $row_height}]]
+$blockage setSoft
+eco::fn_clear_clock_wires
+set stopped [catch {eco::fn_require_clear} message]
+verdict [expr {$stopped && [string match "*clock_hold_probe2*" $message] &&
+               [$probe getLocation] eq [list $bx $by]}] \
+  "probe under a clock wire with no free site near: left in place and the round stopped ($message)"
+set eco::fn_stuck {}
+verdict [expr {![catch {eco::fn_require_clear}]}] "no cell left under a clock wire: the round goes on"
 
 if {$failures > 0} {
   error "clock hold cases: $failures failed"
