@@ -196,3 +196,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 1 short (third trial), 1 open (fourth trial), sign-off's router check
      -
      - r18_clock_hold_trials.rst
+   * - R19
+     - ``79d8dac`` (clock-wire hold on, resizes that cannot stay in place taken back), on R16's starts
+     - Trials of the functional round on both revisions at 4 and 3 threads beside R20 (not a release): 0 of 2,094 clock wires changed on each; both SIGNOFF PASS in plain sign-off runs
+     - +0.162 (128 MHz, sign-off); +0.009 at 7.5 ns (133.3 MHz, sign-off)
+     - 0
+     - +0.033 (128 MHz, fast corner); +0.042 (133.3 MHz)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 1.040 (sign-off)
+     - r19_clock_hold_signed_off.rst

@@ -10,7 +10,7 @@ The picture is release 1.1's 133.3 MHz revision from its release run R17: the tw
 
 R17, a fresh clone of `4d92403` beside the specification's lock folder with an empty build folder, ran `make signoff NUM_CORES=8` in one go at the beginning of a session, from 02:39 to 07:09 (4 h 31 min): release 1.0's base and timing rounds (R15's figures at every step), the functional round on both revisions, the project's own checks, the views, and `signoff run --record` and then `--release` on both 1.1 configurations. Both gave `SIGNOFF PASS` at `--release` (31 checks each): the 128 MHz revision with setup +0.162 ns and hold +0.181 / +0.108 / +0.042 ns, the 133.3 MHz revision with +0.069 ns at 7.5 ns and hold +0.183 / +0.108 / +0.042 ns, R16's figures. Every own check passed but the functional rounds' frozen-layout check, which finds segments of 12 and 11 clock nets besides the three new-sink leaf nets rerouted near the new cells (pending row `functional_frozen`), so `make signoff` exited with status 2. To rebuild release 1.1 as released, check out `4d92403` and run its `make signoff` (under its `-j 2` the functional rounds' GDS step fails once and make runs both rounds again, as in R17; `make functional` without `-j` does not race).
 
-**After release 1.1 (not released):** the functional round can hold the clock wires while it routes the patch, after moving the cells it changed off clock wires (commits `09dfcc6` to `8b8ec43`), and the rounds' report and GDS steps no longer race. Run R18 tried the hold on R16's starts beside R17; its trials are not signed off (open items), so `eco/functional.tcl` leaves it off (`eco::fn_hold 0`) and the round routes as in release 1.1. This checkout's `make signoff` differs from release 1.1's by the race fix and one more own check (`make clock-hold-check`); it has not been run as one command.
+**After release 1.1 at `4d92403`:** the functional round holds the clock wires while it routes the patch, after moving the cells it changed off clock wires (commits `09dfcc6` to `79d8dac`), and the rounds' report and GDS steps no longer race. Run R18 tried the hold and found a short and an open; commit `79d8dac` replaces the step that caused the open (a resize that cannot stay in place is taken back, and any other changed cell left under a clock wire stops the round), and in run R19 both revisions' rounds, as trials on R16's starts, kept all 2,094 clock wires and gave `SIGNOFF PASS` in plain sign-off runs (128 MHz: +0.162 ns, hold +0.190 / +0.104 / +0.033 ns; 133.3 MHz: +0.009 ns at 7.5 ns, hold +0.183 / +0.104 / +0.042 ns). The release run of `79d8dac` (R20) is recorded in its run record once it has ended; until then release 1.1 stands at `4d92403` as below.
 
 **Release 1.0: signed off in the release run R15 (commit `4568b0d`).** Release 1.0 consists of two revisions built from the frozen RTL (commit `1ad75c1`): the 128 MHz base (`signoff/dsc.toml`, `make final`) and the 133.3 MHz revision (`signoff/dsc_eco.toml`), two timing-ECO rounds on the routed base (`make eco`) that resize five cells and add one hold delay cell. R15, a fresh clone of `4568b0d` with `make signoff NUM_CORES=8`, gave `SIGNOFF PASS` at the release bars on both (base 30 checks, setup +0.162 ns at 7.8125 ns, hold +0.121 / +0.055 / +0.003 ns; 133.3 MHz revision 31 checks, +0.102 ns at 7.5 ns, hold +0.173 / +0.108 / +0.042 ns). Clean builds of the base do not all take the same path through the route stage's repair rounds at 8 threads, so release 1.0's figures are a range: a review run of `e067fb1` on another machine signed off both revisions with the base at +0.040 ns (-0.273 ns at 7.5 ns, TNS -1.351 ns) and the 133.3 MHz revision at +0.130 ns with 11 cells changed and 177 nets routed again, while R16's clean build and R17's release run on this machine read R15's figures at every repair round, ended at the same +0.162 ns and took the same two timing rounds. To rebuild release 1.0 as released, check out `4568b0d` and run its `make signoff`. In this checkout its RTL, flow, timing rounds and configurations are unchanged, so `make final eco` rebuilds both databases, and `signoff run signoff/dsc.toml` and `signoff run signoff/dsc_eco.toml` judge them.
 
