@@ -116,7 +116,7 @@ Release 1.1 adds the VOX_FORMAT register, which lets the sequencer choose the or
      - Release 1.0's release run took 5 h 24 min (R15), and release 1.1 adds a synthesis, two functional rounds with detailed routing, two more sets of views and the record and release runs of two more configurations, so both releases in one run do not end within a session.
      - minor
      - Release 1.0's sign-off runs stand at their commit and are not repeated. The release run starts at the beginning of a session, and the two functional rounds and the sign-off runs of the two release 1.1 configurations run side by side.
-     - The release run's start and end times in its run record
+     - The release run's start and end times in its run record (R17: 4 h 31 min, of which 1 h 15 min ran the functional rounds again after a race that commit ``09dfcc6`` removed; R20: 3 h 02 min, ending 3 h 09 min after its session began)
 
 Noted, no change
 ----------------

@@ -74,9 +74,9 @@ Release 1.1 adds one configuration register, VOX_FORMAT at index 0x05, which cho
 
    * - Item
      - 128 MHz, release 1.0 (R15)
-     - 128 MHz, release 1.1 (R17)
+     - 128 MHz, release 1.1 (R20)
      - 133.3 MHz, release 1.0 (R15)
-     - 133.3 MHz, release 1.1 (R17)
+     - 133.3 MHz, release 1.1 (R20)
    * - Made by
      - the flow from the frozen RTL
      - the functional round on the routed base
@@ -84,14 +84,14 @@ Release 1.1 adds one configuration register, VOX_FORMAT at index 0x05, which cho
      - the functional round on timing round 2
    * - Setup, slow corner
      - +0.162 ns
-     - +0.162 ns
+     - +0.278 ns
      - +0.102 ns at 7.5 ns
-     - +0.069 ns at 7.5 ns, +0.357 ns at 7.8125 ns
+     - +0.023 ns at 7.5 ns, +0.335 ns at 7.8125 ns
    * - Hold, slow, typical and fast corners
      - +0.121, +0.055, +0.003 ns
-     - +0.181, +0.108, +0.042 ns
+     - +0.182, +0.104, +0.041 ns
      - +0.173, +0.108, +0.042 ns
-     - +0.183, +0.108, +0.042 ns
+     - +0.186, +0.104, +0.038 ns
    * - Registers
      - 7,096
      - 7,099
@@ -99,11 +99,11 @@ Release 1.1 adds one configuration register, VOX_FORMAT at index 0x05, which cho
      - 7,099
    * - Sign-off
      - ``SIGNOFF PASS`` at the release bars
-     - ``SIGNOFF PASS`` at the release bars (31 checks) in the release run; one own check fails (below)
+     - ``SIGNOFF PASS`` at the release bars (31 checks) in the release run, and every own check passes
      - ``SIGNOFF PASS`` at the release bars
-     - ``SIGNOFF PASS`` at the release bars (31 checks) in the release run; one own check fails (below)
+     - ``SIGNOFF PASS`` at the release bars (31 checks) in the release run, and every own check passes
 
-The round changes each revision in the same way, since the patch is derived from the same new synthesis and both starts have the same netlist but for release 1.0's timing-round cells. It adds the three registers (``command.shadow_format`` and ``command.vox_format`` in the command unit, ``out.order`` beside the output FIFO), 40 cells that form the sixteen voxel multiplexers (two or three each) between the blend's output registers and the FIFO, the order register's load multiplexer, five buffers for the order register's 32 loads, five cells for the VOX_FORMAT shadow's load, 22 cells that rebuild the command unit's ``write_valid`` and ``cmd_error`` cones, and seven antenna diodes. It removes 17 cells of the old cones and the 36 antenna diodes on their nets. Sign-off counts 77 cells added and 17 removed on the 128 MHz revision, where the round also put one hold delay cell in front of the scan input of ``interp_a.side_q[3]`` (the base's 3 ps spot), and 76 added, 17 removed, one resized and one moved on the 133.3 MHz revision, where setup repair resized one cell on the path into ``out.no_credit``. Sign-off counts 446 and 293 nets routed again. The new registers hang on three leaf clock nets with room (``clknet_leaf_39_core_clk_regs`` with 6 sinks, ``clknet_leaf_465_core_clk_regs`` with 7, and the active set's ``clknet_leaf_63_command.copy_clk`` with 6), which were routed again, and no clock-tree cell changed. The router also moved a few segments of 12 (128 MHz) and 11 (133.3 MHz) other clock nets near the new cells, so the frozen-layout check fails on clock wires (section Open items). The round took 35 and 31 minutes at 7 threads in R16, and 40 and 36 minutes side by side at 7 threads in the release run R17, whose figures are R16's. A clock-wire hold for the functional round, tried after release 1.1 (run R18), left 0 and 1 other clock nets changed in its trials, but none of them is signed off and it is off in the project's flow. Release 1.1's clock latencies and port budgets are those of release 1.0 to within a few ps (sign-off's clock skew 0.708 ns, clock-pin slew 115.3 ps).
+The round changes each revision in the same way, since the patch is derived from the same new synthesis and both starts have the same netlist but for release 1.0's timing-round cells. It adds the three registers (``command.shadow_format`` and ``command.vox_format`` in the command unit, ``out.order`` beside the output FIFO), 40 cells that form the sixteen voxel multiplexers (two or three each) between the blend's output registers and the FIFO, the order register's load multiplexer, five buffers for the order register's 32 loads, five cells for the VOX_FORMAT shadow's load, 22 cells that rebuild the command unit's ``write_valid`` and ``cmd_error`` cones, and antenna diodes where the router's check asks for them (seven in R16; eight on the 128 MHz revision and three on the 133.3 MHz revision in the release run R20). It removes 17 cells of the old cones and the 36 antenna diodes on their nets. In the release run R20 sign-off counts 77 cells added, 17 removed and one resized on the 128 MHz revision, where setup repair gave the hold delay cell on the path into ``out.no_credit`` back its buffer (that path read -0.147 ns after the patch) and the round put one hold delay cell in front of the scan input of ``interp_a.side_q[3]`` (the base's 3 ps spot), and 76 added, 17 removed, one resized and one moved on the 133.3 MHz revision, where setup repair resized one cell on the same path (-0.144 ns after the patch). Sign-off counts 287 and 276 nets routed again. The new registers hang on three leaf clock nets with room (``clknet_leaf_39_core_clk_regs`` with 6 sinks, ``clknet_leaf_465_core_clk_regs`` with 7, and the active set's ``clknet_leaf_63_command.copy_clk`` with 6), which were routed again, and no other clock wire and no clock-tree cell changed: the round holds every other clock wire while it routes and moves the cells it changed off them first (Ilmenite-DSC specification, section Functional ECO of release 1.1). The round took 40.6 and 30.5 minutes side by side at 7 threads in R20. The first release run of release 1.1, R17 at commit ``4d92403``, routed without that hold, and its router moved a few segments of 12 and 11 other clock nets near the new cells. R20's starts came from the other path through the route stage of release 1.0's base (+0.045 ns by the flow, where R15's read +0.162 ns), as the review run's did; a clean build may give either, and the 1.1 figures above are R20's. Sign-off's clock skew is 0.703 and 0.696 ns and its clock-pin slew 115.6 ps. The views place ``core_clk``'s registers at 2.251 to 2.920 ns (128 MHz) and 2.256 to 2.918 ns (133.3 MHz) at the slow corner, against 2.213 to 2.905 ns on R20's release 1.0 base: the latest register is within 15 ps of release 1.0's, but the earliest is 38 to 43 ps later, as in R17, for a cause that was not traced, so the spread that the chip must absorb is 0.66 to 0.67 ns instead of 0.69 to 0.70 ns.
 
 ``make views`` writes the views of release 1.1 into ``build/views/dsc_r1_1`` (128 MHz) and ``build/views/dsc_eco_r1_1`` (133.3 MHz), with the same files as release 1.0's, and ``make views-check`` holds their ports, pin order and outline equal to release 1.0's base.
 
@@ -714,4 +714,4 @@ Open items
 
 Release 1.1 writes either order of the voxel's fields, chosen by VOX_FORMAT, with release 1.0's ``{coherence[3:0], amplitude[11:0]}`` after reset. Which order the chip will program still has to be confirmed by the renderer's owner, and it stays on the sign-off pending list until then.
 
-Release 1.1's functional round moved a few wire segments of 12 (128 MHz) and 11 (133.3 MHz) clock nets besides the three leaf nets that took the new registers (R16, and the same in the release run R17), so the project's frozen-layout check of the round fails on clock wires. The clock tree's cells, sinks and the boundary are unchanged, sign-off's clock checks pass, and the latencies in the views are those of the databases as built.
+The earliest ``core_clk`` register of release 1.1 is 38 to 43 ps later than release 1.0's at the slow corner (R17 and R20), for a cause that was not traced; the views give the latencies of the databases as built.

@@ -668,4 +668,4 @@ No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from
 
 The new registers are scan flops. Each goes into one of the shortest core-clock chains at the place that adds the least wire, and its clock pin hangs on the nearest leaf net of its own clock (``core_clk``, or the active set's clock gate for the active VOX_FORMAT bit) that has fewer than eight sinks, so no clock-tree cell is added or moved. The new cells are placed at the centre of what they connect to and legalized with every other cell locked, and only the nets whose pins changed are routed again. The round then writes the patched netlist and proves it again against the new synthesis, and the same check must fail on the start. New cells whose output slew on the extraction is over 0.3 ns get the next size, and setup and hold are repaired with the timing rounds' procedures if the new logic broke them. ``scripts/check_frozen_layout.py`` holds each round to its start's macros, supply wiring, clock-tree cells and clock wires, with only the new sinks that the round lists added on leaf nets, whose wires are then routed again.
 
-The round holds the clock wires while it routes (``eco::fn_hold`` in ``eco/functional.tcl``; release 1.1 at commit ``4d92403`` routed without it). The detailed router rips up and reroutes any net with a routed wire next to a violation it repairs, and in R16 it moved segments of 12 and 11 clock nets near the new cells. Before each routing, every clock net that keeps its wire (those with a new sink have just lost theirs) is encoded again with wire type FIXED, which the router reads as a fixed net that it neither rips up nor writes back; the new encoding must give the old wire's opcodes and data index by index, or the round stops. The global router's incremental update destroys the wire of any net that it marks dirty, held or not, so each held wire that is gone or differs after a global route is built again from the calls kept when it was held. After the routing the held wires go back to ROUTED in the same way. A held wire is an obstacle that the router cannot move, so a signal pin that a clock net's Metal2 wire covers, or comes within Metal2 spacing of, cannot be reached: a first trial on R16's base ended with 16 Metal2 shorts at 8 new cells after 20 iterations. Before each routing, every cell that the round placed or changed and that has such a pin is moved to the nearest free site (same row first, up to 60 sites and four rows away, in every piece of a row that the macros split) where none of its pins has one. The router does not report a short with a held wire: in R18's third trial on the 133.3 MHz revision, a resized cell that the search missed stayed under a clock wire, and its input was wired onto the held wire, which sign-off's LVS found as a short. A changed cell that finds no such site therefore stops the round before the router runs, unless it is a cell that setup repair resized. Setup repair (the timing rounds' sizing) judges a move with the cell in place; a larger cell that does not fit beside its neighbours is moved by the legalizer, and in R18's fourth trial a buffer sized from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` went 18.6 um away, under clock wires with no clear site near, and the routed result missed 7.5 ns by 7 ps. So after each legalization of the repair, every resized cell that moved more than 5 um from its place, or that has a pin under a clock wire with no clear site near, gets its old cell and place back and is kept from sizing for the rest of the round, and the sizing runs again, five times at most. If setup still misses after the repair's routing, a second pass starts from that routing's extraction. ``make clock-hold-check`` runs these procedures on a routed database with bad inputs (Ilmenite-DSC verification, the paragraph on the functional round).
+The round holds the clock wires while it routes (``eco::fn_hold`` in ``eco/functional.tcl``; the first release run of release 1.1, R17 at commit ``4d92403``, routed without it). The detailed router rips up and reroutes any net with a routed wire next to a violation it repairs, and in R16 it moved segments of 12 and 11 clock nets near the new cells. Before each routing, every clock net that keeps its wire (those with a new sink have just lost theirs) is encoded again with wire type FIXED, which the router reads as a fixed net that it neither rips up nor writes back; the new encoding must give the old wire's opcodes and data index by index, or the round stops. The global router's incremental update destroys the wire of any net that it marks dirty, held or not, so each held wire that is gone or differs after a global route is built again from the calls kept when it was held. After the routing the held wires go back to ROUTED in the same way. A held wire is an obstacle that the router cannot move, so a signal pin that a clock net's Metal2 wire covers, or comes within Metal2 spacing of, cannot be reached: a first trial on R16's base ended with 16 Metal2 shorts at 8 new cells after 20 iterations. Before each routing, every cell that the round placed or changed and that has such a pin is moved to the nearest free site (same row first, up to 60 sites and four rows away, in every piece of a row that the macros split) where none of its pins has one. The router does not report a short with a held wire: in R18's third trial on the 133.3 MHz revision, a resized cell that the search missed stayed under a clock wire, and its input was wired onto the held wire, which sign-off's LVS found as a short. A changed cell that finds no such site therefore stops the round before the router runs, unless it is a cell that setup repair resized. Setup repair (the timing rounds' sizing) judges a move with the cell in place; a larger cell that does not fit beside its neighbours is moved by the legalizer, and in R18's fourth trial a buffer sized from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` went 18.6 um away, under clock wires with no clear site near, and the routed result missed 7.5 ns by 7 ps. So after each legalization of the repair, every resized cell that moved more than 5 um from its place, or that has a pin under a clock wire with no clear site near, gets its old cell and place back and is kept from sizing for the rest of the round, and the sizing runs again, five times at most. If setup still misses after the repair's routing, a second pass starts from that routing's extraction. ``make clock-hold-check`` runs these procedures on a routed database with bad inputs (Ilmenite-DSC verification, the paragraph on the functional round).

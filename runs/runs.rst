@@ -206,3 +206,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 1.040 (sign-off)
      - r19_clock_hold_signed_off.rst
+   * - R20
+     - ``79d8dac``
+     - Release run of release 1.1 with the clock wires held: ``make signoff`` from a fresh clone with an empty build folder (3 h 02 min), release 1.0's base (the route stage's other path) and timing rounds, the functional round on both revisions, own checks, views, record and release runs of both 1.1 configurations (both SIGNOFF PASS); every own check passed, 0 of 2,094 clock wires changed by either round
+     - +0.278 (128 MHz, sign-off); +0.023 at 7.5 ns (133.3 MHz, sign-off)
+     - 0
+     - +0.041 (128 MHz, fast corner); +0.038 (133.3 MHz)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 1.040 (sign-off)
+     - r20_release_run.rst

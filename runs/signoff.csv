@@ -34,32 +34,32 @@ dsc_eco,wire_length_um,2.9872e+06
 dsc_eco_r1_1,bench_cycles_per_voxel,1.1507
 dsc_eco_r1_1,bench_cycles_per_voxel_7p5,1.1567
 dsc_eco_r1_1,bench_envelope_cycles_per_voxel,1.0387
-dsc_eco_r1_1,cell_area_um2,1.04036e+06
+dsc_eco_r1_1,cell_area_um2,1.04039e+06
 dsc_eco_r1_1,core_area_um2,3.17838e+06
 dsc_eco_r1_1,die_area_um2,3.23963e+06
 dsc_eco_r1_1,excepted_endpoints,776
 dsc_eco_r1_1,exceptions,17
-dsc_eco_r1_1,hold_slack_ns,0.041575
+dsc_eco_r1_1,hold_slack_ns,0.037599
 dsc_eco_r1_1,max_delays_ns,65.3125
 dsc_eco_r1_1,period_ns,7.8125
-dsc_eco_r1_1,power_mw,103.439
-dsc_eco_r1_1,setup_slack_ns,0.069413
+dsc_eco_r1_1,power_mw,103.437
+dsc_eco_r1_1,setup_slack_ns,0.0225
 dsc_eco_r1_1,synth_cells,87486
 dsc_eco_r1_1,timed_endpoints,47775
-dsc_eco_r1_1,wire_length_um,2.99826e+06
+dsc_eco_r1_1,wire_length_um,2.99827e+06
 dsc_r1_1,bench_cycles_per_voxel,1.1507
 dsc_r1_1,bench_cycles_per_voxel_7p5,1.1567
 dsc_r1_1,bench_envelope_cycles_per_voxel,1.0387
-dsc_r1_1,cell_area_um2,1.04027e+06
+dsc_r1_1,cell_area_um2,1.0403e+06
 dsc_r1_1,core_area_um2,3.17838e+06
 dsc_r1_1,die_area_um2,3.23963e+06
 dsc_r1_1,excepted_endpoints,510
 dsc_r1_1,exceptions,17
-dsc_r1_1,hold_slack_ns,0.041577
+dsc_r1_1,hold_slack_ns,0.041422
 dsc_r1_1,max_delays_ns,57.8125
 dsc_r1_1,period_ns,7.8125
-dsc_r1_1,power_mw,103.437
-dsc_r1_1,setup_slack_ns,0.162339
+dsc_r1_1,power_mw,103.435
+dsc_r1_1,setup_slack_ns,0.277519
 dsc_r1_1,synth_cells,87486
 dsc_r1_1,timed_endpoints,31250
-dsc_r1_1,wire_length_um,2.99825e+06
+dsc_r1_1,wire_length_um,2.99823e+06
