@@ -19,8 +19,8 @@ VIEWS := build/views
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
-.PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks \
-	floorplan-check floorplan-check-bad xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes antenna-trace drc-extra drc-extra-base cases model signoff ci picture routed-picture clean
+.PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks signoff-r1_1 \
+	floorplan-check floorplan-check-bad floorplan-check-spares xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes antenna-trace drc-extra drc-extra-base cases model signoff ci picture routed-picture clean
 
 all: final
 
@@ -231,6 +231,92 @@ functional-netlist-check-bad:
 	grep 'NOT EQUAL' $(FUNCTIONAL_BAD)/spoiled.log
 
 
+# Release 2.0
+# Release 1.1's RTL implemented again from synthesis in the flow variant r2_0
+# (flow/config_r2_0.mk): release 1.0's floorplan, macro and grid scripts and
+# pin places, a clock tree of its own (flow/r2_0/clock_tree.tcl), spare and
+# decap cells, timing-driven placement, and a route stage that routes once and
+# repairs in rounds of a process each (flow/r2_0/route_round.tcl).
+R2_0 := build/orfs/results/ihp-sg13g2/dsc/r2_0
+R2_0_LOGS := build/orfs/logs/ihp-sg13g2/dsc/r2_0
+R2_0_REPORTS := build/orfs/reports/ihp-sg13g2/dsc/r2_0
+R2_0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_r2_0.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=r2_0 NUM_CORES=$(NUM_CORES)
+R2_0_ROUNDS ?= 3
+r2_0_synth_INPUTS := $(RTL) eco/vox_format.patch constraints/dsc_func.sdc flow/config.mk flow/config_r2_0.mk
+r2_0_floorplan_INPUTS := $(floorplan_INPUTS) flow/r2_0/pins_r1_0.tcl
+r2_0_place_INPUTS := flow/scan_stitch.tcl flow/r2_0/pins.tcl flow/r2_0/global_place.tcl flow/r2_0/spares.tcl
+r2_0_cts_INPUTS := flow/r2_0/cts.tcl flow/r2_0/clock_tree.tcl flow/r2_0/clock_report.tcl
+r2_0_route_INPUTS := flow/fastroute.tcl flow/r2_0/fastroute.tcl flow/r2_0/post_grt.tcl flow/r2_0/decap.tcl flow/r2_0/legalize.tcl \
+	flow/r2_0/route_stage.sh flow/r2_0/route_round.tcl flow/route_eco.tcl
+.PHONY: r2_0-synth r2_0-floorplan r2_0-place r2_0-cts r2_0-route r2_0-final
+
+$(R2_0)/1_synth.odb: $(RTL_R1_1)/applied.sha256 $(STAMPS)/r2_0_synth.sha256
+	$(R2_0_ORFS) clean_synth
+	$(R2_0_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(R2_0)/2_floorplan.odb: $(R2_0)/1_synth.odb $(STAMPS)/r2_0_floorplan.sha256
+	$(R2_0_ORFS) clean_floorplan
+	$(R2_0_ORFS) do-floorplan
+
+$(R2_0)/3_3_place_gp.odb: $(R2_0)/2_floorplan.odb $(STAMPS)/r2_0_place.sha256
+	$(R2_0_ORFS) clean_place
+	$(R2_0_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(R2_0)/3_place.odb: $(R2_0)/3_3_place_gp.odb
+	$(R2_0_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The clock tree is the project's (flow/r2_0/cts.tcl), in a flow session of its own.
+$(R2_0)/4_cts.odb: $(R2_0)/3_place.odb $(STAMPS)/r2_0_cts.sha256
+	rm -f $(R2_0)/4_1_cts.odb $(R2_0)/4_cts.odb
+	$(R2_0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/r2_0/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -f $(R2_0)/4_1_cts.odb -a -f $(R2_0)/4_cts.sdc
+	cp $(R2_0)/4_1_cts.odb $(R2_0)/4_cts.odb
+
+# Global routing with its repairs, one detailed routing with the decaps in,
+# then repair rounds of a process each (flow/r2_0/route_stage.sh)
+$(R2_0)/5_2_route.odb: $(R2_0)/4_cts.odb $(STAMPS)/r2_0_route.sha256
+	$(R2_0_ORFS) clean_route
+	ORFS="$(R2_0_ORFS)" RESULTS=$(R2_0) LOGS=$(R2_0_LOGS) ROUNDS=$(R2_0_ROUNDS) flow/r2_0/route_stage.sh
+
+$(R2_0)/6_final.gds: $(R2_0)/5_2_route.odb
+	$(R2_0_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(R2_0_ORFS) do-finish
+	$(R2_0_ORFS) do-gds
+
+# Timing rounds of release 2.0's 133.3 MHz revision: release 1.0's round
+# scripts, unchanged, in the flow variants r2_0_eco1 and r2_0_eco2, from
+# release 2.0's routed base.
+R2_0_ECO_RESULTS = build/orfs/results/ihp-sg13g2/dsc/r2_0_eco$(1)
+R2_0_ECO_START = $(if $(filter 1,$(1)),$(R2_0),$(call R2_0_ECO_RESULTS,$(shell expr $(1) - 1)))
+R2_0_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_r2_0.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=r2_0_eco$(1) NUM_CORES=$(NUM_CORES)
+
+define r2_0_eco_round
+$(call R2_0_ECO_RESULTS,$(1))/6_final.gds: $(call R2_0_ECO_START,$(1))/6_final.gds $(STAMPS)/round$(1).sha256
+	mkdir -p $(call R2_0_ECO_RESULTS,$(1))
+	cp $(call R2_0_ECO_START,$(1))/6_final.odb $(call R2_0_ECO_RESULTS,$(1))/eco_start.odb
+	cp $(call R2_0_ECO_START,$(1))/6_final.sdc $(call R2_0_ECO_RESULTS,$(1))/eco_start.sdc
+	rm -f $(call R2_0_ECO_RESULTS,$(1))/6_1_fill.odb
+	$(call R2_0_ECO_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round$(1).tcl RUN_LOG_NAME_STEM=eco_round$(1) \
+		CORNERS="slow typ fast"
+	test -f $(call R2_0_ECO_RESULTS,$(1))/6_1_fill.odb
+	cp $(call R2_0_ECO_RESULTS,$(1))/6_1_fill.sdc $(call R2_0_ECO_RESULTS,$(1))/6_final.sdc
+	$(call R2_0_ECO_ORFS,$(1)) do-6_report
+	$(call R2_0_ECO_ORFS,$(1)) do-gds
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call r2_0_eco_round,$(round))))
+R2_0_ECO_LAST := r2_0_eco$(lastword $(ECO_ROUNDS))
+.PHONY: r2_0-eco
+r2_0-eco: $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
+
+r2_0-synth: $(R2_0)/1_synth.odb
+r2_0-floorplan: $(R2_0)/2_floorplan.odb
+r2_0-place: $(R2_0)/3_place.odb
+r2_0-cts: $(R2_0)/4_cts.odb
+r2_0-route: $(R2_0)/5_2_route.odb
+r2_0-final: $(R2_0)/6_final.gds
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -253,22 +339,29 @@ VIEWS_VARIANT_dsc_r1_1 ?= r1_1_base
 VIEWS_PERIOD_dsc_r1_1 ?= 7.8125
 VIEWS_VARIANT_dsc_eco_r1_1 ?= r1_1_eco
 VIEWS_PERIOD_dsc_eco_r1_1 ?= 7.5
+VIEWS_VARIANT_dsc_r2_0 ?= r2_0
+VIEWS_PERIOD_dsc_r2_0 ?= 7.8125
+VIEWS_CONFIG_dsc_r2_0 := flow/config_r2_0.mk
+VIEWS_VARIANT_dsc_eco_r2_0 ?= $(R2_0_ECO_LAST)
+VIEWS_PERIOD_dsc_eco_r2_0 ?= 7.5
+VIEWS_CONFIG_dsc_eco_r2_0 := flow/config_r2_0.mk
+VIEWS_SETS_R2_0 := dsc_r2_0 dsc_eco_r2_0
 VIEWS_RESULTS = build/orfs/results/ihp-sg13g2/dsc/$(VIEWS_VARIANT_$(1))
 VIEWS_ORFS = CORE_PERIOD=$(VIEWS_PERIOD_$(1)) VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(or $(VIEWS_CONFIG_$(1)),flow/config.mk) WORK_HOME=$(WORK) \
 	FLOW_VARIANT=$(VIEWS_VARIANT_$(1)) NUM_CORES=$(NUM_CORES)
 VIEWS_CLOCKS := $(shell sed -n 's/^create_clock -name \([a-z_]*\) .*/\1/p' constraints/dsc_func.sdc)
 VIEWS_OPEN_KEEPOUT := openroad -python -no_splash -exit -threads 1 scripts/open_keepout.py
-.PHONY: views-latency $(addprefix views-,$(VIEWS_SETS))
+.PHONY: views-latency $(addprefix views-,$(VIEWS_SETS) $(VIEWS_SETS_R2_0))
 
 views: $(addprefix views-,$(VIEWS_SETS))
 	$(MAKE) views-latency views-check
 
-$(foreach set,$(VIEWS_SETS),$(eval views-$(set): $(call VIEWS_RESULTS,$(set))/6_final.gds))
+$(foreach set,$(VIEWS_SETS) $(VIEWS_SETS_R2_0),$(eval views-$(set): $(call VIEWS_RESULTS,$(set))/6_final.gds))
 
 # The functional SDC is handed off at the set's own period.
-$(addprefix views-,$(VIEWS_SETS)): views-%:
+$(addprefix views-,$(VIEWS_SETS) $(VIEWS_SETS_R2_0)): views-%:
 	rm -rf $(VIEWS)/$* $(VIEWS)/$*_abstract.lef && mkdir -p $(VIEWS)/$*
 	for corner in slow typ fast; do \
 		$(call VIEWS_ORFS,$*) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
@@ -384,6 +477,26 @@ floorplan-check-bad: $(RESULTS)/3_3_place_gp.odb
 		> $(REPORTS)/floorplan_check_bad.log
 	grep -q '^FAIL  top signal layer' $(REPORTS)/floorplan_check_bad.log
 	grep -q '^FAIL  eight scan chains' $(REPORTS)/floorplan_check_bad.log
+
+# Spare flops of release 2.0, added to a copy of the placed database, are left
+# out of "every register on a chain"; a functional flop taken off its chain in
+# a second copy must still fail it, by name.
+FLOORPLAN_SPARES ?= build/floorplan_spares
+floorplan-check-spares: DB ?= $(RESULTS)/3_3_place_gp.odb
+floorplan-check-spares: FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+floorplan-check-spares:
+	rm -rf $(FLOORPLAN_SPARES) && mkdir -p $(FLOORPLAN_SPARES)
+	openroad -python -no_splash -exit -threads 1 tests/cases/floorplan_bad/spare_bad.py $(DB) $(FLOORPLAN_SPARES) \
+		> $(FLOORPLAN_SPARES)/spare_bad.log 2>&1
+	grep -v '^\[' $(FLOORPLAN_SPARES)/spare_bad.log
+	$(PYTHON) scripts/check_floorplan.py --db $(FLOORPLAN_SPARES)/spares.odb --floorplan $(FLOORPLAN) \
+		--config flow/config.mk > $(FLOORPLAN_SPARES)/spares.log || true
+	grep '^PASS  every register on a chain (0 left out; [1-9][0-9]* spare registers not counted)$$' \
+		$(FLOORPLAN_SPARES)/spares.log
+	! $(PYTHON) scripts/check_floorplan.py --db $(FLOORPLAN_SPARES)/loose.odb --floorplan $(FLOORPLAN) \
+		--config flow/config.mk > $(FLOORPLAN_SPARES)/loose.log
+	grep -F "FAIL  every register on a chain (1 left out, e.g. $$(cat $(FLOORPLAN_SPARES)/loose.txt);" \
+		$(FLOORPLAN_SPARES)/loose.log
 
 # Sign-off's DRC of the last ECO round with the kit's extra rule groups too,
 # which a release of a block this size leaves out (over two hours)
@@ -518,7 +631,7 @@ eco-check-bad:
 
 # Macros, power grid and clock tree that each ECO round keeps, and the check's
 # failure on copies of the last round with one of them changed
-.PHONY: eco-frozen-check eco-frozen-check-bad
+.PHONY: eco-frozen-check eco-frozen-check-bad frozen-check-decap-bad
 FROZEN_CHECK = openroad -python -no_splash -exit -threads 1 scripts/check_frozen_layout.py
 FROZEN_SOURCE = $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.odb
 FROZEN_BAD := build/eco_frozen_bad
@@ -557,7 +670,33 @@ eco-frozen-check-bad:
 	! START=$(FROZEN_SOURCE) FINAL=$(FROZEN_BAD)/missing.odb $(FROZEN_CHECK) > $(FROZEN_BAD)/missing.log 2>&1
 	grep -q '^FAIL  no final database' $(FROZEN_BAD)/missing.log
 
-# Release run of release 1.1 from a clean checkout
+# A LOCKED decap and a spare cell are added to copies of the last round, so that
+# the case works on a database without any of its own. Two copies with both in
+# place must pass; a final copy without the decap, with the decap unlocked or
+# with the spare cell moved must fail.
+FROZEN_DECAP_BAD ?= build/frozen_decap_bad
+frozen-check-decap-bad:
+	rm -rf $(FROZEN_DECAP_BAD) && mkdir -p $(FROZEN_DECAP_BAD)
+	openroad -python -no_splash -exit -threads 1 tests/cases/frozen_bad/make_bad.py $(FROZEN_SOURCE) $(FROZEN_DECAP_BAD) \
+		probe_start probe_kept decap_removed decap_unlocked spare_moved > $(FROZEN_DECAP_BAD)/make_bad.log 2>&1
+	grep -v '^\[' $(FROZEN_DECAP_BAD)/make_bad.log
+	START=$(FROZEN_DECAP_BAD)/probe_start.odb FINAL=$(FROZEN_DECAP_BAD)/probe_kept.odb $(FROZEN_CHECK) \
+		> $(FROZEN_DECAP_BAD)/probe_kept.log 2>&1
+	grep '^5 decap and spare cells: PASS, [1-9][0-9]* decaps and [1-9][0-9]* spare cells compared$$' \
+		$(FROZEN_DECAP_BAD)/probe_kept.log
+	grep -q '^frozen layout check: 0 failures' $(FROZEN_DECAP_BAD)/probe_kept.log
+	! START=$(FROZEN_DECAP_BAD)/probe_start.odb FINAL=$(FROZEN_DECAP_BAD)/decap_removed.odb $(FROZEN_CHECK) \
+		> $(FROZEN_DECAP_BAD)/decap_removed.log 2>&1
+	grep '^FAIL  decap cells changed: 1 removed (decap_probe)$$' $(FROZEN_DECAP_BAD)/decap_removed.log
+	! START=$(FROZEN_DECAP_BAD)/probe_start.odb FINAL=$(FROZEN_DECAP_BAD)/decap_unlocked.odb $(FROZEN_CHECK) \
+		> $(FROZEN_DECAP_BAD)/decap_unlocked.log 2>&1
+	grep "^FAIL  decap cells changed: 1 changed (decap_probe .*'LOCKED') -> .*'PLACED'))$$" \
+		$(FROZEN_DECAP_BAD)/decap_unlocked.log
+	! START=$(FROZEN_DECAP_BAD)/probe_start.odb FINAL=$(FROZEN_DECAP_BAD)/spare_moved.odb $(FROZEN_CHECK) \
+		> $(FROZEN_DECAP_BAD)/spare_moved.log 2>&1
+	grep '^FAIL  spare cells changed: 1 changed (spare_c99_r99_inv_2_0 ' $(FROZEN_DECAP_BAD)/spare_moved.log
+
+# Release run of release 1.1 from a clean checkout (make signoff-r1_1)
 # The base to GDS and the timing rounds rebuild release 1.0's databases, which
 # the functional rounds start from. Release 1.0's own sign-off runs stand at
 # its commit and are not repeated here. The two functional rounds, and then
@@ -569,7 +708,7 @@ eco-frozen-check-bad:
 R1_1_CORES ?= 7
 R1_1_CONFIGS := dsc_r1_1 dsc_eco_r1_1
 
-signoff:
+signoff-r1_1:
 	$(MAKE) cases
 	$(MAKE) final eco
 	$(MAKE) rtl-r1_1 synth-r1_1
@@ -595,14 +734,225 @@ signoff:
 	$(MAKE) eco-check-r1_1 || status=1; \
 	exit $$status
 
+# Release 2.0's own checks
+# The same checks as release 1.0's and 1.1's on release 2.0's databases, with
+# the views held to release 1.0's pin file, the spare and decap cells held by
+# the timing rounds, and the clock tree, clock power and route stage held to
+# their targets.
+R2_0_FROZEN_SOURCE = $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.odb
+R2_0_REPORTS_RELEASE ?= build/signoff/%_release/report.json
+.PHONY: views-r2_0 views-latency-r2_0 views-check-r2_0 views-check-bad-r2_0 floorplan-check-r2_0 scan-r2_0 \
+	scan-bad-r2_0 xcheck-r2_0 xcheck-bad-r2_0 ci-flow-r2_0 power-sources-r2_0 wires-check-r2_0 frozen-check-r2_0 clock-spread-r2_0 \
+	clock-power-check clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check eco-check-r2_0
+
+views-r2_0: $(addprefix views-,$(VIEWS_SETS_R2_0))
+	$(MAKE) views-latency-r2_0 views-check-r2_0
+
+views-latency-r2_0:
+	$(PYTHON) scripts/clock_latency.py --clocks $(VIEWS_CLOCKS) --csv $(VIEWS)/dsc_r2_0_latency.csv \
+		$(foreach set,$(VIEWS_SETS_R2_0),--revision $(VIEWS_VARIANT_$(set)) $(VIEWS)/$(set))
+
+# Each set against release 1.0's pin file, and the 133.3 MHz set against the
+# 128 MHz set in ports, pin order and outline
+views-check-r2_0:
+	status=0; \
+	$(call VIEWS_CHECK,$(VIEWS)/dsc_r2_0) --fast $(VIEWS)/dsc_r2_0/dsc_fast.lib \
+		--pin-file flow/r2_0/pins_r1_0.tcl || status=1; \
+	$(call VIEWS_CHECK,$(VIEWS)/dsc_eco_r2_0) --fast $(VIEWS)/dsc_eco_r2_0/dsc_fast.lib \
+		--pin-file flow/r2_0/pins_r1_0.tcl \
+		--base-netlist $(VIEWS)/dsc_r2_0/dsc.v --base-lef $(VIEWS)/dsc_r2_0/dsc.lef \
+		--base-pins $(VIEWS)/dsc_r2_0/dsc_pins.csv || status=1; \
+	exit $$status
+
+# Two pins swapped in a copy of the pin file must fail the check.
+views-check-bad-r2_0:
+	mkdir -p $(VIEWS_BAD)
+	sed -e 's/{cmd_data\[0\]}/{swapped}/' -e 's/{cmd_data\[1\]}/{cmd_data[0]}/' -e 's/{swapped}/{cmd_data[1]}/' \
+		flow/r2_0/pins_r1_0.tcl > $(VIEWS_BAD)/pins_r1_0.tcl
+	! cmp -s flow/r2_0/pins_r1_0.tcl $(VIEWS_BAD)/pins_r1_0.tcl
+	! $(call VIEWS_CHECK,$(VIEWS)/dsc_r2_0) --fast $(VIEWS)/dsc_r2_0/dsc_fast.lib \
+		--pin-file $(VIEWS_BAD)/pins_r1_0.tcl > $(VIEWS_BAD)/pin_file.log
+	grep -q '^FAIL pin cmd_data\[0\]: LEF has .*, the pin file ' $(VIEWS_BAD)/pin_file.log
+	grep -q '^FAIL pin cmd_data\[1\]: LEF has .*, the pin file ' $(VIEWS_BAD)/pin_file.log
+
+# Release 2.0's placed database with its spares against the floorplan plan, the
+# plan's bad settings, and a functional flop off its chain among the spares
+floorplan-check-r2_0: $(R2_0)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py --db $(R2_0)/3_3_place_gp.odb \
+		--floorplan $(R2_0)/2_floorplan.odb --config flow/config.mk | tee $(R2_0_REPORTS)/floorplan_check.log
+	grep -q '^floorplan check: 0 failures' $(R2_0_REPORTS)/floorplan_check.log
+	grep -q '^PASS  every register on a chain (0 left out; [1-9][0-9]* spare registers not counted)' \
+		$(R2_0_REPORTS)/floorplan_check.log
+	! $(PYTHON) scripts/check_floorplan.py --db $(R2_0)/3_3_place_gp.odb \
+		--floorplan $(R2_0)/2_floorplan.odb --config tests/cases/floorplan_bad/config.mk \
+		> $(R2_0_REPORTS)/floorplan_check_bad.log
+	grep -q '^FAIL  top signal layer' $(R2_0_REPORTS)/floorplan_check_bad.log
+	grep -q '^FAIL  eight scan chains' $(R2_0_REPORTS)/floorplan_check_bad.log
+	$(MAKE) floorplan-check-spares DB=$(R2_0)/3_3_place_gp.odb FLOORPLAN=$(R2_0)/2_floorplan.odb \
+		FLOORPLAN_SPARES=build/floorplan_spares_r2_0
+
+# CI flow of release 2.0: synthesis through global placement, then the checks
+# on the placed database
+ci-flow-r2_0: $(R2_0)/3_3_place_gp.odb
+	DB=3_3_place_gp.odb $(R2_0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	grep -q '^CI checks: 0 failures' $(R2_0_LOGS)/ci_checks.log
+	! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(R2_0_LOGS)/2_1_floorplan.log $(R2_0_LOGS)/ci_checks.log
+
+scan-r2_0: $(R2_0)/6_final.gds $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
+	SCAN_BUILD=$(CURDIR)/build/scan_r2_0 tests/scan/run.sh $(R2_0)/6_final.v
+	SCAN_BUILD=$(CURDIR)/build/scan_r2_0_eco tests/scan/run.sh $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.v
+
+scan-bad-r2_0: $(R2_0)/6_final.gds
+	SCAN_BUILD=$(CURDIR)/build/scan_r2_0 tests/scan/run_bad.sh $(R2_0)/6_final.v
+
+xcheck-r2_0: $(R2_0)/1_synth.odb
+	XCHECK_BUILD=$(CURDIR)/build/xcheck_r2_0 tests/xcheck/run.sh $(R2_0)/1_2_yosys.v
+
+xcheck-bad-r2_0: $(R2_0)/1_synth.odb
+	XCHECK_BUILD=$(CURDIR)/build/xcheck_r2_0 tests/xcheck/run_bad.sh $(R2_0)/1_2_yosys.v
+
+# Release 2.0 keeps release 1.0's grid, so its feed points must come out the same.
+power-sources-r2_0: $(R2_0)/6_final.gds
+	DB=$(R2_0)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
+	git diff --exit-code signoff/dsc_power.toml
+
+wires-check-r2_0: $(R2_0)/6_final.gds $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
+	DB=$(R2_0)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
+	DB=$(R2_0_FROZEN_SOURCE) openroad -python -no_splash -exit scripts/check_wires.py
+
+# Each timing round against its start, with the decap and spare cells held
+frozen-check-r2_0:
+	status=0; \
+	for round in $(ECO_ROUNDS); do \
+		results=$(call R2_0_ECO_RESULTS,$$round); \
+		log=build/orfs/reports/ihp-sg13g2/dsc/r2_0_eco$$round/frozen_layout.log; \
+		mkdir -p $$(dirname $$log); \
+		START=$$results/eco_start.odb FINAL=$$results/6_final.odb $(FROZEN_CHECK) > $$log 2>&1; \
+		result=$$?; \
+		echo "== round $$round ($$log)"; grep -v '^\[' $$log; \
+		[ $$result -eq 0 ] && grep -q '^frozen layout check: 0 failures' $$log || status=1; \
+		grep -q '^5 decap and spare cells: PASS, [1-9][0-9]* decaps and [1-9][0-9]* spare cells compared' $$log || status=1; \
+	done; \
+	exit $$status
+
+# core_clk's latency spread and largest latency at the slow corner, against
+# the targets of 0.30 ns and 2.0 ns
+CLOCK_SPREAD_MAX ?= 0.30
+CLOCK_LATENCY_MAX ?= 2.0
+clock-spread-r2_0: $(R2_0)/6_final.gds
+	CORE_PERIOD=7.8125 $(R2_0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread CORNERS=slow
+	awk -v spread=$(CLOCK_SPREAD_MAX) -v largest=$(CLOCK_LATENCY_MAX) \
+		'/^core_clk registers: [0-9]+, latency / { found = 1; low = $$5; high = $$7; \
+		 printf "core_clk latency %.3f to %.3f ns: spread %.3f (at most %.2f), largest %.3f (at most %.2f)\n", \
+		   low, high, high - low, spread, high, largest; \
+		 if (high - low > spread || high > largest) failed = 1 } \
+		 END { if (!found) print "FAIL no latency line"; exit (!found || failed) }' $(R2_0_LOGS)/clock_spread.log
+
+# The clock network's power on the workload (sign-off's Clock group) must be
+# under release 1.1's, from the power figures of release 1.1's release run (runs/r20/power.csv, written by
+# scripts/check_clock_power.py --write from that run's sign-off reports).
+clock-power-check:
+	$(PYTHON) scripts/check_clock_power.py --report $(subst %,dsc_r2_0,$(R2_0_REPORTS_RELEASE)) \
+		--record runs/r20/power.csv --against dsc_r1_1
+	$(PYTHON) scripts/check_clock_power.py --report $(subst %,dsc_eco_r2_0,$(R2_0_REPORTS_RELEASE)) \
+		--record runs/r20/power.csv --against dsc_eco_r1_1
+
+# The route stage's DEF checksum, header aside, against the one recorded in
+# runs/r2_0_route.sha256 from the clean build of the repeatability record
+route-repeat-check: $(R2_0)/5_2_route.odb
+	DB=$(R2_0)/5_2_route.odb DEF=$(R2_0)/5_2_route.def openroad -no_splash -exit -threads 1 scripts/write_def.tcl \
+		> $(R2_0_LOGS)/write_def.log 2>&1
+	test -s $(R2_0)/5_2_route.def
+	sed '1,/^DIEAREA/{/^DIEAREA/!d}' $(R2_0)/5_2_route.def | sha256sum | cut -d' ' -f1 > $(R2_0_REPORTS)/route.sha256
+	@echo "route stage DEF checksum: $$(cat $(R2_0_REPORTS)/route.sha256), recorded: $$(cat runs/r2_0_route.sha256)"
+	cmp -s $(R2_0_REPORTS)/route.sha256 runs/r2_0_route.sha256
+
+# The check must fail on a report whose clock power equals the record's.
+clock-power-check-bad:
+	mkdir -p build/clock_power_bad
+	$(PYTHON) -c "import csv, json; rows = csv.DictReader(open('runs/r20/power.csv')); \
+		json.dump({'figures': {row['figure']: float(row['value']) for row in rows if row['name'] == 'dsc_r1_1'}}, \
+		open('build/clock_power_bad/report.json', 'w'))"
+	! $(PYTHON) scripts/check_clock_power.py --report build/clock_power_bad/report.json \
+		--record runs/r20/power.csv --against dsc_r1_1 > build/clock_power_bad/check.log
+	grep -q '^FAIL  clock power 44.263 mW' build/clock_power_bad/check.log
+
+# No net above 0.9 of the antenna limit in OpenROAD's report, on both revisions
+antenna-margin-r2_0: $(R2_0)/6_final.gds $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
+	status=0; \
+	for variant in r2_0 $(R2_0_ECO_LAST); do \
+		report=build/orfs/reports/ihp-sg13g2/dsc/$$variant/antenna_all.rpt; \
+		DB=build/orfs/results/ihp-sg13g2/dsc/$$variant/6_final.odb REPORT=$$report \
+			openroad -no_splash -exit -threads 1 scripts/antenna_margin.tcl > $$report.log 2>&1; \
+		echo "== $$variant"; \
+		$(PYTHON) scripts/antenna_margin.py $$report || status=1; \
+		rm -f $$report; \
+	done; \
+	exit $$status
+
+# The margin check must fail on a report whose largest ratio is 0.95 of the
+# limit, and on a line it cannot read.
+antenna-margin-bad:
+	mkdir -p build/antenna_margin_bad
+	printf 'Net: probe\n  Pin:   probe_cell/A (sg13g2_buf_1)\n    Layer: Metal2\n      Partial area ratio:    190.00\n      Required ratio:  200.00 (Gate area) \n' \
+		> build/antenna_margin_bad/over.rpt
+	! $(PYTHON) scripts/antenna_margin.py build/antenna_margin_bad/over.rpt > build/antenna_margin_bad/over.log
+	grep -q '^FAIL  antenna margin: 1 nets read, 1 above 0.9 of the limit, largest 0.950' build/antenna_margin_bad/over.log
+	printf 'Net: probe\n  Pin:   probe_cell/A (sg13g2_buf_1)\n    Layer: Metal2\n      Partial ratio:    1.00\n' \
+		> build/antenna_margin_bad/unread.rpt
+	! $(PYTHON) scripts/antenna_margin.py build/antenna_margin_bad/unread.rpt > build/antenna_margin_bad/unread.log
+	grep -q '^FAIL  antenna margin: unread line 4' build/antenna_margin_bad/unread.log
+
+eco-check-r2_0:
+	$(PYTHON) scripts/check_eco.py --eco $(subst %,dsc_eco_r2_0,$(R2_0_REPORTS_RELEASE)) \
+		--base $(subst %,dsc_r2_0,$(R2_0_REPORTS_RELEASE))
+
+# Release run of release 2.0 from a clean checkout
+# Release 2.0's base to GDS, its timing rounds, its own checks and views, and
+# then the sign-off runs of its two configurations side by side at R2_0_CORES
+# threads each, first --record and then --release. Releases 1.0 and 1.1 are
+# not rebuilt. Every step is judged even when one fails, and the target fails
+# at the end.
+R2_0_CORES ?= 7
+R2_0_CONFIGS := dsc_r2_0 dsc_eco_r2_0
+R2_0_CHECKS := floorplan-check-r2_0 xcheck-r2_0 xcheck-bad-r2_0 scan-r2_0 scan-bad-r2_0 power-sources-r2_0 \
+	wires-check-r2_0 views-r2_0 views-check-bad-r2_0 frozen-check-r2_0 frozen-check-decap-bad \
+	clock-spread-r2_0 clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check
+
+signoff:
+	$(MAKE) cases
+	$(MAKE) rtl-r1_1
+	status=0; \
+	$(MAKE) r2_0-final || status=1; \
+	$(MAKE) r2_0-eco || status=1; \
+	$(MAKE) -k $(R2_0_CHECKS) FROZEN_SOURCE=$(R2_0_FROZEN_SOURCE) || status=1; \
+	for step in record release; do \
+		pids=; \
+		for config in $(R2_0_CONFIGS); do \
+			signoff run signoff/$$config.toml --$$step -j $(R2_0_CORES) --out build/signoff/$${config}_$$step \
+				> build/signoff_$${config}_$$step.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do \
+			wait $$pid || status=1; \
+		done; \
+		for config in $(R2_0_CONFIGS); do \
+			echo "== signoff run signoff/$$config.toml --$$step"; tail -3 build/signoff_$${config}_$$step.log; \
+		done; \
+	done; \
+	$(MAKE) eco-check-r2_0 clock-power-check || status=1; \
+	exit $$status
+
+# Release 2.0's bench runs the RTL of release 1.1 (design_r1_1.json), and
+# release 1.0's bench its frozen RTL.
 ci:
 	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) rtl-r1_1
-	signoff run signoff/dsc_r1_1.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_r1_1
-	$(MAKE) ci-flow
-	signoff run signoff/dsc.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early
-	$(MAKE) floorplan-check floorplan-check-bad
-	$(MAKE) xcheck xcheck-bad
+	signoff run signoff/dsc_r2_0.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_r2_0
+	$(MAKE) ci-flow-r2_0
+	signoff run signoff/dsc_r2_0.toml --early $(R2_0)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early
+	$(MAKE) floorplan-check-r2_0
+	$(MAKE) xcheck-r2_0 xcheck-bad-r2_0
 	$(MAKE) survivors
 
 clean:

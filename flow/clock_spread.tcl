@@ -84,3 +84,20 @@ puts "latest registers"
 foreach row [lrange $sorted end-4 end] {
   puts [format "  %.3f  %d  %d  %s  %.0f  %s" {*}$row]
 }
+
+# Clock-tree cells and clock nets
+set clock_nets 0
+set tree_cells 0
+set gates 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  incr clock_nets
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
+    incr gates
+  } else {
+    incr tree_cells
+  }
+}
+puts "clock nets: $clock_nets, clock-tree cells: $tree_cells (clock gates aside: $gates)"

@@ -18,6 +18,8 @@ COLUMN_GAP_UM = (55.0, 65.0)
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["axi_clk"]
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# Spare cells of release 2.0 (flow/r2_0/spares.tcl), tie cells included
+SPARE = re.compile(r"spare_c[0-9]{2}_r[0-9]{2}_[a-z0-9_]+_[0-9]+")
 
 # Units of the RTL by instance path, and the region each one is planned in
 UNIT_REGIONS = {
@@ -557,9 +559,12 @@ def check_chains(report, data, declared):
         if order:
             report.check(".meta" not in order[-1],
                          f"chain {chain}: ends on {order[-1]}, not on a synchronizer's first stage")
-    missed = registers - seen
+    # Spare flops hang on no chain and no clock by design, and are known by their names alone.
+    spares = {name for name in registers - seen if SPARE.fullmatch(name.replace("\\", ""))}
+    missed = registers - seen - spares
     report.check(not missed, f"every register on a chain ({len(missed)} left out"
-                 + (f", e.g. {sorted(missed)[0]})" if missed else ")"))
+                 + (f", e.g. {sorted(missed)[0]}" if missed else "")
+                 + f"; {len(spares)} spare registers not counted)")
 
 
 def main():

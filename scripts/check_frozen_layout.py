@@ -1,4 +1,4 @@
-# Macros, power grid and clock tree that an ECO round must keep.
+# Macros, power grid, clock tree, decap and spare cells that an ECO round must keep.
 #
 #   START=eco_start.odb FINAL=6_final.odb openroad -python -no_splash -exit scripts/check_frozen_layout.py
 #   openroad -python -no_splash -exit scripts/check_frozen_layout.py START.odb FINAL.odb
@@ -13,12 +13,16 @@
 # net of the start, and those nets' wires are not compared either.
 import collections
 import os
+import re
 import sys
 
 import odb
 
 SUPPLIES = ("VDD", "VSS")
 SHOWN = 4
+DECAP_PREFIX = "sg13g2_decap_"
+# Spare cells of release 2.0 (flow/r2_0/spares.tcl), tie cells included
+SPARE = re.compile(r"spare_c[0-9]{2}_r[0-9]{2}_[a-z0-9_]+_[0-9]+")
 
 
 def load(label, path):
@@ -353,6 +357,36 @@ def check_clock_wires(start, final, resized):
     return failures, summary
 
 
+# Decap and spare cells
+# Decaps are held with their status, since a round's start removes unlocked
+# fill; spare cells by placement alone, since a change that uses them rewires them.
+def held_cells(block):
+    decaps = {}
+    spares = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(DECAP_PREFIX):
+            decaps[inst.getName()] = placement(inst) + (inst.getPlacementStatus(),)
+        elif SPARE.fullmatch(inst.getName().replace("\\", "")):
+            spares[inst.getName()] = placement(inst)
+    return decaps, spares
+
+
+def check_held_cells(start, final):
+    failures = []
+    before = held_cells(start)
+    after = held_cells(final)
+    for kind, old, new in zip(("decap cells", "spare cells"), before, after):
+        removed = old.keys() - new.keys()
+        added = new.keys() - old.keys()
+        changed = [f"{name} {old[name]} -> {new[name]}" for name in old.keys() & new.keys() if old[name] != new[name]]
+        parts = [f"{len(names)} {label} ({listed(names)})"
+                 for label, names in (("removed", removed), ("added", added), ("changed", changed)) if names]
+        if parts:
+            failures.append(f"{kind} changed: {', '.join(parts)}")
+    summary = f"{len(before[0])} decaps and {len(before[1])} spare cells compared"
+    return failures, summary
+
+
 def main():
     paths = sys.argv[1:3] if len(sys.argv) >= 3 else [os.environ.get("START"), os.environ.get("FINAL")]
     failures = 0
@@ -379,7 +413,8 @@ def main():
     items = (("1 macros", lambda: check_macros(start, final)),
              ("2 power grid", lambda: check_supplies(start, final)),
              ("3 clock tree", lambda: check_clock_tree(start, final, resized, sinks, sunk)),
-             ("4 clock wires", lambda: check_clock_wires(start, final, resized)))
+             ("4 clock wires", lambda: check_clock_wires(start, final, resized)),
+             ("5 decap and spare cells", lambda: check_held_cells(start, final)))
     summaries = []
     for title, check in items:
         found, summary = check()

@@ -174,6 +174,27 @@ def lef_macro(path):
     return (float(size.group(1)), float(size.group(2))), pins, obstructions
 
 
+def read_pin_file(path):
+    """Layer, centre and size of each pin from place_pin lines; any other line but a comment fails."""
+    placed = {}
+    pattern = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{([\d.]+) ([\d.]+)\} "
+                         r"-pin_size \{([\d.]+) ([\d.]+)\}$")
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = pattern.match(line)
+        if not match:
+            raise ValueError(f"{path}:{number}: unread line {line!r}")
+        name, layer, *values = match.groups()
+        if name in placed:
+            raise ValueError(f"{path}:{number}: pin {name} placed twice")
+        placed[name] = (layer, *(round(float(value), 3) for value in values))
+    if not placed:
+        raise ValueError(f"{path}: no place_pin line")
+    return placed
+
+
 def overlap(first, second):
     """Width and height that two rectangles share, None where they only touch or miss."""
     width = min(first[2], second[2]) - max(first[0], second[0])
@@ -305,6 +326,7 @@ def main():
     parser.add_argument("--base-netlist", metavar="NETLIST", help="the base revision's netlist")
     parser.add_argument("--base-lef", metavar="LEF", help="the base revision's abstract")
     parser.add_argument("--base-pins", metavar="CSV", help="the base revision's pin-order file")
+    parser.add_argument("--pin-file", metavar="TCL", help="place_pin lines that give every signal pin's layer, centre and size")
     args = parser.parse_args()
     base_views = (args.base_netlist, args.base_lef, args.base_pins)
     if any(base_views) and not all(base_views):
@@ -391,6 +413,20 @@ def main():
                             f"in the base revision {describe(base_pins.get(name))}")
         print(f"base revision: {len(base_ports)} ports, outline {base_size[0]} x {base_size[1]} um, "
               f"{len(base_pins)} pins, {len(moved)} placed otherwise")
+
+    # Against the pin file
+    if args.pin_file:
+        placed = read_pin_file(args.pin_file)
+        for name in sorted(set(placed) | (set(lef_pins) - {"VDD", "VSS"})):
+            want = placed.get(name)
+            shapes = lef_pins.get(name, [])
+            have = [(layer, round((left + right) / 2, 3), round((bottom + top) / 2, 3),
+                     round(right - left, 3), round(top - bottom, 3)) for layer, left, bottom, right, top in shapes]
+            if want is None:
+                failures.append(f"pin file lacks pin {name}")
+            elif have != [want]:
+                failures.append(f"pin {name}: LEF has {have or 'no shape'}, the pin file {want}")
+        print(f"pin file {args.pin_file}: {len(placed)} pins compared")
 
     for failure in failures[:50]:
         print(f"FAIL {failure}")

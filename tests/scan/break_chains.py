@@ -16,7 +16,12 @@ FAULTS = {
     "swap": "two flops of chain 3 change places, the chain stays connected",
     "cross": "a chain 3 flop and a chain 7 flop change places, both chains stay connected",
     "end": "a synchronizer first stage moves to the end of its chain",
+    "spares": "spare flops on no chain are added, the chains stay connected",
+    "loose": "spare flops are added and a chain 3 flop is taken off its chain",
 }
+
+# Spare groups outside the grid of flow/r2_0/spares.tcl, so that they never meet real ones
+SPARE_GROUPS = ["spare_c%02d_r90" % column for column in range(90, 94)]
 
 
 def reconnect(text, netlist, instance, pin, net):
@@ -50,6 +55,35 @@ def swap(text, netlist, chains, first, second):
     for instance, pin, net in edits:
         text = reconnect(text, netlist, instance, pin, net)
     return text, "%s and %s" % tuple(flops)
+
+
+def add_spares(text, netlist):
+    """Adds one spare flop a group, every input tied low by the group's tie cell and Q left open."""
+    lines = []
+    for group in SPARE_GROUPS:
+        flop = group + "_sdfrbpq_1_0"
+        tie = group + "_tie_0"
+        net = tie + "_net"
+        for name in (flop, tie, net):
+            if name in netlist.instances or name in netlist.driver or name in netlist.loads:
+                raise trace_chains.NetlistError("%s is in the netlist already" % name)
+        pins = ", ".join(".%s(%s)" % (pin, net) for pin in ("CLK", "D", "RESET_B", "SCD", "SCE"))
+        lines.append(" wire %s;" % net)
+        lines.append(" sg13g2_tielo %s (.L_LO(%s));" % (tie, net))
+        lines.append(" sg13g2_sdfrbpq_1 %s (%s);" % (flop, pins))
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    return text, "%d spare flops in %s to %s" % (len(SPARE_GROUPS), SPARE_GROUPS[0], SPARE_GROUPS[-1])
+
+
+def take_off(text, netlist, chain, position):
+    """Joins the flop after a chain's flop to the one before it, and ties the flop's SCD low."""
+    flop = chain[position]
+    following = chain[position + 1]
+    reader, _ = trace_chains.scan_reader(netlist, netlist.pin(following, "SCD"), (following, "SCD"))
+    text = reconnect(text, netlist, reader[0], reader[1], netlist.pin(flop, "SCD"))
+    text = reconnect(text, netlist, flop, "SCD", "const:1'b0")
+    return text, flop
 
 
 def driven_by_logic(netlist, net):
@@ -88,6 +122,12 @@ def main():
         text, detail = swap(text, netlist, chains, (3, len(chains[3]) // 3), (3, 2 * len(chains[3]) // 3))
     elif arguments.fault == "cross":
         text, detail = swap(text, netlist, chains, (3, len(chains[3]) // 3), (7, len(chains[7]) // 3))
+    elif arguments.fault == "spares":
+        text, detail = add_spares(text, netlist)
+    elif arguments.fault == "loose":
+        text, flop = take_off(text, netlist, chains[3], middle)
+        text, detail = add_spares(text, netlist)
+        detail = "%s off chain 3, %s" % (flop, detail)
     else:
         stages = [(index, position) for index in sorted(chains) for position, flop in enumerate(chains[index])
                   if ".meta" in flop and position + 1 < len(chains[index])]

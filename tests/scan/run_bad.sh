@@ -22,7 +22,7 @@ check() {
   fi
   SCAN_BUILD="$build/$fault" "$root/tests/scan/run.sh" "$build/$fault.v" > "$build/$fault.log" 2>&1
   status=$?
-  grep -E '^(trace chain [0-7]: FAIL|TRACE|chain [0-7]: FAIL|SCAN)' "$build/$fault.log" | sed 's/^/  /'
+  grep -E '^(trace chain [0-7]: FAIL|trace: spare|TRACE|chain [0-7]: FAIL|SCAN)' "$build/$fault.log" | sed 's/^/  /'
   for pattern in "^SCAN $verdict\$" "$@"; do
     if ! grep -qE "$pattern" "$build/$fault.log"; then
       echo "$fault: wrong, no line matches $pattern"
@@ -56,6 +56,12 @@ check cross FAIL '^trace chain 3: FAIL .* clocked by axi_clk' '^trace chain 7: F
 
 # A synchronizer first stage at the end of a chain is found by the trace
 check end FAIL '^trace chain [0-7]: FAIL ends on synchronizer first stage'
+
+# Spare flops, tied low and on no chain, are left out of the trace, so this copy must pass
+check spares PASS '^trace: spare flops left out: [1-9][0-9]*$' '^TRACE PASS'
+
+# With spare flops left out, a functional flop taken off its chain is still found
+check loose FAIL '^trace: spare flops left out: [1-9][0-9]*$' '^TRACE FAIL: 1 of [0-9]+ scan flops are on no chain'
 
 if [ $errors -ne 0 ]; then
   echo "SCAN BAD FAIL: $errors of $cases faulty copies gave the wrong answer"

@@ -20,6 +20,9 @@ PASS_CELLS = [
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 
+# Spare cells of release 2.0 (flow/r2_0/spares.tcl), tie cells included
+SPARE = re.compile(r"spare_c[0-9]{2}_r[0-9]{2}_[a-z0-9_]+_[0-9]+")
+
 
 class NetlistError(Exception):
     pass
@@ -30,6 +33,10 @@ def tokens(path):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     return TOKEN.findall(text)
+
+
+def is_spare(name):
+    return SPARE.fullmatch(name.lstrip("\\").strip()) is not None
 
 
 def cell_outputs(model_files):
@@ -121,7 +128,8 @@ class Netlist:
                         net, position = self._net(items, position)
                         nets.append(net)
                 position += 1
-                pins[pin] = nets
+                if nets:
+                    pins[pin] = nets
             position += 1
             if items[position] != ";":
                 raise NetlistError("missing ; after instance %s" % name)
@@ -429,7 +437,11 @@ def main():
         failures += 1
 
     # Flops outside every chain
+    # Spare flops hang on no chain and no clock by design, and are known by their names alone.
     scan_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
+    spares = [name for name in scan_flops if is_spare(name) and name not in owner]
+    print("trace: spare flops left out: %d" % len(spares))
+    scan_flops = [name for name in scan_flops if name not in spares]
     loose = sorted(set(scan_flops) - set(owner))
     if loose:
         print("TRACE FAIL: %d of %d scan flops are on no chain, for example %s" % (len(loose), len(scan_flops), ", ".join(loose[:3])))

@@ -1,10 +1,15 @@
-# Copies of a routed database with one frozen item changed, for make eco-frozen-check-bad.
+# Copies of a routed database with one frozen item changed, for make eco-frozen-check-bad
+# and, with the cases named, make frozen-check-decap-bad.
 #
-#   openroad -python -no_splash -exit tests/cases/frozen_bad/make_bad.py 6_final.odb OUTDIR
+#   openroad -python -no_splash -exit tests/cases/frozen_bad/make_bad.py 6_final.odb OUTDIR [CASE ...]
 import os
 import sys
 
 import odb
+
+PROBE_DECAP = "decap_probe"
+# A spare group outside the grid of flow/r2_0/spares.tcl, so that it never meets a real one
+PROBE_SPARE = "spare_c99_r99_inv_2_0"
 
 
 def load(path):
@@ -86,8 +91,64 @@ def clock_wire(db, block):
     raise RuntimeError("no routed clock net between buffers")
 
 
+# Decap and spare cells
+# The start copy gets one LOCKED decap and one spare cell, so that the cases work
+# on a database with none of its own.
+def add_probes(db, block):
+    row = min(block.getRows(), key=lambda row: (row.getBBox().yMin(), row.getBBox().xMin()))
+    x, y = row.getBBox().xMin(), row.getBBox().yMin()
+    for name, master_name, status in ((PROBE_DECAP, "sg13g2_decap_4", "LOCKED"),
+                                      (PROBE_SPARE, "sg13g2_inv_2", "PLACED")):
+        if block.findInst(name) is not None:
+            raise RuntimeError(f"{name} is in the database already")
+        master = db.findMaster(master_name)
+        inst = odb.dbInst_create(block, master, name)
+        inst.setOrient(row.getOrient())
+        inst.setLocation(x, y)
+        inst.setPlacementStatus(status)
+        x += master.getWidth()
+    return f"{PROBE_DECAP} and {PROBE_SPARE} added at {row.getBBox().xMin()} {y}"
+
+
+def probe_start(db, block):
+    return add_probes(db, block)
+
+
+# Written apart from probe_start with the same probes, so the pair must pass.
+def probe_kept(db, block):
+    return add_probes(db, block)
+
+
+def decap_removed(db, block):
+    add_probes(db, block)
+    odb.dbInst.destroy(block.findInst(PROBE_DECAP))
+    return f"{PROBE_DECAP} removed"
+
+
+def decap_unlocked(db, block):
+    add_probes(db, block)
+    block.findInst(PROBE_DECAP).setPlacementStatus("PLACED")
+    return f"{PROBE_DECAP} LOCKED -> PLACED"
+
+
+def spare_moved(db, block):
+    add_probes(db, block)
+    inst = block.findInst(PROBE_SPARE)
+    site = block.getRows()[0].getSite().getWidth()
+    x, y = inst.getLocation()
+    inst.setLocation(x + site, y)
+    return f"{PROBE_SPARE} moved east by {site}"
+
+
+FROZEN_CASES = (intact, macro_moved, vdd_via, clock_buffer, leaf_buffer, clock_wire)
+HELD_CASES = (probe_start, probe_kept, decap_removed, decap_unlocked, spare_moved)
+
 source, folder = sys.argv[1:3]
-for case in (intact, macro_moved, vdd_via, clock_buffer, leaf_buffer, clock_wire):
+named = {case.__name__: case for case in FROZEN_CASES + HELD_CASES}
+unknown = [name for name in sys.argv[3:] if name not in named]
+if unknown:
+    raise SystemExit(f"unknown cases: {' '.join(unknown)}")
+for case in [named[name] for name in sys.argv[3:]] or FROZEN_CASES:
     db, block = load(source)
     print(f"{case.__name__}: {case(db, block)}")
     odb.write_db(db, os.path.join(folder, f"{case.__name__}.odb"))
