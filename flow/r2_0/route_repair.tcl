@@ -1,0 +1,48 @@
+# A round's repair of one kind of miss, sourced by flow/r2_0/route_round.tcl
+
+eco::snapshot
+if {$antennas || [llength $margin_pins]} {
+  set kind antennas
+  # A diode beside each gate whose ratio is over the margin, violations
+  # included; the next round checks them again
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach line $margin_pins {
+    lassign [split $line " "] net_name pin_name
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+      error "antenna margin: no net $net_name or pin $pin_name"
+    }
+    lassign [eco::on_site {*}[[$iterm getInst] getLocation]] x y
+    set inst [odb::dbInst_create $block $diode "antenna_margin_${round}_$count"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr count
+  }
+  global_connect
+  puts "diodes for ratios over the margin: $count"
+} elseif {$setup < 0 || $slew || $capacitance} {
+  set kind setup
+  log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  legal::place
+  unset_case_analysis [get_ports test_mode]
+  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set kind hold
+  log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+}
+legal::place
+
+# Routing of the changed nets, as the timing rounds route them
+eco::destroy_changed_wires
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/5_route_round${round}_congestion.rpt
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_round${round}_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+puts "antenna nets after routing: [check_antennas]"
+orfs_write_db $prefix.odb
+puts "round result: repaired $kind"
