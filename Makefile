@@ -242,7 +242,7 @@ R2_0_LOGS := build/orfs/logs/ihp-sg13g2/dsc/r2_0
 R2_0_REPORTS := build/orfs/reports/ihp-sg13g2/dsc/r2_0
 R2_0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_r2_0.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=r2_0 NUM_CORES=$(NUM_CORES)
-R2_0_ROUNDS ?= 3
+R2_0_ROUNDS ?= 4
 r2_0_synth_INPUTS := $(RTL) eco/vox_format.patch constraints/dsc_func.sdc flow/config.mk flow/config_r2_0.mk
 r2_0_floorplan_INPUTS := $(floorplan_INPUTS) flow/r2_0/pins_r1_0.tcl
 r2_0_place_INPUTS := flow/scan_stitch.tcl flow/r2_0/pins.tcl flow/r2_0/global_place.tcl flow/r2_0/spares.tcl

@@ -58,8 +58,21 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
 }
 
 set latencies [lmap row $rows {lindex $row 0}]
-puts [format "core_clk registers: %d, latency %.3f to %.3f ns" [llength $rows] \
-  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+puts [format "core_clk registers: %d, latency %.3f to %.3f ns, mean %.3f ns" [llength $rows] \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+
+# SRAM clock pins
+set macro_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend macro_pins [get_property $pin arrival_max_rise]
+  }
+}
+if {[llength $macro_pins]} {
+  puts [format "core_clk SRAM clock pins: %d, latency %.3f to %.3f ns" [llength $macro_pins] \
+    [tcl::mathfunc::min {*}$macro_pins] [tcl::mathfunc::max {*}$macro_pins]]
+}
 
 # By kind of path
 set kinds [dict create]

@@ -31,9 +31,23 @@ if {$antennas || [llength $margin_pins]} {
   unset_case_analysis [get_ports test_mode]
   log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
   set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$hold < $hold_margin} {
   set kind hold
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+} else {
+  # Slow clock leaves take the next buffer size, last, since a larger leaf
+  # changes the clock only at its own sinks
+  set kind clock
+  set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach inst $slow_leaves {
+    set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      puts "clock leaf [$inst getName]: [[$inst getMaster] getName] has no larger size"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+    puts "clock leaf [$inst getName] -> [lindex $ladder [expr {$step + 1}]]"
+  }
 }
 legal::place
 

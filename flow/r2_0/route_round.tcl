@@ -41,16 +41,31 @@ if {[file exists ${prefix}_antenna.txt]} {
   set margin_pins [split [string trim [read $channel]] "\n"]
   close $channel
 }
+# Clock leaves whose sinks' slew at the slow corner is over 0.200 ns, which
+# is about 140 ps at the typical corner, where sign-off allows 150 ps. The
+# tree's loads were estimated before routing (R22: 155 ps on two pins).
+set clock_slew_limit 0.200
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  set net [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set driver [[$net getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set slow_leaves [$driver getInst] 1
+  }
+}
+set slow_leaves [dict keys $slow_leaves]
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
-puts [format "round %d start: setup %.3f, hold %.3f, slew %d, capacitance %d, antenna nets %d, over the margin %d" \
-  $round $setup $hold $slew $capacitance $antennas [llength $margin_pins]]
+puts [format "round %d start: setup %.3f, hold %.3f, slew %d, capacitance %d, antenna nets %d, over the margin %d, slow clock leaves %d" \
+  $round $setup $hold $slew $capacitance $antennas [llength $margin_pins] [llength $slow_leaves]]
 
 # Slacks in ns from here on
 set clean [expr {$antennas == 0 && ![llength $margin_pins] && $setup >= 0 && $hold >= $hold_margin
-  && $slew == 0 && $capacitance == 0}]
+  && $slew == 0 && $capacitance == 0 && ![llength $slow_leaves]}]
 if {$clean || $round > $::env(ROUNDS)} {
   orfs_write_db $prefix.odb
   puts [expr {$clean ? "round result: clean" : "round result: misses left, no round left"}]
