@@ -743,7 +743,7 @@ R2_0_FROZEN_SOURCE = $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.
 R2_0_REPORTS_RELEASE ?= build/signoff/%_release/report.json
 .PHONY: views-r2_0 views-latency-r2_0 views-check-r2_0 views-check-bad-r2_0 floorplan-check-r2_0 scan-r2_0 \
 	scan-bad-r2_0 xcheck-r2_0 xcheck-bad-r2_0 ci-flow-r2_0 power-sources-r2_0 wires-check-r2_0 frozen-check-r2_0 clock-spread-r2_0 \
-	clock-power-check clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check eco-check-r2_0
+	clock-power-check clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check route-repeat-check-bad eco-check-r2_0
 
 views-r2_0: $(addprefix views-,$(VIEWS_SETS_R2_0))
 	$(MAKE) views-latency-r2_0 views-check-r2_0
@@ -862,10 +862,15 @@ clock-power-check:
 route-repeat-check: $(R2_0)/5_2_route.odb
 	DB=$(R2_0)/5_2_route.odb DEF=$(R2_0)/5_2_route.def openroad -no_splash -exit -threads 1 scripts/write_def.tcl \
 		> $(R2_0_LOGS)/write_def.log 2>&1
+	scripts/check_route_sum.sh $(R2_0)/5_2_route.def runs/r2_0_route.sha256
+
+# The comparison must fail on a record with one digit changed.
+route-repeat-check-bad: $(R2_0)/5_2_route.odb
+	mkdir -p build/route_repeat_bad
 	test -s $(R2_0)/5_2_route.def
-	sed '1,/^DIEAREA/{/^DIEAREA/!d}' $(R2_0)/5_2_route.def | sha256sum | cut -d' ' -f1 > $(R2_0_REPORTS)/route.sha256
-	@echo "route stage DEF checksum: $$(cat $(R2_0_REPORTS)/route.sha256), recorded: $$(cat runs/r2_0_route.sha256)"
-	cmp -s $(R2_0_REPORTS)/route.sha256 runs/r2_0_route.sha256
+	sed 's/^./x/' runs/r2_0_route.sha256 > build/route_repeat_bad/record.sha256
+	! scripts/check_route_sum.sh $(R2_0)/5_2_route.def build/route_repeat_bad/record.sha256 > build/route_repeat_bad/check.log
+	grep -q '^FAIL route checksum [0-9a-f]*, recorded x' build/route_repeat_bad/check.log
 
 # The check must fail on a report whose clock power equals the record's.
 clock-power-check-bad:
@@ -917,7 +922,7 @@ R2_0_CORES ?= 7
 R2_0_CONFIGS := dsc_r2_0 dsc_eco_r2_0
 R2_0_CHECKS := floorplan-check-r2_0 xcheck-r2_0 xcheck-bad-r2_0 scan-r2_0 scan-bad-r2_0 power-sources-r2_0 \
 	wires-check-r2_0 views-r2_0 views-check-bad-r2_0 frozen-check-r2_0 frozen-check-decap-bad \
-	clock-spread-r2_0 clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check
+	clock-spread-r2_0 clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check route-repeat-check-bad
 
 signoff:
 	$(MAKE) cases

@@ -1,9 +1,8 @@
 # Legalization of the cells that a repair round adds or changes
 #
-# The detailed placer, run with the unchanged cells locked, gave other places
-# for the same cells from one process to the next on release 1.0's route
-# stage (its result followed the size of the process's environment, run
-# R21), so a round's cells are placed here instead. Each cell that is new,
+# On release 1.0's route stage the detailed placer, run with the unchanged
+# cells locked after the round's resizer, gave other places from one process
+# to the next (run R21), so a round's cells are placed here instead. Each cell that is new,
 # resized or moved since eco::snapshot goes, in the order of its name, to the
 # free stretch of row nearest its place that is wide enough, within six rows
 # up or down; every other cell stays where it is.
