@@ -1,7 +1,7 @@
 Ilmenite-DSC integration notes
 ==============================
 
-The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, and release 1.1's from run R16; each names its run.
+The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, release 1.1's from run R16 and release 2.0's from R22; each names its run.
 
 Revisions
 ---------
@@ -63,6 +63,53 @@ R11 meets both periods, so the 133.3 MHz revision can also serve a chip at 128 M
      - clock latencies to registers and SRAM clock pins (section Clock latencies)
 
 ``make views-check`` fails if the two sets differ in ports, pin order or outline.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's RTL implemented again from synthesis, so its function, registers and ports are release 1.1's, and its outline, keep-out, pins, macro places and power grid are release 1.0's (Ilmenite-DSC specification, section Physical design of release 2.0). The chip's floorplan, its straps and the routing to the block's pins do not change. Every pin stands at release 1.0's place, layer and size, which ``make views-check-r2_0`` holds against the pin file. What differs for the chip is below. The figures are from R22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 128 MHz, release 2.0 (R22)
+     - 133.3 MHz, release 2.0 (R22)
+     - 128 MHz, release 1.1 (R20)
+   * - Made by
+     - the flow from release 1.1's RTL
+     - timing rounds 1 and 2 on the base
+     - the functional round on release 1.0's base
+   * - Setup, slow corner
+     - +0.480 ns
+     - +0.167 ns at 7.5 ns, +0.480 ns at 7.8125 ns
+     - +0.278 ns
+   * - Hold, slow, typical and fast corners
+     - +0.144, +0.087, +0.053 ns
+     - +0.144, +0.087, +0.053 ns
+     - +0.182, +0.104, +0.041 ns
+   * - ``core_clk`` latency to the registers, slow corner
+     - 1.523 to 2.326 ns
+     - 1.523 to 2.326 ns
+     - 2.251 to 2.920 ns
+   * - Sign-off's ``core_clk`` skew
+     - 0.803 ns
+     - 0.803 ns
+     - 0.703 ns
+   * - Power on the workload (clock network)
+     - 77.5 mW (19.0 mW)
+     - 77.5 mW (19.0 mW)
+     - 103.4 mW (44.3 mW)
+
+The timing rounds found the base meeting 7.5 ns and changed no cell, so in R22 the 133.3 MHz revision is the base with a new GDS and its own sign-off. In R22 two ``core_clk`` pins see 155 ps of clock slew at the typical corner, over sign-off's 150 ps, so release 2.0 is not signed off yet. The route stage's new last round sizes those clock leaves up, which brought the worst pin to 97.3 ps on R22's base in sign-off's clock check, and the views of the release run will carry that tree.
+
+The clock tree is the project's own (specification, section Clock tree). ``core_clk`` passes nine cells from the port to every register, gated or not, and ``axi_clk`` five, against 16 to 23 in release 1.1, so the latency that the chip's tree must match is 0.6 to 0.74 ns shorter. Its spread is not narrower, since the branches into the window sandwiches came out of routing late (specification, section Clock tree). The views give each revision's latencies at every corner (``build/views/dsc_r2_0_latency.csv``). The SRAMs are clocked from taps three levels above the registers' leaves, 0.28 to 0.45 ns ahead of the mean register at the slow corner.
+
+The block carries 45 groups of spare cells for a metal-only change, on a grid over the standard-cell rows (west column, south band and window channels). Each group has two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, and one scan flop ``sg13g2_sdfrbpq_1``, with their inputs tied low by four ``sg13g2_tielo`` cells and their outputs open. The spare flop's clock is tied low too, and a change that uses it connects its clock pin to the nearest leaf net of its domain. They are named ``spare_c<column>_r<row>_<kind>_<k>`` (the ties ``spare_c<column>_r<row>_tie_<k>``), so ``get_cells spare_c03_r05_*`` lists one group, and they are on no scan chain. The scan chains are release 1.1's: 927 or 928 flops on each of the core-clock chains 0 to 6 and 608 on the fabric chain 7.
+
+There are 45,837 decap cells (1.53 nF at 1.2 V), in the free rows outside the window sandwiches, locked in place. They cover a cycle's charge only in part (0.67 nC a cycle on the workload), and the block has no dynamic drop analysis, so the chip's own decoupling and grid must still carry the block's switching current.
+
+``make views-r2_0`` writes release 2.0's views into ``build/views/dsc_r2_0`` (128 MHz) and ``build/views/dsc_eco_r2_0`` (133.3 MHz), with the same files as the earlier releases'.
 
 Release 1.1
 -----------
@@ -695,15 +742,13 @@ Sign-off runs the kit's main, back-end and well DRC decks, with no marker on R09
 What the block does not have
 ----------------------------
 
+Release 2.0 has spare and decap cells (section Release 2.0). Releases 1.0 and 1.1 have neither, so a later change to them cannot stay in metal, and the chip's own decoupling must cover them.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Reason and consequence
-   * - Spare cells
-     - None were placed, because every cell must serve the function. A later change that must stay in metal cannot be made on these databases; release 1.1's change placed new cells in free space and routed them again.
-   * - Decap cells
-     - None, because decap cells placed before detailed routing break the kit's Metal1 rules on this flow (the filler list holds fill cells only). The chip's own decoupling must cover the block.
    * - Dynamic drop analysis
      - Not run. Only the static drop is checked (sign-off, 3% a rail), so the chip must judge the block's switching current itself.
    * - Memory test

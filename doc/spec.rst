@@ -669,3 +669,189 @@ No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from
 The new registers are scan flops. Each goes into one of the shortest core-clock chains at the place that adds the least wire, and its clock pin hangs on the nearest leaf net of its own clock (``core_clk``, or the active set's clock gate for the active VOX_FORMAT bit) that has fewer than eight sinks, so no clock-tree cell is added or moved. The new cells are placed at the centre of what they connect to and legalized with every other cell locked, and only the nets whose pins changed are routed again. The round then writes the patched netlist and proves it again against the new synthesis, and the same check must fail on the start. New cells whose output slew on the extraction is over 0.3 ns get the next size, and setup and hold are repaired with the timing rounds' procedures if the new logic broke them. ``scripts/check_frozen_layout.py`` holds each round to its start's macros, supply wiring, clock-tree cells and clock wires, with only the new sinks that the round lists added on leaf nets, whose wires are then routed again.
 
 The round holds the clock wires while it routes (``eco::fn_hold`` in ``eco/functional.tcl``; the first release run of release 1.1, R17 at commit ``4d92403``, routed without it). The detailed router rips up and reroutes any net with a routed wire next to a violation it repairs, and in R16 it moved segments of 12 and 11 clock nets near the new cells. Before each routing, every clock net that keeps its wire (those with a new sink have just lost theirs) is encoded again with wire type FIXED, which the router reads as a fixed net that it neither rips up nor writes back; the new encoding must give the old wire's opcodes and data index by index, or the round stops. The global router's incremental update destroys the wire of any net that it marks dirty, held or not, so each held wire that is gone or differs after a global route is built again from the calls kept when it was held. After the routing the held wires go back to ROUTED in the same way. A held wire is an obstacle that the router cannot move, so a signal pin that a clock net's Metal2 wire covers, or comes within Metal2 spacing of, cannot be reached: a first trial on R16's base ended with 16 Metal2 shorts at 8 new cells after 20 iterations. Before each routing, every cell that the round placed or changed and that has such a pin is moved to the nearest free site (same row first, up to 60 sites and four rows away, in every piece of a row that the macros split) where none of its pins has one. The router does not report a short with a held wire: in R18's third trial on the 133.3 MHz revision, a resized cell that the search missed stayed under a clock wire, and its input was wired onto the held wire, which sign-off's LVS found as a short. A changed cell that finds no such site therefore stops the round before the router runs, unless it is a cell that setup repair resized. Setup repair (the timing rounds' sizing) judges a move with the cell in place; a larger cell that does not fit beside its neighbours is moved by the legalizer, and in R18's fourth trial a buffer sized from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` went 18.6 um away, under clock wires with no clear site near, and the routed result missed 7.5 ns by 7 ps. So after each legalization of the repair, every resized cell that moved more than 5 um from its place, or that has a pin under a clock wire with no clear site near, gets its old cell and place back and is kept from sizing for the rest of the round, and the sizing runs again, five times at most. If setup still misses after the repair's routing, a second pass starts from that routing's extraction. ``make clock-hold-check`` runs these procedures on a routed database with bad inputs (Ilmenite-DSC verification, the paragraph on the functional round).
+
+Physical design of release 2.0
+------------------------------
+
+Release 2.0 implements release 1.1's RTL again from synthesis (flow variant ``r2_0``, ``flow/config_r2_0.mk``) on release 1.0's outline, keep-out, macro places and power grid, whose scripts it runs unchanged. What changes is the clock tree, spare and decap cells, placement and the route stage. The 133.3 MHz revision is reached by release 1.0's two timing rounds, run unchanged on release 2.0's routed base (variants ``r2_0_eco1`` and ``r2_0_eco2``).
+
+Pins
+~~~~
+
+``place_pins`` fills each side's span in the order of the cells' places, so release 1.0's pin order came from its placement and a new netlist would reorder the pins inside each group. Release 2.0 therefore places every signal pin at its release 1.0 position, layer and size, from ``flow/r2_0/pins_r1_0.tcl``. That file is generated once by ``scripts/write_pin_file.tcl`` from release 1.0's routed database and read at the floorplan and again after the placement that ignores the pins, so ``place_pins`` finds nothing left to place. ``make views-check-r2_0`` holds both release 2.0 view sets to the same file.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built by ``flow/r2_0/clock_tree.tcl`` in a stage of their own (``flow/r2_0/cts.tcl``), not by the tree builder. The script finds the sinks from each clock port's net: register and SRAM clock pins are sinks, and a cell with a GCLK output is a clock gate whose registers sit on its output net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Free registers
+     - Clock gates (their registers)
+     - SRAM clock pins
+   * - ``core_clk``
+     - south edge, 532 um from the west
+     - 2,921
+     - 53 (3,570, 10 to 609 a gate)
+     - 16 (8 macros)
+   * - ``axi_clk``
+     - north edge, 638 um from the west
+     - 608
+     - none
+     - none
+
+The tree has equal depth, so every register of a clock sees the same number of cells. It is built from the sinks up. The nodes of one height are split by recursive bisection along the wider side of their box into groups of at most eight, the kit's fanout limit, and a group whose estimated load (its children's inputs plus a star of wires from its centre at 0.19 fF/um, less a fifth) is over its height's limit is split again. Each group gets a buffer at its centre, one height up. A root buffer beside the port drives the last node.
+
+Buffer sizes come from the kit's slow-corner tables (``scripts/clock_tree_sizes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Drive (ohm, slow)
+     - Intrinsic (ps, slow)
+     - Load for 150 ps at typical (fF)
+     - Repeater distance on Metal4 (um)
+   * - ``sg13g2_buf_4``
+     - 3.5
+     - 1,092
+     - 171
+     - 136
+     - 253
+   * - ``sg13g2_buf_8``
+     - 8.0
+     - 546
+     - 139
+     - 277
+     - 273
+   * - ``sg13g2_buf_16``
+     - 15.9
+     - 273
+     - 140
+     - 550
+     - 272
+   * - ``sg13g2_slgcp_1`` (clock gate)
+     - 4.6
+     - 4,356
+     - 155
+     - 35
+     - 584
+
+The repeater distance is sqrt(2 R C_in / (r c)) with Metal4's 0.63 ohm/um and 0.186 fF/um at the slow corner. A buffer's stage delay is about its intrinsic delay plus its drive times its load, so we aim each stage at about 0.2 ns: that allows 0.11 pF on a ``sg13g2_buf_8``, which drives the leaves (eight register clock pins of 2.7 fF and their local wire), and 0.22 pF on a ``sg13g2_buf_16``, which drives every height above. Both loads stay well under the slew limit at the typical corner. A load of 0.22 pF is eight ``sg13g2_buf_16`` inputs and about 500 um of Metal4 wire, and a group whose estimate is over it is split, so the tree puts in no repeater of its own and relies on the split to keep each net near the repeater distance. The star estimate proved low for the nets into the window sandwiches (below). Clock nets are routed on Metal3 to Metal5, off Metal2, which the pins' access crowds.
+
+A clock gate is a weak cell, good for about 35 fF at 150 ps. It therefore drives one ``sg13g2_buf_8`` beside it, which drives the gate's own subtree, and the gate with that buffer counts as two levels. A gate with d levels of subtree joins the main tree where the free subtrees of height d + 2 are grouped, so a gated register passes the same number of cells as a free one. An SRAM's two clock pins hang on a ``sg13g2_buf_8`` tap beside the macro, which joins the tree at height 4, three levels before the registers' leaves. This keeps the early tap that the SRAM inputs' 1.0 ns hold and the read path need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree
+     - Release 1.1
+     - Release 2.0
+   * - Clock-tree cells and clock nets
+     - 2,042 cells, 2,097 nets
+     - 1,187 cells, 1,242 nets
+   * - Cells from port to a register
+     - 16 to 23
+     - 9 (``core_clk``), 5 (``axi_clk``)
+   * - ``core_clk`` register latency, slow corner (routed)
+     - 2.25 to 2.92 ns
+     - 1.592 to 1.876 ns on the placement estimate, 1.523 to 2.326 ns routed (R22)
+   * - SRAM clock pins ahead of the mean register
+     - about 0.6 ns
+     - 0.28 to 0.45 ns routed (0.49 to 0.55 ns on the placement estimate)
+   * - Sign-off's ``core_clk`` skew
+     - 0.70 ns
+     - 0.80 ns (R22)
+
+Routed, the tree misses both of its targets (at most 0.30 ns of spread and 2.0 ns of latency) and sign-off's clock-pin slew on two pins. The groups are sized on a star estimate of their wires, and the nets into the window sandwiches, which the router has to bring round or over the SRAMs, came out with up to twice that load (in R22 an upper net of 0.44 pF where 0.22 pF was allowed, and a leaf of 0.22 pF where 0.11 pF was allowed). Those branches are up to 0.45 ns later than on the estimate. The route stage's last repair round now gives a leaf whose sinks see more than 0.200 ns of slew at the slow corner the next buffer size. On R22's routed base that round sized two leaves up, and sign-off's clock check then read 97.3 ps at worst and ``core_clk`` at 1.523 to 2.229 ns. The spread needs the tree's loads taken from a global route of the clock nets, which is not done yet.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs a gate or a flop of the right kind near the logic it changes. ``flow/r2_0/spares.tcl`` puts a group of spare cells at each point of a 10 by 7 grid over the core, after global placement, and the detailed placer legalizes them with the rest. Points that fall on a macro or in the keep-out are skipped, which leaves 45 groups: in the west column, the south band and the window channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - For
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - any small function
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an enable or a term added to a condition
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity, a compare bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long wire, a timing repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a state bit
+
+The 12 cells of a group have their inputs tied low by four ``sg13g2_tielo`` cells of the group, eight inputs each, and their outputs open. The spare flop's clock, data, scan and reset pins are tied low as well, so it hangs on no clock tree: a clocked spare would load a leaf net and draw clock power all the time, and a change that uses it connects its clock pin to the nearest leaf net of its domain in the same metal change. Spare cells and their tie nets are marked dont_touch, so repair and resizing leave them alone, and the timing rounds' frozen-layout check holds their places. A metal-only change finds them by name: ``spare_c<column>_r<row>_<kind>_<k>`` (for example ``spare_c03_r05_nand2_2_0``), with the ties ``spare_c<column>_r<row>_tie_<k>``. They are not part of the function and are not counted in the size. The scan trace and the floorplan check's rule that every register is on a chain leave out the spare flops by that name, and each check keeps a bad-input case in which a functional flop off its chain still fails.
+
+Decap cells
+~~~~~~~~~~~
+
+The workload draws about 86 mA at 1.2 V (103.4 mW at 7.8125 ns), about 0.67 nC a cycle. ``scripts/decap_cap.sh`` gives the kit's decap cells 35.5 fF (``sg13g2_decap_8``, 12.7 um2) and 17.9 fF (``sg13g2_decap_4``, 7.3 um2) at 1.2 V, about 2.8 fF/um2. Holding a cycle's charge to a 5% ripple from decaps alone would take about 11 nF, some 4 mm2 of decap cells, more than the block's free rows. The amount is therefore set by the area left after a reserve, and the ripple it gives is reported rather than met.
+
+``flow/r2_0/decap.tcl`` inserts them before detailed routing. The reserve is:
+
+- no decaps in the window sandwiches or within 20 um of them, since the channels beside and between the SRAMs carry the SRAM inputs' hold buffers and the tap logic;
+- in every 100 by 100 um bin, 20% of the bin's row area left free for the route stage's repair, the timing rounds and a change that uses the spares.
+
+The rest of the free row area is filled with ``sg13g2_decap_8`` where it fits and ``sg13g2_decap_4`` where it does not. In R22 that is 40,457 and 5,380 cells, 0.553 mm2 and 1.53 nF. If that charge alone had to carry a cycle's 0.67 nC, the rail would sag by 0.44 V, so the decaps smooth the edges of the cycle and the grid and the chip's supply carry the rest. The block has no dynamic drop analysis, and the chip should judge its switching current itself (Ilmenite-DSC integration notes, section Release 2.0).
+
+The routed base of R22 divides its 2.088 mm2 of rows as follows (``scripts/area_report.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (mm2)
+     - Share of the rows
+   * - Logic, clock tree, repair and diodes
+     - 57,603
+     - 0.941
+     - 45.1%
+   * - Spare cells and their ties
+     - 720
+     - 0.010
+     - 0.5%
+   * - Decaps
+     - 45,837
+     - 0.553
+     - 26.5%
+   * - Free (fill cells)
+     - 170,058
+     - 0.584
+     - 28.0%
+
+So the rows are 45.5% used without the decaps and 72.0% with them.
+
+Decaps are inserted LOCKED. Every later legalization leaves locked cells where they are, and the timing rounds' start removes only unlocked filler cells (a probe on release 1.0's last round: a locked decap stayed, an unlocked one was removed). The frozen-layout check of the timing rounds holds the decaps' count, places and status. Whether they may go in before detailed routing was settled by the routed base of R22, which sign-off's DRC and LVS found clean with the decaps in, on both revisions.
+
+Placement and the route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement is timing-driven. The scan flops are swapped at the floorplan and stitched after the placement that ignores the pins, and the timing-driven placement runs in the next step's process, which reads that database, so its timing graph has the scan netlist. Setup is repaired to a margin of 0.1 ns after the tree and at global routing.
+
+After global routing the flow repairs slew, capacitance and hold (to 0.05 ns at both corners) once more and then antennas with a margin of 20%. Detailed routing runs once, with the decaps in. The repair on extracted parasitics then runs in rounds, each in a process of its own (``flow/r2_0/route_stage.sh``, ``flow/r2_0/route_round.tcl``). A round reads the previous round's database, extracts it in a separate process as sign-off does, and repairs one kind of miss: antennas first (a diode beside every gate whose ratio in OpenROAD's report is over 0.9 of the limit), then setup with slew and capacitance, then hold to 0.05 ns, and last the clock leaves whose sinks see more than 0.200 ns of slew at the slow corner (about 140 ps at the typical corner, where sign-off allows 150 ps), which take the next buffer size. Its changed cells are placed by ``flow/r2_0/legalize.tcl`` at the nearest free stretch of row, in the order of their names, with every other cell where it is, and only the changed nets are routed again. The next round times the result on a new extraction, so no repair reads parasitics of nets that it has since changed (release 1.0's stage read 1,001 such nets). The stage ends when a round finds setup, hold to 0.02 ns, slew, capacitance, the antenna margin and the clock leaves' slew met, after at most four repairs.
+
+The detailed router runs once in each process because release 1.0's route stage, which routes again in the process that routed first and legalizes with the placer, gave other results from one process to the next, and release 2.0's gave one result under every variation tried (R21).

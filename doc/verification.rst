@@ -262,3 +262,36 @@ The hand-off views (``make views``) come in two sets, the base in ``build/views/
 Each ECO round must keep what the 133.3 MHz revision freezes beyond sign-off's frozen check. ``scripts/check_frozen_layout.py`` compares a round's start and final databases (``make eco-frozen-check``) and fails unless every macro keeps its name, master, place, orientation and status, every VDD and VSS special wire, via and pin shape is unchanged, every clock-tree cell keeps its master and place and every clock net its pins, and every clock net keeps its routed wire. A leaf buffer of the tree may change its drive strength and place, and its nets' wires are then left out. Missing nets, macros or clock nets count as failures. ``make eco-frozen-check-bad`` builds copies of the last round's database with one SRAM moved by a site, one VDD via deleted, a non-leaf clock buffer resized and one clock net's wire removed, and requires each to fail with its own line, while an intact copy and a copy with a resized leaf buffer must pass. Both rounds of R11 pass, with 0 of 2,097 clock wires changed. R10's rounds failed it on the clock wires (1,275 and 98 nets).
 
 The functional round of release 1.1 is held to its start by the same script with its list of new sinks (``make functional-frozen-check``): a listed sink may join a leaf net, whose wire is then left out, and nothing else on the clock may change. ``make functional-frozen-check-bad`` requires an intact copy of the 133.3 MHz round's database to pass, and a copy with a new sink on a clock net that is not a leaf and a copy with a sink that the list does not name to fail, each with its own line. ``make functional-netlist-check-bad`` requires the round's netlist proof to fail on a copy of its patched netlist in which one new cell reads the neighbouring voxel bit. ``make clock-hold-check`` runs the round's clock-wire hold (Ilmenite-DSC specification, section Functional ECO of release 1.1) on the 133.3 MHz round's database: every clock wire must go to FIXED and back with the same opcodes and data, a held wire that is destroyed must come back as it was, a call list with one point moved by a site must be rejected with the wire kept, a probe cell put with a signal pin under a clock net's Metal2 wire must be found and moved clear, while the same cell put where no clock wire is near must be left in place. A cell that the case resizes in place must keep its new size, and the same cell moved 12 um must get its old cell and place back and be kept from sizing until the round's end. A second probe put under a clock wire with every site around it taken (a soft placement blockage, which the site search counts as taken) must be left in place and must stop the round, and the round must go on when no cell is left under a clock wire.
+
+Release 2.0 runs the same checks on its own databases (``make signoff``'s list), with these additions, each with a bad input that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input that must fail
+   * - ``make scan-r2_0``, ``make scan-bad-r2_0``
+     - every functional scan flop on its chain, with the spare flops (``spare_c..._r..._*``) left out by name
+     - ``loose``: spare flops added and one functional flop taken off its chain (``spares`` alone must pass)
+   * - ``make floorplan-check-r2_0``
+     - the floorplan check on the placed database with the spares, and ``make floorplan-check-spares``
+     - the plan's bad settings, and a functional flop off its chain among added spares
+   * - ``make frozen-check-r2_0``, ``make frozen-check-decap-bad``
+     - each timing round keeps the decaps' count, places and LOCKED status and the spare cells' places
+     - a decap removed, a decap unlocked, a spare moved
+   * - ``make views-check-r2_0``, ``make views-check-bad-r2_0``
+     - each pin of both view sets at its place, layer and size in release 1.0's pin file
+     - the pin file with two pins swapped
+   * - ``make antenna-margin-r2_0``, ``make antenna-margin-bad``
+     - no net above 0.9 of the antenna limit in OpenROAD's report, on both revisions
+     - a report at 0.95 of the limit, and a line the parser cannot read
+   * - ``make clock-power-check``, ``make clock-power-check-bad``
+     - the clock network's power on the workload, from sign-off's report, under release 1.1's from its release run
+     - a report with release 1.1's own figure
+   * - ``make clock-spread-r2_0``
+     - ``core_clk``'s latency spread at most 0.30 ns and its largest latency at most 2.0 ns at the slow corner
+     - none of its own: it fails on R22 (pending row ``r2_0_clock_spread``)
+   * - ``make route-repeat-check``
+     - the route stage's DEF checksum, header aside, equal to ``runs/r2_0_route.sha256``
+     - a clean build whose route stage differs, which is then listed in ``signoff/pending``

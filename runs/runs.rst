@@ -216,3 +216,23 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 1.040 (sign-off)
      - r20_release_run.rst
+   * - R21
+     - ``2b32264``, ``4c52899``
+     - Repeatability of the route stage from one clock-tree database: release 1.0's three times (environment size and address randomization held or varied; two runs under the same conditions took different paths, the first parting at the first repair round's legalization), release 2.0's three times (environment size and address randomization varied; one DEF checksum)
+     - release 1.0: +0.162, +0.069 (flow); release 2.0: +0.480 (flow)
+     - 0
+     - release 2.0: +0.053 (flow)
+     - 0
+     - 0 (router)
+     - 0.941 (release 2.0, logic)
+     - r21_route_repeatability.rst
+   * - R22
+     - ``2b32264``, ``4c52899``
+     - Release 2.0 built: clean clone through the clock tree, R21's route stage, final, timing rounds (no cell changed), own checks, views, record and release runs of both configurations (SIGNOFF FAIL on the clock-pin slew only, 155.0 ps at two pins); the clock spread target missed (0.803 ns)
+     - +0.480 (128 MHz, sign-off); +0.167 at 7.5 ns (133.3 MHz)
+     - 0
+     - +0.053 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.951 (sign-off)
+     - r22_release_2_0_build.rst
