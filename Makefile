@@ -742,7 +742,7 @@ signoff-r1_1:
 R2_0_FROZEN_SOURCE = $(call R2_0_ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.odb
 R2_0_REPORTS_RELEASE ?= build/signoff/%_release/report.json
 .PHONY: views-r2_0 views-latency-r2_0 views-check-r2_0 views-check-bad-r2_0 floorplan-check-r2_0 scan-r2_0 \
-	scan-bad-r2_0 xcheck-r2_0 xcheck-bad-r2_0 ci-flow-r2_0 power-sources-r2_0 wires-check-r2_0 frozen-check-r2_0 clock-spread-r2_0 \
+	scan-bad-r2_0 xcheck-r2_0 xcheck-bad-r2_0 ci-flow-r2_0 ci-checks-bad power-sources-r2_0 wires-check-r2_0 frozen-check-r2_0 clock-spread-r2_0 \
 	clock-power-check clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check route-repeat-check-bad eco-check-r2_0
 
 views-r2_0: $(addprefix views-,$(VIEWS_SETS_R2_0))
@@ -790,6 +790,22 @@ floorplan-check-r2_0: $(R2_0)/3_3_place_gp.odb
 	grep -q '^FAIL  eight scan chains' $(R2_0_REPORTS)/floorplan_check_bad.log
 	$(MAKE) floorplan-check-spares DB=$(R2_0)/3_3_place_gp.odb FLOORPLAN=$(R2_0)/2_floorplan.odb \
 		FLOORPLAN_SPARES=build/floorplan_spares_r2_0
+
+# The CI checks must still fail on a functional register whose clock pin is
+# open, now that they leave the spare flops' clock pins out.
+CI_BAD := build/orfs/results/ihp-sg13g2/dsc/r2_0_ci_bad
+ci-checks-bad: $(R2_0)/3_3_place_gp.odb
+	rm -rf $(CI_BAD) && mkdir -p $(CI_BAD)
+	cp $(R2_0)/2_floorplan.sdc $(CI_BAD)/
+	openroad -python -no_splash -exit -threads 1 tests/cases/ci_bad/unclock.py $(R2_0)/3_3_place_gp.odb \
+		$(CI_BAD)/3_3_place_gp.odb $(CI_BAD)/unclocked.txt > $(CI_BAD)/unclock.log 2>&1
+	! DB=3_3_place_gp.odb $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_r2_0.mk \
+		WORK_HOME=$(WORK) FLOW_VARIANT=r2_0_ci_bad NUM_CORES=$(NUM_CORES) \
+		run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks > $(CI_BAD)/ci_checks.out 2>&1
+	grep -q '^CI checks: [1-9][0-9]* failures' build/orfs/logs/ihp-sg13g2/dsc/r2_0_ci_bad/ci_checks.log
+	grep -qF "CI FAIL: check_setup:   $$(tr -d '\\' < $(CI_BAD)/unclocked.txt)/CLK" \
+		build/orfs/logs/ihp-sg13g2/dsc/r2_0_ci_bad/ci_checks.log
+	@echo "CI checks: the open clock pin of $$(tr -d '\\' < $(CI_BAD)/unclocked.txt) failed them, as it must"
 
 # CI flow of release 2.0: synthesis through global placement, then the checks
 # on the placed database
@@ -954,7 +970,7 @@ ci:
 	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	$(MAKE) rtl-r1_1
 	signoff run signoff/dsc_r2_0.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_r2_0
-	$(MAKE) ci-flow-r2_0
+	$(MAKE) ci-flow-r2_0 ci-checks-bad
 	signoff run signoff/dsc_r2_0.toml --early $(R2_0)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early
 	$(MAKE) floorplan-check-r2_0
 	$(MAKE) xcheck-r2_0 xcheck-bad-r2_0

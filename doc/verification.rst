@@ -292,6 +292,9 @@ Release 2.0 runs the same checks on its own databases (``make signoff``'s list),
    * - ``make clock-spread-r2_0``
      - ``core_clk``'s latency spread at most 0.30 ns and its largest latency at most 2.0 ns at the slow corner
      - none of its own: it fails on R22 (pending row ``r2_0_clock_spread``)
+   * - ``make ci-flow-r2_0``, ``make ci-checks-bad``
+     - the CI checks on the placed database, with the spare flops' tied clock pins left out of the unclocked pins
+     - a functional register's clock pin left open
    * - ``make route-repeat-check``
      - the route stage's DEF checksum, header aside, equal to ``runs/r2_0_route.sha256``
-     - a clean build whose route stage differs, which is then listed in ``signoff/pending``
+     - the record with one digit changed (``make route-repeat-check-bad``)
