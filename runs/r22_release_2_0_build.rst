@@ -139,4 +139,4 @@ What failed or went unchecked
 - Commit ``8508b9b`` adds a last repair round for slow clock leaves. On R22's routed base that round, run as round 5 on round 4's database and checked by round 6, sized two leaves from ``sg13g2_buf_8`` to ``sg13g2_buf_16`` (``ctree_core_clk_h1_106`` and ``ctree_core_clk_gate_33_h1_39``) and routed their nets again. Round 6 found the block clean (setup +0.466 ns, hold +0.051 ns, no slow leaf). That database, taken to a final report and GDS as variant ``r2_0_fix``, passed every item of sign-off's clock check (worst clock-pin slew 97.3 ps, skew 0.706 ns) but the one that asks for the pending row of R22's failure to be removed, which is now gone. Only the clock check ran on it, and ``make clock-spread`` read 1.523 to 2.229 ns. The rest of the flow and sign-off have not run on it. Its route-stage DEF has the checksum now recorded in ``runs/r2_0_route.sha256`` (R21).
 - The ORFS final report's own IR analysis, with its own supply points, reads 3.2% on VDD and 3.8% on VSS for R22 against 1.1% and 1.3% for release 1.0's base, at a spot of plain logic south of window B. Sign-off, with the chip's feed points, reads 0.09%. The difference was not traced.
 - ``flow/ci_checks.tcl`` now leaves the spare flops out of ``check_setup``'s unclocked pins by name. ``make ci-checks-bad`` (in ``make ci`` since the commit after this record's) shows that a functional register with its clock pin open still fails them (``interp_a.amplitude[0]``, 7 failures).
-- The first CI trial (``8508b9b``) failed in the CI checks on the spares, which ``1b71efe`` mends. ``.ci/run`` with only PATH and an empty HOME, on a fresh clone of ``1b71efe``, then passed in 760 s (12 min 40 s), release 2.0's flow through global placement included.
+- The first CI trial (``8508b9b``) failed in the CI checks on the spares, which ``1b71efe`` mends. ``.ci/run`` with only PATH and an empty HOME, on a fresh clone of ``1b71efe``, then passed in 760 s (12 min 40 s), release 2.0's flow through global placement included, and on ``5738660``, which adds ``make ci-checks-bad``, in 793 s.

@@ -21,7 +21,7 @@ Release 2.0 implements release 1.1's RTL again from synthesis on release 1.0's o
 | Power on the workload, typical corner | the clock network's must fall | 77.5 mW, clock network 19.0 mW | 103.4 mW, clock network 44.3 mW |
 | Spare and decap cells | placed | 45 groups of 12 spare cells with 4 ties; 45,837 decaps, 1.53 nF | none |
 | Antennas | no net above 0.9 of the limit in OpenROAD's report | 0 of 58,018 nets (largest 0.891) | five nets at 0.89 to 0.997 |
-| Route stage | repeats | one DEF checksum from one clock-tree database under every variation tried (R21) | two paths over clean builds |
+| Route stage | repeats | one DEF checksum from one clock-tree database under every variation tried, through the three repair rounds that R22 needed (R21) | two paths over clean builds |
 | Fabric clock, slew, capacitance, fanout, crossings, structure, constraints | the specification's limits | met on both revisions | met |
 | DRC, LVS, routing, static IR drop (3%) | the kit's decks, no waiver | clean, 0.09% drop | clean, 0.17% |
 | Size, outline, pins | about 45,000 logic cells; release 1.0's outline and pins | 43,949 logic cells; release 1.0's outline, keep-out and every pin, held by `make views-check-r2_0` | 43,949; the same |
