@@ -136,17 +136,17 @@ Release 2.0 implements release 1.1's RTL again from synthesis on release 1.0's o
      - The pin script gives each port group a side and a span only, and ``place_pins`` fills the span in the order of the cells' places, so a new netlist would put the pins inside each group in other slots, the views check would fail on pin order, and the chip would have to reroute to the block.
      - serious
      - Every signal pin is placed at its release 1.0 position from a pin file that ``scripts/write_pin_file.tcl`` wrote once from release 1.0's database, read after the placement that ignores the pins, and the views check compares both release 2.0 view sets with the same file.
-     - ``make views-check-r2_0`` on both view sets, and ``make views-check-bad-r2_0`` (two pins swapped in a copy of the file) (R22: 0 failures on both sets, and the bad copy fails on both swapped pins)
+     - ``make views-check-r2_0`` on both view sets, and ``make views-check-bad-r2_0`` (two pins swapped in a copy of the file) (R22 and the release run R23: 0 failures on both sets, and the bad copy fails on both swapped pins)
    * - F2
      - The kit's decap cells are CORE SPACER cells like the fill, the timing rounds' start removes every unlocked spacer and their end places fill cells only, and no check counts decaps, so the 133.3 MHz revision would ship without them.
      - serious
      - Decaps are inserted LOCKED, which the rounds' start and every legalization leave in place, and the frozen-layout check holds the decaps' and spare cells' count, places and status.
-     - ``make frozen-check-r2_0`` on both timing rounds, and ``make frozen-check-decap-bad`` (a decap dropped, a decap unlocked, a spare moved) (R22: 45,837 decaps and 720 spare cells held on both rounds, and each bad copy fails)
+     - ``make frozen-check-r2_0`` on both timing rounds, and ``make frozen-check-decap-bad`` (a decap dropped, a decap unlocked, a spare moved) (R22 and R23: 45,837 decaps and 720 spare cells held on both rounds, and each bad copy fails)
    * - F3
      - Release 1.0's clean builds split three to two between two paths of the route stage, so two builds that agree show little, and nothing compares a release run with them.
      - serious
      - Release 1.0's paths are brought on demand from one clock-tree database by varying the process's surroundings, release 2.0's route stage is run under the same variation, and the release run compares its route stage's DEF checksum with the recorded one.
-     - The repeatability runs R21, which did not bring release 1.0's paths on demand (two runs under the same conditions parted at the first repair round's legalization) and gave release 2.0's route stage one checksum under every variation tried, and ``make route-repeat-check`` in the release run
+     - The repeatability runs R21, which did not bring release 1.0's paths on demand (two runs under the same conditions parted at the first repair round's legalization) and gave release 2.0's route stage one checksum under every variation tried, and ``make route-repeat-check`` in the release run R23, which passed (checksum ``559096a2...e8d5``, equal to the record; two further repeats of the whole stage, g1 and g2 in run record R23, under other variations)
    * - F4
      - The workload draws about 0.67 nC a cycle, and a 5% ripple on it needs about 11 nF of decap, three to four times what the block's free rows hold, which the repair, the timing rounds and the spares also need.
      - minor
@@ -156,7 +156,7 @@ Release 2.0 implements release 1.1's RTL again from synthesis on release 1.0's o
      - Unstitched spare flops fail the scan trace and the floorplan check's rule that every register is on a chain, on every revision.
      - serious
      - Both checks leave out the spare flops by their names, and each keeps a bad-input case in which a functional flop off its chain still fails.
-     - ``make scan-r2_0``, ``make scan-bad-r2_0`` (cases ``spares`` and ``loose``) and ``make floorplan-check-r2_0`` with ``make floorplan-check-spares`` (R22: 45 spare flops left out, every functional flop on its chain, and both bad cases fail)
+     - ``make scan-r2_0``, ``make scan-bad-r2_0`` (cases ``spares`` and ``loose``) and ``make floorplan-check-r2_0`` with ``make floorplan-check-spares`` (R22 and R23: 45 spare flops left out, every functional flop on its chain, and both bad cases fail)
 
 Noted, no change
 ----------------

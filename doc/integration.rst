@@ -1,7 +1,7 @@
 Ilmenite-DSC integration notes
 ==============================
 
-The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, release 1.1's from run R16 and release 2.0's from R22; each names its run.
+The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, release 1.1's from run R16 and release 2.0's from R23; each names its run.
 
 Revisions
 ---------
@@ -67,41 +67,41 @@ R11 meets both periods, so the 133.3 MHz revision can also serve a chip at 128 M
 Release 2.0
 -----------
 
-Release 2.0 is release 1.1's RTL implemented again from synthesis, so its function, registers and ports are release 1.1's, and its outline, keep-out, pins, macro places and power grid are release 1.0's (Ilmenite-DSC specification, section Physical design of release 2.0). The chip's floorplan, its straps and the routing to the block's pins do not change. Every pin stands at release 1.0's place, layer and size, which ``make views-check-r2_0`` holds against the pin file. What differs for the chip is below. The figures are from R22.
+Release 2.0 is release 1.1's RTL implemented again from synthesis, so its function, registers and ports are release 1.1's, and its outline, keep-out, pins, macro places and power grid are release 1.0's (Ilmenite-DSC specification, section Physical design of release 2.0). The chip's floorplan, its straps and the routing to the block's pins do not change. Every pin stands at release 1.0's place, layer and size, which ``make views-check-r2_0`` holds against the pin file. What differs for the chip is below. The figures are from its release run R23.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 128 MHz, release 2.0 (R22)
-     - 133.3 MHz, release 2.0 (R22)
+     - 128 MHz, release 2.0 (R23)
+     - 133.3 MHz, release 2.0 (R23)
      - 128 MHz, release 1.1 (R20)
    * - Made by
      - the flow from release 1.1's RTL
      - timing rounds 1 and 2 on the base
      - the functional round on release 1.0's base
    * - Setup, slow corner
-     - +0.480 ns
-     - +0.167 ns at 7.5 ns, +0.480 ns at 7.8125 ns
+     - +0.466 ns
+     - +0.153 ns at 7.5 ns, +0.466 ns at 7.8125 ns
      - +0.278 ns
    * - Hold, slow, typical and fast corners
-     - +0.144, +0.087, +0.053 ns
-     - +0.144, +0.087, +0.053 ns
+     - +0.130, +0.120, +0.051 ns
+     - +0.130, +0.120, +0.051 ns
      - +0.182, +0.104, +0.041 ns
    * - ``core_clk`` latency to the registers, slow corner
-     - 1.523 to 2.326 ns
-     - 1.523 to 2.326 ns
+     - 1.523 to 2.229 ns
+     - 1.523 to 2.229 ns
      - 2.251 to 2.920 ns
    * - Sign-off's ``core_clk`` skew
-     - 0.803 ns
-     - 0.803 ns
+     - 0.706 ns
+     - 0.706 ns
      - 0.703 ns
    * - Power on the workload (clock network)
-     - 77.5 mW (19.0 mW)
-     - 77.5 mW (19.0 mW)
+     - 77.5 mW (18.9 mW)
+     - 77.5 mW (18.9 mW)
      - 103.4 mW (44.3 mW)
 
-The timing rounds found the base meeting 7.5 ns and changed no cell, so in R22 the 133.3 MHz revision is the base with a new GDS and its own sign-off. In R22 two ``core_clk`` pins see 155 ps of clock slew at the typical corner, over sign-off's 150 ps, so release 2.0 is not signed off yet. The route stage's new last round sizes those clock leaves up, which brought the worst pin to 97.3 ps on R22's base in sign-off's clock check, and the views of the release run will carry that tree.
+The timing rounds found the base meeting 7.5 ns and changed no cell, so the 133.3 MHz revision is the base with a new GDS and its own sign-off. Both revisions pass sign-off at the release bars. Sign-off's worst clock-pin slew is 97.3 ps at the typical corner, after the route stage's last round sized two slow clock leaves up (the trial build R22, without that round, had 155 ps at two pins).
 
 The clock tree is the project's own (specification, section Clock tree). ``core_clk`` passes nine cells from the port to every register, gated or not, and ``axi_clk`` five, against 16 to 23 in release 1.1, so the latency that the chip's tree must match is 0.6 to 0.74 ns shorter. Its spread is not narrower, since the branches into the window sandwiches came out of routing late (specification, section Clock tree). The views give each revision's latencies at every corner (``build/views/dsc_r2_0_latency.csv``). The SRAMs are clocked from taps three levels above the registers' leaves, 0.28 to 0.45 ns ahead of the mean register at the slow corner.
 

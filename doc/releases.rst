@@ -3,6 +3,29 @@ Ilmenite-DSC releases
 
 This document holds the released revisions of the block and how each of them is rebuilt. Each release of ``dsc`` consists of two routed revisions, the 128 MHz base and the 133.3 MHz revision, and is named by its commit and by the release run that signed it off.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``b38bc9a``, and its release run is R23. It implements release 1.1's RTL again from synthesis on release 1.0's outline, pins, macro places and power grid, with a clock tree built by its own script, spare and decap cells, timing-driven placement and a route stage that repeats, and raises it to 133.3 MHz by the timing rounds on its routed base (Ilmenite-DSC specification, section Physical design of release 2.0). Its revisions are built as flow variants ``r2_0``, ``r2_0_eco1`` and ``r2_0_eco2`` and signed off by ``signoff/dsc_r2_0.toml`` and ``signoff/dsc_eco_r2_0.toml``.
+
+Both revisions pass sign-off at the release bars. Every own check of the project passed in R23 but ``make clock-spread-r2_0``: ``core_clk`` reaches its registers at 1.523 to 2.229 ns at the slow corner, against targets of at most 0.30 ns of spread and 2.0 ns of latency (pending row ``r2_0_clock_spread``). That target is not met, and ``make signoff`` ends with a failure status for it after running every later step.
+
+.. figure:: ../runs/r23/routed.png
+
+   Release 2.0's 133.3 MHz revision, routed in its release run R23.
+
+Release run R23
+~~~~~~~~~~~~~~~
+
+R23 ran ``make signoff NUM_CORES=8`` in one go first in a session, in a fresh clone of ``b38bc9a`` beside the specification's lock folder with an empty build folder, from 18:42 to 20:35 (1 h 54 min). Its clock-tree database was bit for bit that of the trial build R22, and its route stage ended on the checksum recorded in ``runs/r2_0_route.sha256``. Both configurations gave ``SIGNOFF PASS`` at ``--release`` with 30 and 31 checks. The 128 MHz revision met setup with +0.466 ns and the 133.3 MHz revision with +0.153 ns at 7.5 ns; hold is +0.130 / +0.120 / +0.051 ns on both. The timing rounds changed no cell, since the base already met 7.5 ns. Sign-off's clock skew is 0.706 ns and its clock-pin slew 97.3 ps; the clock network takes 18.9 mW of 77.5 mW on the workload, against 44.3 of 103.4 mW in release 1.1.
+
+The trial build R22 at ``2b32264`` and ``4c52899`` had failed sign-off's clock-pin slew on two pins (155.0 ps); ``8508b9b`` added the route stage's round for slow clock leaves, which R23 ran.
+
+Rebuilding release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make signoff`` at ``b38bc9a`` or in this checkout. ``make r2_0-final r2_0-eco`` builds the databases alone, and ``make views-r2_0`` their views.
+
 Release 1.1
 -----------
 
@@ -161,7 +184,7 @@ Release 1.1's figures are sign-off's in its release run R20. Release 1.0's are t
 What is closed and what is open
 -------------------------------
 
-For releases 1.0 and 1.1 these are closed:
+Release 2.0's closed and open items are in the README and in the run records R21 to R23; its one missed target is the clock latency (section Release 2.0). For releases 1.0 and 1.1 these are closed:
 
 - The specification (``doc/``) with the arithmetic defined bit by bit, the window ring rules, resets, crossings, scan, timing closure and release 1.1's voxel order and functional round.
 - The reference model (``model/``), bit-exact with the RTL of both releases on every case, and its throughput model, and the Murphi models of the window ring (``make model``, outside CI).

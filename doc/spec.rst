@@ -760,15 +760,15 @@ A clock gate is a weak cell, good for about 35 fF at 150 ps. It therefore drives
      - 9 (``core_clk``), 5 (``axi_clk``)
    * - ``core_clk`` register latency, slow corner (routed)
      - 2.25 to 2.92 ns
-     - 1.592 to 1.876 ns on the placement estimate, 1.523 to 2.326 ns routed (R22)
+     - 1.592 to 1.876 ns on the placement estimate, 1.523 to 2.229 ns routed (R23)
    * - SRAM clock pins ahead of the mean register
      - about 0.6 ns
-     - 0.28 to 0.45 ns routed (0.49 to 0.55 ns on the placement estimate)
+     - 0.28 to 0.46 ns routed (R23; 0.49 to 0.55 ns on the placement estimate)
    * - Sign-off's ``core_clk`` skew
      - 0.70 ns
-     - 0.80 ns (R22)
+     - 0.71 ns (R23)
 
-Routed, the tree misses both of its targets (at most 0.30 ns of spread and 2.0 ns of latency) and sign-off's clock-pin slew on two pins. The groups are sized on a star estimate of their wires, and the nets into the window sandwiches, which the router has to bring round or over the SRAMs, came out with up to twice that load (in R22 an upper net of 0.44 pF where 0.22 pF was allowed, and a leaf of 0.22 pF where 0.11 pF was allowed). Those branches are up to 0.45 ns later than on the estimate. The route stage's last repair round now gives a leaf whose sinks see more than 0.200 ns of slew at the slow corner the next buffer size. On R22's routed base that round sized two leaves up, and sign-off's clock check then read 97.3 ps at worst and ``core_clk`` at 1.523 to 2.229 ns. The spread needs the tree's loads taken from a global route of the clock nets, which is not done yet.
+Routed, the tree misses both of its targets (at most 0.30 ns of spread and 2.0 ns of latency). The groups are sized on a star estimate of their wires, and the nets into the window sandwiches, which the router has to bring round or over the SRAMs, came out with up to twice that load (in R22 an upper net of 0.44 pF where 0.22 pF was allowed, and a leaf of 0.22 pF where 0.11 pF was allowed). Those branches are up to 0.45 ns later than on the estimate, and two of their leaves broke sign-off's clock-pin slew in R22 (155 ps). The route stage's last repair round therefore gives a leaf whose sinks see more than 0.200 ns of slew at the slow corner the next buffer size; in the release run R23 it sized two leaves up, sign-off read 97.3 ps at worst, and ``core_clk`` reached its registers at 1.523 to 2.229 ns. The global route's estimate does not serve to size the tree either: on R23's clock-tree database it read 1.690 to 2.751 ns, with the other sandwich's channel latest (run record R23). Nor is the fault in the sandwiches alone: routed tree nets carry 0.28 to 6 times the star's wire capacitance all over the block, and 1,857 registers in every unit end more than 0.30 ns after the earliest (R23). Meeting the spread needs a balance on extracted parasitics after detailed routing, which is not done.
 
 Spare cells
 ~~~~~~~~~~~

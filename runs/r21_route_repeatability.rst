@@ -70,4 +70,4 @@ Release 2.0's route stage routes once in the stage's process and repairs in roun
 
 f1 ran the rounds with the round script of ``2b32264``, whose clean test compared the hold margin in ns with slacks in seconds and whose last round stopped on a top-level ``return`` after writing its database. f2's last round ran with ``4c52899``, which mends both, and f3 with ``8508b9b``, which also looks for slow clock leaves; all three stopped after three repairs, as ``route_repeat.sh`` then allowed. These changes alter only the last round's verdict, not what any of the three rounds writes, and the three databases have one checksum: release 2.0's route stage repeated under every variation tried, where release 1.0's did not repeat even without one.
 
-Since ``8508b9b`` the stage has a fourth repair round for slow clock leaves (Ilmenite-DSC specification, section Placement and the route stage). That round was run once on f1's database, in the main build (run record R22), and its result has the checksum ``559096a2...e8d5``, which is the one in ``runs/r2_0_route.sha256`` for the release run's ``make route-repeat-check``. It has not been repeated under the variations above.
+Since ``8508b9b`` the stage has a fourth repair round for slow clock leaves (Ilmenite-DSC specification, section Placement and the route stage). That round was run once on f1's database, in the main build (run record R22), and its result has the checksum ``559096a2...e8d5``, which is the one in ``runs/r2_0_route.sha256`` for the release run's ``make route-repeat-check``. It was not repeated under the variations above in R21; the release run R23 and two repeats of the whole stage beside it (run record R23) gave the same checksum.

@@ -236,3 +236,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 0.951 (sign-off)
      - r22_release_2_0_build.rst
+   * - R23
+     - ``b38bc9a``
+     - Release run of release 2.0: ``make signoff`` from a fresh clone with an empty build folder (1 h 54 min), the base to GDS (clock-tree database bit for bit R22's, route stage on the recorded checksum, with the round for slow clock leaves), timing rounds (no cell changed), own checks, views, record and release runs of both configurations (both SIGNOFF PASS); every own check passed but ``make clock-spread-r2_0`` (1.523 to 2.229 ns); two repeats of the route stage under other variations; the final report's IR figure traced to the platform's layer resistances
+     - +0.466 (128 MHz, sign-off); +0.153 at 7.5 ns (133.3 MHz)
+     - 0
+     - +0.051 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.951 (sign-off)
+     - r23_release_run.rst
