@@ -21,6 +21,8 @@ R23 ran ``make signoff NUM_CORES=8`` in one go first in a session, in a fresh cl
 
 The trial build R22 at ``2b32264`` and ``4c52899`` had failed sign-off's clock-pin slew on two pins (155.0 ps); ``8508b9b`` added the route stage's round for slow clock leaves, which R23 ran.
 
+After the release, the trial R24 built the tree with its wires estimated round the SRAMs (option ``CTREE_DETOURS=1`` of ``flow/r2_0/clock_tree.tcl``) and routed 6,312 of 6,491 registers within 0.35 ns, but did not finish the route stage: one SRAM input's antenna margin was not mended while the stage put its diode at the SRAM's corner, and with the diode beside the pin (``R2_0_DIODE_AT_PIN=1``) the setup round crashed in ``repair_design``. Neither option is set in release 2.0's flow.
+
 Rebuilding release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -246,3 +246,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 0.951 (sign-off)
      - r23_release_run.rst
+   * - R24
+     - ``08afb9c`` with the trial options
+     - Trial of a clock tree that estimates its wires round the SRAMs (``CTREE_DETOURS=1``), from R23's placed database: tree and route stage; routed ``core_clk`` 1.583 to 2.222 ns with 6,312 of 6,491 registers within 0.35 ns, the route stage out of rounds on one SRAM input's antenna (r1); with the margin diode beside the SRAM pin (``R2_0_DIODE_AT_PIN=1``) the antenna passed and the setup round crashed in ``repair_design`` (r2). Without the options the tree is R23's bit for bit
+     - +0.304 (flow, r1)
+     - 0
+     - -0.056 (flow, r1, not repaired)
+     - 0
+     - 0 (router)
+     -
+     - r24_clock_detour_trial.rst

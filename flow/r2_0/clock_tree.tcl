@@ -36,6 +36,33 @@ namespace eval ctree {
   variable tap_master sg13g2_buf_8
   variable root_master sg13g2_buf_16
   variable built {}
+  # With detours set (CTREE_DETOURS=1), a wire that an SRAM blocks is
+  # estimated round the SRAM's nearer side; obstacles holds the SRAM boxes.
+  variable detours [expr {[info exists ::env(CTREE_DETOURS)] && $::env(CTREE_DETOURS)}]
+  variable obstacles {}
+}
+
+# Manhattan distance between two points, with the way round an SRAM that
+# lies across the box of the two points from one side of it to the other
+# (the largest such detour; SRAMs of one column share it)
+proc ctree::distance {x1 y1 x2 y2} {
+  variable obstacles
+  set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  set detour 0
+  foreach box $obstacles {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $low_x && $bx1 >= $high_x && $by0 > $low_y && $by1 < $high_y} {
+      set detour [expr {max($detour, 2 * min($low_x - $bx0, $bx1 - $high_x))}]
+    }
+    if {$by0 <= $low_y && $by1 >= $high_y && $bx0 > $low_x && $bx1 < $high_x} {
+      set detour [expr {max($detour, 2 * min($low_y - $by0, $by1 - $high_y))}]
+    }
+  }
+  return [expr {$length + $detour}]
 }
 
 proc ctree::fanout_at {height} {
@@ -108,12 +135,17 @@ proc ctree::partition {nodes groups} {
 proc ctree::load {group height} {
   variable wire_cap
   variable pin_cap
+  variable detours
   lassign [ctree::centre $group] x y
   set length 0
   set pins 0.0
   foreach node $group {
     lassign $node kind nx ny node_height
-    set length [expr {$length + abs($nx - $x) + abs($ny - $y)}]
+    if {$detours} {
+      set length [expr {$length + [ctree::distance $nx $ny $x $y]}]
+    } else {
+      set length [expr {$length + abs($nx - $x) + abs($ny - $y)}]
+    }
     if {$kind eq "buffer"} {
       set master [[lindex $node 4] getMaster]
       set pins [expr {$pins + [ctree::input_cap [$master getName]]}]
@@ -278,6 +310,17 @@ proc ctree::build_clock {clock tap_height} {
   }
   set net [$bterm getNet]
   $net setSigType CLOCK
+  variable detours
+  variable obstacles
+  set obstacles {}
+  if {$detours} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} continue
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "clock tree $clock: wires estimated round [llength $obstacles] SRAMs"
+  }
 
   # Sinks and gates by query
   set registers {}

@@ -15,7 +15,15 @@ if {$antennas || [llength $margin_pins]} {
     if {$net eq "NULL" || $iterm eq "NULL"} {
       error "antenna margin: no net $net_name or pin $pin_name"
     }
-    lassign [eco::on_site {*}[[$iterm getInst] getLocation]] x y
+    set xy [[$iterm getInst] getLocation]
+    if {[info exists ::env(R2_0_DIODE_AT_PIN)] && $::env(R2_0_DIODE_AT_PIN)
+        && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      # Trial option (run record R24): beside an SRAM's pin, not at the
+      # SRAM's origin, where release 2.0 puts it
+      set box [$iterm getBBox]
+      set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [eco::on_site {*}$xy] x y
     set inst [odb::dbInst_create $block $diode "antenna_margin_${round}_$count"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

@@ -40,7 +40,8 @@ The history of each release, its figures over clean builds and its open items ar
 
 ## Open items
 
-- Clock latency (pending row `r2_0_clock_spread`): `core_clk` reaches its registers at 1.523 to 2.229 ns at the slow corner, against targets of 0.30 ns of spread and 2.0 ns at most. The tree met them on its placement estimate (0.284 and 1.876 ns), but it is sized on a star estimate of its wires, and routed tree nets carry 0.28 to 6 times that estimate's wire capacitance, so 1,857 registers in every unit end more than 0.30 ns after the earliest (run records R22, R23).
+- Clock latency (pending row `r2_0_clock_spread`): `core_clk` reaches its registers at 1.523 to 2.229 ns at the slow corner, against targets of 0.30 ns of spread and 2.0 ns at most. The tree met them on its placement estimate (0.284 and 1.876 ns), but it is sized on a star estimate of its wires, and routed tree nets carry 0.28 to 6 times that estimate's wire capacitance, so 1,857 registers in every unit end more than 0.30 ns after the earliest (run records R22, R23). A trial tree that estimates its wires round the SRAMs (`CTREE_DETOURS=1`, R24) routed 6,312 registers within 0.35 ns, but is not finished.
+- The route stage's setup round crashes in `repair_design` when a round has a slew or capacitance miss, and its margin diode for an SRAM pin goes to the SRAM's corner (trial R24). Release 2.0's builds reached neither case as a fault.
 - Release 1.0's two route-stage paths could not be brought on demand (R21). Release 2.0's route stage gave one result under every variation tried.
 - The ORFS final report's own IR figure (3.2% in R22) reads the platform's timing-fit layer resistances, not the kit's; with the kit's it reads 0.42%, and sign-off 0.09% (R23).
 - The voxel order that the chip will program is still to be confirmed with the renderer's owner (pending row `voxel_format`).
