@@ -216,6 +216,11 @@ The platform's ``setRC.tcl`` writes its timing-fit wire values into the database
 
 With the kit's values, release 1.0's base reads 0.25% (3.01 mV at 240 mW) where R22 reads 0.42%. R22's worst node lies on one VDD rail at (1340, 420) um, between two via stacks 100 um apart under the TopMetal1 straps, under a row of ``map_b``'s adders and registers; the grid there is the same as release 1.0's (145 VDD shapes and vias compared in a window of 280 x 80 um around it), so the difference lies in where the placement put the current. Under sign-off's workload power the whole block reads 1.12 mV. This was not traced further.
 
+CI
+--
+
+``.ci/run``, with only ``PATH`` and an empty ``HOME`` set, on a fresh clone of ``08afb9c`` (this record and the documents naming the release) passed in 730 s.
+
 What failed or went unchecked
 -----------------------------
 

@@ -63,6 +63,11 @@ Run r2 routed t1's database again with ``R2_0_DIODE_AT_PIN=1`` (``scripts/route_
 
 The route stage's setup round runs ``repair_design`` in a process that loaded a routed database and has no global route in memory, and the resizer's buffering by global route then reads routing data that is not there. No release 2.0 build has reached that branch: R21, R22 and R23 never had a slew or capacitance miss in a round. It is a latent fault of the route stage, not of the trial's tree, and it is not mended here. r2 therefore gave no routed latencies.
 
+CI
+--
+
+``.ci/run``, with only ``PATH`` and an empty ``HOME`` set, on a fresh clone of ``3f2b6a0`` (the trial options committed, off) passed in 901 s.
+
 What failed or went unchecked
 -----------------------------
 
