@@ -40,7 +40,7 @@ export ROUTE_REPEAT_PAD="$padding"
 if [ "$release" = r1_0 ]; then
   $launch $orfs do-5_1_grt do-5_2_route POST_DETAIL_ROUTE_TCL="$project/flow/drt_repair.tcl"
 else
-  ORFS="$orfs" RESULTS=$results LOGS=$out/logs/ihp-sg13g2/dsc/$variant ROUNDS=${ROUNDS:-4} \
+  ORFS="$orfs" RESULTS=$results LOGS=$out/logs/ihp-sg13g2/dsc/$variant ROUNDS=${ROUNDS:-12} \
     $launch "$project/flow/r2_0/route_stage.sh"
 fi
 odb=$results/5_2_route.odb

@@ -36,9 +36,10 @@ namespace eval ctree {
   variable tap_master sg13g2_buf_8
   variable root_master sg13g2_buf_16
   variable built {}
-  # With detours set (CTREE_DETOURS=1), a wire that an SRAM blocks is
-  # estimated round the SRAM's nearer side; obstacles holds the SRAM boxes.
-  variable detours [expr {[info exists ::env(CTREE_DETOURS)] && $::env(CTREE_DETOURS)}]
+  # A wire that an SRAM blocks is estimated round the SRAM's nearer side
+  # (release 2.0.1, run record R24); obstacles holds the SRAM boxes.
+  # CTREE_DETOURS=0 estimates every wire straight, as release 2.0 did.
+  variable detours [expr {![info exists ::env(CTREE_DETOURS)] || $::env(CTREE_DETOURS)}]
   variable obstacles {}
 }
 

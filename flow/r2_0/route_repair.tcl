@@ -16,10 +16,10 @@ if {$antennas || [llength $margin_pins]} {
       error "antenna margin: no net $net_name or pin $pin_name"
     }
     set xy [[$iterm getInst] getLocation]
-    if {[info exists ::env(R2_0_DIODE_AT_PIN)] && $::env(R2_0_DIODE_AT_PIN)
+    if {(![info exists ::env(R2_0_DIODE_AT_PIN)] || $::env(R2_0_DIODE_AT_PIN))
         && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      # Trial option (run record R24): beside an SRAM's pin, not at the
-      # SRAM's origin, where release 2.0 puts it
+      # Beside an SRAM's pin (release 2.0.1, run record R24); release 2.0
+      # put it at the SRAM's origin, which R2_0_DIODE_AT_PIN=0 gives again
       set box [$iterm getBBox]
       set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
@@ -37,14 +37,24 @@ if {$antennas || [llength $margin_pins]} {
   log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
   legal::place
   unset_case_analysis [get_ports test_mode]
-  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  if {$balancing} {
+    # repair_design buffers a long net on the global route, which a process
+    # that read a routed database has not loaded: it stopped on a segmentation
+    # fault (R24), and with the incremental global route loaded on RSZ-0074.
+    # The drivers of the misses take larger sizes instead, timed on the
+    # extraction, which a size change keeps.
+    source $::env(R2_0_DIR)/size_for_slew.tcl
+    slew::size_drivers
+  } else {
+    log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  }
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$hold < $hold_margin} {
+} elseif {$hold < $hold_margin && !$balancing} {
   set kind hold
   log_cmd repair_timing -hold -hold_margin 0.05 -verbose
-} else {
-  # Slow clock leaves take the next buffer size, last, since a larger leaf
-  # changes the clock only at its own sinks
+} elseif {[llength $slow_leaves] || $balance} {
+  # Slow clock leaves take the next buffer size, after the other repairs,
+  # since a larger leaf changes the clock only at its own sinks
   set kind clock
   set ladder {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach inst $slow_leaves {
@@ -56,6 +66,16 @@ if {$antennas || [llength $margin_pins]} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
     puts "clock leaf [$inst getName] -> [lindex $ladder [expr {$step + 1}]]"
   }
+  # With the option R2_0_CLOCK_BALANCE, the balance of core_clk's latencies
+  # follows in the same round, timed with the leaves' new sizes (a size
+  # change keeps the extracted wires)
+  if {$balance && ![cbal::balance $round]} {
+    puts "clock balance: no move found"
+  }
+} else {
+  # With the balance, hold is repaired last, once the clock stays as it is
+  set kind hold
+  log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 }
 legal::place
 

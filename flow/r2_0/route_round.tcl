@@ -56,6 +56,19 @@ foreach pin [all_registers -clock_pins] {
 }
 set slow_leaves [dict keys $slow_leaves]
 
+# Option R2_0_CLOCK_BALANCE=1: core_clk's register latencies within the
+# balance's targets (flow/r2_0/clock_balance.tcl)
+set balance 0
+set balancing [expr {![info exists ::env(R2_0_CLOCK_BALANCE)] || $::env(R2_0_CLOCK_BALANCE)}]
+if {$balancing} {
+  source $::env(R2_0_DIR)/clock_balance.tcl
+  cbal::measure
+  lassign [cbal::range] low high
+  set balance [expr {![cbal::done]}]
+  puts [format "round %d clock latency: %.3f to %.3f ns, spread %.3f ns%s" $round $low $high \
+    [expr {$high - $low}] [expr {$balance ? ", balance needed" : ""}]]
+}
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set slew [sta::max_slew_violation_count]
@@ -65,7 +78,7 @@ puts [format "round %d start: setup %.3f, hold %.3f, slew %d, capacitance %d, an
 
 # Slacks in ns from here on
 set clean [expr {$antennas == 0 && ![llength $margin_pins] && $setup >= 0 && $hold >= $hold_margin
-  && $slew == 0 && $capacitance == 0 && ![llength $slow_leaves]}]
+  && $slew == 0 && $capacitance == 0 && ![llength $slow_leaves] && !$balance}]
 if {$clean || $round > $::env(ROUNDS)} {
   orfs_write_db $prefix.odb
   puts [expr {$clean ? "round result: clean" : "round result: misses left, no round left"}]
