@@ -768,7 +768,15 @@ A clock gate is a weak cell, good for about 35 fF at 150 ps. It therefore drives
      - 0.70 ns
      - 0.71 ns (R23)
 
-Routed, the tree misses both of its targets (at most 0.30 ns of spread and 2.0 ns of latency). The groups are sized on a star estimate of their wires, and the nets into the window sandwiches, which the router has to bring round or over the SRAMs, came out with up to twice that load (in R22 an upper net of 0.44 pF where 0.22 pF was allowed, and a leaf of 0.22 pF where 0.11 pF was allowed). Those branches are up to 0.45 ns later than on the estimate, and two of their leaves broke sign-off's clock-pin slew in R22 (155 ps). The route stage's last repair round therefore gives a leaf whose sinks see more than 0.200 ns of slew at the slow corner the next buffer size; in the release run R23 it sized two leaves up, sign-off read 97.3 ps at worst, and ``core_clk`` reached its registers at 1.523 to 2.229 ns. The global route's estimate does not serve to size the tree either: on R23's clock-tree database it read 1.690 to 2.751 ns, with the other sandwich's channel latest (run record R23). Nor is the fault in the sandwiches alone: routed tree nets carry 0.28 to 6 times the star's wire capacitance all over the block, and 1,857 registers in every unit end more than 0.30 ns after the earliest (R23). Meeting the spread needs a balance on extracted parasitics after detailed routing, which is not done.
+Routed, release 2.0's tree missed both of its targets (at most 0.30 ns of spread and 2.0 ns of latency). The groups are sized on a star estimate of their wires, and the nets into the window sandwiches, which the router has to bring round or over the SRAMs, came out with up to twice that load (in R22 an upper net of 0.44 pF where 0.22 pF was allowed, and a leaf of 0.22 pF where 0.11 pF was allowed). Those branches are up to 0.45 ns later than on the estimate, and two of their leaves broke sign-off's clock-pin slew in R22 (155 ps). The route stage's round for the clock therefore gives a leaf whose sinks see more than 0.200 ns of slew at the slow corner the next buffer size; in the release run R23 it sized two leaves up, sign-off read 97.3 ps at worst, and ``core_clk`` reached its registers at 1.523 to 2.229 ns. The global route's estimate does not serve to size the tree either: on R23's clock-tree database it read 1.690 to 2.751 ns (run record R23). Routed tree nets carry 0.28 to 6 times the star's wire capacitance all over the block, so the spread is met only by a balance on extracted parasitics after detailed routing.
+
+Release 2.0.1 adds that balance, and two changes that it needs:
+
+- The tree estimates each wire that an SRAM lies across round the SRAM's nearer end (``ctree::distance``), so that a group whose wires go round a macro is split as its load demands. On R23's placed database this alone took the registers within 0.35 ns of each other, routed, from 4,889 to 6,312 of 6,491, at one level more (height 10, R24).
+- The route stage's margin diode for an SRAM input goes beside the pin, not at the macro's origin, where it did not mend the pin's ratio (R24), and a slew or capacitance miss in a round is mended by giving the net's driver the next size, timed on the round's extraction, instead of by ``repair_design``, which buffers on a global route that a round's process does not hold (a segmentation fault in R24, and RSZ-0074 with the incremental global route loaded).
+
+The balance (``flow/r2_0/clock_balance.tcl``) runs in the route stage's round for the clock, after the slow leaves are sized. It reads every ``core_clk`` register's latency on the round's extraction at the slow corner without derate, as ``make clock-spread-r2_0`` reads it, and takes the window of 0.24 ns, ending at 1.95 ns at the latest, that leaves the fewest registers outside (late ones count three times). Top down, a subtree whose registers all lie after the window is joined to another net of the same clock domain (the free tree or one gate's subtree) that arrives earlier, and one whose registers all lie before it to a net that arrives later or behind one to three ``sg13g2_buf_2`` pad buffers. A new net must have fewer than eight sinks, lie within 250 um with no SRAM between, and not be below the subtree, and a round adds it no more load than slows its own sinks by 20 ps. The move's effect is estimated from the arrival and slew where the subtree joins, the new net's slow-down and the moved buffer's change of delay with its input slew, and aims 50 ps inside the window. Subtrees that straddle the window are left to their children. Last, a buffer whose registers still lie wholly outside the window, and whose nets no move touched, takes the next size up or down where the timing, exact for a size change, shows that this helps. Buffers left without sinks are removed; SRAM taps, the root and the clock gates stay. The next round extracts the routed moves and measures again, and the stage goes on to hold once the spread is at most 0.27 ns and the latest register at most 1.97 ns, 30 ps inside the targets for the final extraction's difference. Moved subtrees no longer pass the same number of cells as the rest: the tree keeps equal depth up to the balance, and the balance trades it for equal latency.
+
 
 Spare cells
 ~~~~~~~~~~~
@@ -852,6 +860,6 @@ Placement and the route stage
 
 Global placement is timing-driven. The scan flops are swapped at the floorplan and stitched after the placement that ignores the pins, and the timing-driven placement runs in the next step's process, which reads that database, so its timing graph has the scan netlist. Setup is repaired to a margin of 0.1 ns after the tree and at global routing.
 
-After global routing the flow repairs slew, capacitance and hold (to 0.05 ns at both corners) once more and then antennas with a margin of 20%. Detailed routing runs once, with the decaps in. The repair on extracted parasitics then runs in rounds, each in a process of its own (``flow/r2_0/route_stage.sh``, ``flow/r2_0/route_round.tcl``). A round reads the previous round's database, extracts it in a separate process as sign-off does, and repairs one kind of miss: antennas first (a diode beside every gate whose ratio in OpenROAD's report is over 0.9 of the limit), then setup with slew and capacitance, then hold to 0.05 ns, and last the clock leaves whose sinks see more than 0.200 ns of slew at the slow corner (about 140 ps at the typical corner, where sign-off allows 150 ps), which take the next buffer size. Its changed cells are placed by ``flow/r2_0/legalize.tcl`` at the nearest free stretch of row, in the order of their names, with every other cell where it is, and only the changed nets are routed again. The next round times the result on a new extraction, so no repair reads parasitics of nets that it has since changed (release 1.0's stage read 1,001 such nets). The stage ends when a round finds setup, hold to 0.02 ns, slew, capacitance, the antenna margin and the clock leaves' slew met, after at most four repairs.
+After global routing the flow repairs slew, capacitance and hold (to 0.05 ns at both corners) once more and then antennas with a margin of 20%. Detailed routing runs once, with the decaps in. The repair on extracted parasitics then runs in rounds, each in a process of its own (``flow/r2_0/route_stage.sh``, ``flow/r2_0/route_round.tcl``). A round reads the previous round's database, extracts it in a separate process as sign-off does, and repairs one kind of miss: antennas first (a diode beside every gate whose ratio in OpenROAD's report is over 0.9 of the limit), then setup with slew and capacitance, then hold to 0.05 ns, and last the clock leaves whose sinks see more than 0.200 ns of slew at the slow corner (about 140 ps at the typical corner, where sign-off allows 150 ps), which take the next buffer size. Its changed cells are placed by ``flow/r2_0/legalize.tcl`` at the nearest free stretch of row, in the order of their names, with every other cell where it is, and only the changed nets are routed again. The next round times the result on a new extraction, so no repair reads parasitics of nets that it has since changed (release 1.0's stage read 1,001 such nets). The stage ends when a round finds setup, hold to 0.02 ns, slew, capacitance, the antenna margin and the clock leaves' slew met, after at most four repairs in release 2.0. Release 2.0.1 (section Clock tree) takes the kinds in another order: antennas, then setup with slew and capacitance, then the clock (slow leaves and the balance of ``core_clk``'s latencies), and hold last, once the clock stays as it is, so that hold is repaired against the balanced tree; its stage also ends only with the latencies within the balance's targets, after at most twelve repairs. Setting ``CTREE_DETOURS=0``, ``R2_0_DIODE_AT_PIN=0`` and ``R2_0_CLOCK_BALANCE=0`` gives release 2.0's tree and stage back.
 
 The detailed router runs once in each process because release 1.0's route stage, which routes again in the process that routed first and legalizes with the placer, gave other results from one process to the next, and release 2.0's gave one result under every variation tried (R21).

@@ -67,6 +67,13 @@ if {$balancing} {
   set balance [expr {![cbal::done]}]
   puts [format "round %d clock latency: %.3f to %.3f ns, spread %.3f ns%s" $round $low $high \
     [expr {$high - $low}] [expr {$balance ? ", balance needed" : ""}]]
+  # The last three rounds are kept for hold and the routing that follows it,
+  # so a balance that has not converged by then stops, and make
+  # clock-spread-r2_0 reads the result
+  if {$balance && $round > $::env(ROUNDS) - 3} {
+    set balance 0
+    puts "round $round: no round left for the balance, left as it is"
+  }
 }
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
