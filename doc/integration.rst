@@ -103,6 +103,8 @@ Release 2.0 is release 1.1's RTL implemented again from synthesis, so its functi
 
 The timing rounds found the base meeting 7.5 ns and changed no cell, so the 133.3 MHz revision is the base with a new GDS and its own sign-off. Both revisions pass sign-off at the release bars. Sign-off's worst clock-pin slew is 97.3 ps at the typical corner, after the route stage's last round sized two slow clock leaves up (the trial build R22, without that round, had 155 ps at two pins).
 
+Release 2.0.1, in preparation (its release run is not made), changes only the clock tree inside the block: the route stage moves subtrees of ``core_clk`` between nets of their clock domain on the extraction until the registers fit a 0.24 ns window (specification, section Clock tree). Its build R25 gives ``core_clk`` 1.648 to 1.889 ns at the slow corner (mean 1.778 ns), sign-off's skew 0.241 ns, clock-pin slew 121.9 ps, and the SRAM clock pins 0.29 to 0.57 ns ahead of the mean register; registers pass 9 to 11 cells from the port (clock gates counted), where the tree before the balance, one level taller than release 2.0's, gave every register 10. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns (two cells resized by the timing rounds), hold +0.173 / +0.119 / +0.034 ns, and the workload draws 77.6 mW with 19.1 mW in the clock network. Ports, pins, outline, spare and decap cells are release 2.0's. The chip's tree balances against the views' latencies as built.
+
 The clock tree is the project's own (specification, section Clock tree). ``core_clk`` passes nine cells from the port to every register, gated or not, and ``axi_clk`` five, against 16 to 23 in release 1.1, so the latency that the chip's tree must match is 0.6 to 0.74 ns shorter. Its spread is not narrower, since the branches into the window sandwiches came out of routing late (specification, section Clock tree). The views give each revision's latencies at every corner (``build/views/dsc_r2_0_latency.csv``). The SRAMs are clocked from taps three levels above the registers' leaves, 0.28 to 0.45 ns ahead of the mean register at the slow corner.
 
 The block carries 45 groups of spare cells for a metal-only change, on a grid over the standard-cell rows (west column, south band and window channels). Each group has two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, and one scan flop ``sg13g2_sdfrbpq_1``, with their inputs tied low by four ``sg13g2_tielo`` cells and their outputs open. The spare flop's clock is tied low too, and a change that uses it connects its clock pin to the nearest leaf net of its domain. They are named ``spare_c<column>_r<row>_<kind>_<k>`` (the ties ``spare_c<column>_r<row>_tie_<k>``), so ``get_cells spare_c03_r05_*`` lists one group, and they are on no scan chain. The scan chains are release 1.1's: 927 or 928 flops on each of the core-clock chains 0 to 6 and 608 on the fabric chain 7.

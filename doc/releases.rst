@@ -3,6 +3,21 @@ Ilmenite-DSC releases
 
 This document holds the released revisions of the block and how each of them is rebuilt. Each release of ``dsc`` consists of two routed revisions, the 128 MHz base and the 133.3 MHz revision, and is named by its commit and by the release run that signed it off.
 
+Release 2.0.1 (in preparation)
+------------------------------
+
+Release 2.0.1 is release 2.0 with its clock tree balanced after routing, so that ``core_clk`` meets the latency targets that release 2.0 missed (pending row ``r2_0_clock_spread``). The RTL, outline, pins, macro places, power grid, spare and decap cells, the timing rounds and the sign-off configurations are release 2.0's; three options of release 2.0's flow are now set by default (Ilmenite-DSC specification, section Physical design of release 2.0, Clock tree):
+
+- ``CTREE_DETOURS``: the tree estimates a wire that an SRAM lies across round the SRAM (trial R24);
+- ``R2_0_DIODE_AT_PIN``: the route stage's margin diode for an SRAM input goes beside the pin (trial R24);
+- ``R2_0_CLOCK_BALANCE``: the route stage balances ``core_clk``'s register latencies on each round's extraction (``flow/r2_0/clock_balance.tcl``), mends slew and capacitance misses by sizing the driver, and repairs hold last.
+
+Its build R25 is in run record R25 and the figures below. Its release run, ``make signoff`` from a fresh clone first in a working period, has not been made, so release 2.0.1 is not signed off and release 2.0 stays the released database. The route stage's recorded checksum (``runs/r2_0_route.sha256``) is now release 2.0.1's; release 2.0's was ``559096a2...e8d5``.
+
+The build R25 (``c769b96`` and ``97321f7``, in the main checkout's build folder, not a fresh clone) met the latency targets: ``core_clk`` at 1.648 to 1.889 ns at the slow corner (spread 0.241 ns, largest 1.889 ns), sign-off's skew 0.241 ns and clock-pin slew 121.9 ps. Every own check passed, and both configurations gave ``SIGNOFF PASS`` at ``--record`` and ``--release``. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns after the timing rounds resized two cells, 10 ps under the aim of +0.10 ns; hold is +0.173 / +0.119 / +0.034 ns on both revisions. The clock network takes 19.1 of 77.6 mW on the workload. The route stage took nine rounds (R23: five); its routed checksum, the same in a repeat under environment padding without address randomization, is the new record.
+
+To rebuild release 2.0.1 as it stands, run ``make signoff`` in this checkout.
+
 Release 2.0
 -----------
 
@@ -17,16 +32,16 @@ Both revisions pass sign-off at the release bars. Every own check of the project
 Release run R23
 ~~~~~~~~~~~~~~~
 
-R23 ran ``make signoff NUM_CORES=8`` in one go first in a session, in a fresh clone of ``b38bc9a`` beside the specification's lock folder with an empty build folder, from 18:42 to 20:35 (1 h 54 min). Its clock-tree database was bit for bit that of the trial build R22, and its route stage ended on the checksum recorded in ``runs/r2_0_route.sha256``. Both configurations gave ``SIGNOFF PASS`` at ``--release`` with 30 and 31 checks. The 128 MHz revision met setup with +0.466 ns and the 133.3 MHz revision with +0.153 ns at 7.5 ns; hold is +0.130 / +0.120 / +0.051 ns on both. The timing rounds changed no cell, since the base already met 7.5 ns. Sign-off's clock skew is 0.706 ns and its clock-pin slew 97.3 ps; the clock network takes 18.9 mW of 77.5 mW on the workload, against 44.3 of 103.4 mW in release 1.1.
+R23 ran ``make signoff NUM_CORES=8`` in one go first in a session, in a fresh clone of ``b38bc9a`` beside the specification's lock folder with an empty build folder, from 18:42 to 20:35 (1 h 54 min). Its clock-tree database was bit for bit that of the trial build R22, and its route stage ended on the checksum that ``runs/r2_0_route.sha256`` held at ``b38bc9a`` (``559096a2...e8d5``). Both configurations gave ``SIGNOFF PASS`` at ``--release`` with 30 and 31 checks. The 128 MHz revision met setup with +0.466 ns and the 133.3 MHz revision with +0.153 ns at 7.5 ns; hold is +0.130 / +0.120 / +0.051 ns on both. The timing rounds changed no cell, since the base already met 7.5 ns. Sign-off's clock skew is 0.706 ns and its clock-pin slew 97.3 ps; the clock network takes 18.9 mW of 77.5 mW on the workload, against 44.3 of 103.4 mW in release 1.1.
 
 The trial build R22 at ``2b32264`` and ``4c52899`` had failed sign-off's clock-pin slew on two pins (155.0 ps); ``8508b9b`` added the route stage's round for slow clock leaves, which R23 ran.
 
-After the release, the trial R24 built the tree with its wires estimated round the SRAMs (option ``CTREE_DETOURS=1`` of ``flow/r2_0/clock_tree.tcl``) and routed 6,312 of 6,491 registers within 0.35 ns, but did not finish the route stage: one SRAM input's antenna margin was not mended while the stage put its diode at the SRAM's corner, and with the diode beside the pin (``R2_0_DIODE_AT_PIN=1``) the setup round crashed in ``repair_design``. Neither option is set in release 2.0's flow.
+After the release, the trial R24 built the tree with its wires estimated round the SRAMs (option ``CTREE_DETOURS=1`` of ``flow/r2_0/clock_tree.tcl``) and routed 6,312 of 6,491 registers within 0.35 ns, but did not finish the route stage: one SRAM input's antenna margin was not mended while the stage put its diode at the SRAM's corner, and with the diode beside the pin (``R2_0_DIODE_AT_PIN=1``) the setup round crashed in ``repair_design``. Neither option is set in release 2.0's flow; both are in release 2.0.1's.
 
 Rebuilding release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``make signoff`` at ``b38bc9a`` or in this checkout. ``make r2_0-final r2_0-eco`` builds the databases alone, and ``make views-r2_0`` their views.
+Run ``make signoff`` at ``b38bc9a``. In this checkout ``make signoff`` builds release 2.0.1; ``CTREE_DETOURS=0 R2_0_DIODE_AT_PIN=0 R2_0_CLOCK_BALANCE=0 make r2_0-final r2_0-eco`` builds release 2.0's tree and route stage again, but the route stage's recorded checksum here is release 2.0.1's, so ``make route-repeat-check`` would fail on that build.
 
 Release 1.1
 -----------

@@ -752,21 +752,27 @@ A clock gate is a weak cell, good for about 35 fF at 150 ps. It therefore drives
    * - Clock tree
      - Release 1.1
      - Release 2.0
+     - Release 2.0.1 (build R25)
    * - Clock-tree cells and clock nets
      - 2,042 cells, 2,097 nets
      - 1,187 cells, 1,242 nets
+     - 1,206 cells, 1,261 nets
    * - Cells from port to a register
      - 16 to 23
      - 9 (``core_clk``), 5 (``axi_clk``)
+     - 9 to 11 (``core_clk``, 10 before the balance), 5 (``axi_clk``)
    * - ``core_clk`` register latency, slow corner (routed)
      - 2.25 to 2.92 ns
      - 1.592 to 1.876 ns on the placement estimate, 1.523 to 2.229 ns routed (R23)
+     - 1.648 to 1.889 ns
    * - SRAM clock pins ahead of the mean register
      - about 0.6 ns
      - 0.28 to 0.46 ns routed (R23; 0.49 to 0.55 ns on the placement estimate)
+     - 0.29 to 0.57 ns
    * - Sign-off's ``core_clk`` skew
      - 0.70 ns
      - 0.71 ns (R23)
+     - 0.24 ns
 
 Routed, release 2.0's tree missed both of its targets (at most 0.30 ns of spread and 2.0 ns of latency). The groups are sized on a star estimate of their wires, and the nets into the window sandwiches, which the router has to bring round or over the SRAMs, came out with up to twice that load (in R22 an upper net of 0.44 pF where 0.22 pF was allowed, and a leaf of 0.22 pF where 0.11 pF was allowed). Those branches are up to 0.45 ns later than on the estimate, and two of their leaves broke sign-off's clock-pin slew in R22 (155 ps). The route stage's round for the clock therefore gives a leaf whose sinks see more than 0.200 ns of slew at the slow corner the next buffer size; in the release run R23 it sized two leaves up, sign-off read 97.3 ps at worst, and ``core_clk`` reached its registers at 1.523 to 2.229 ns. The global route's estimate does not serve to size the tree either: on R23's clock-tree database it read 1.690 to 2.751 ns (run record R23). Routed tree nets carry 0.28 to 6 times the star's wire capacitance all over the block, so the spread is met only by a balance on extracted parasitics after detailed routing.
 
@@ -775,7 +781,7 @@ Release 2.0.1 adds that balance, and two changes that it needs:
 - The tree estimates each wire that an SRAM lies across round the SRAM's nearer end (``ctree::distance``), so that a group whose wires go round a macro is split as its load demands. On R23's placed database this alone took the registers within 0.35 ns of each other, routed, from 4,889 to 6,312 of 6,491, at one level more (height 10, R24).
 - The route stage's margin diode for an SRAM input goes beside the pin, not at the macro's origin, where it did not mend the pin's ratio (R24), and a slew or capacitance miss in a round is mended by giving the net's driver the next size, timed on the round's extraction, instead of by ``repair_design``, which buffers on a global route that a round's process does not hold (a segmentation fault in R24, and RSZ-0074 with the incremental global route loaded).
 
-The balance (``flow/r2_0/clock_balance.tcl``) runs in the route stage's round for the clock, after the slow leaves are sized. It reads every ``core_clk`` register's latency on the round's extraction at the slow corner without derate, as ``make clock-spread-r2_0`` reads it, and takes the window of 0.24 ns, ending at 1.95 ns at the latest, that leaves the fewest registers outside (late ones count three times). Top down, a subtree whose registers all lie after the window is joined to another net of the same clock domain (the free tree or one gate's subtree) that arrives earlier, and one whose registers all lie before it to a net that arrives later or behind one to three ``sg13g2_buf_2`` pad buffers. A new net must have fewer than eight sinks, lie within 250 um with no SRAM between, and not be below the subtree, and a round adds it no more load than slows its own sinks by 20 ps. The move's effect is estimated from the arrival and slew where the subtree joins, the new net's slow-down and the moved buffer's change of delay with its input slew, and aims 50 ps inside the window. Subtrees that straddle the window are left to their children. Last, a buffer whose registers still lie wholly outside the window, and whose nets no move touched, takes the next size up or down where the timing, exact for a size change, shows that this helps. Buffers left without sinks are removed; SRAM taps, the root and the clock gates stay. The next round extracts the routed moves and measures again, and the stage goes on to hold once the spread is at most 0.27 ns and the latest register at most 1.97 ns, 30 ps inside the targets for the final extraction's difference. Moved subtrees no longer pass the same number of cells as the rest: the tree keeps equal depth up to the balance, and the balance trades it for equal latency.
+The balance (``flow/r2_0/clock_balance.tcl``) runs in the route stage's round for the clock, after the slow leaves are sized. It reads every ``core_clk`` register's latency on the round's extraction at the slow corner without derate (with the clock port's driving cell, which ``make clock-spread-r2_0`` leaves out, so about 0.054 ns later than that check reads, R25), and takes the window of 0.24 ns, ending at 1.95 ns at the latest, that leaves the fewest registers outside (late ones count three times). Top down, a subtree whose registers all lie after the window is joined to another net of the same clock domain (the free tree or one gate's subtree) that arrives earlier, and one whose registers all lie before it to a net that arrives later or behind one to three ``sg13g2_buf_2`` pad buffers. A new net must have fewer than eight sinks, lie within 250 um with no SRAM between, and not be below the subtree, and a round adds it no more load than slows its own sinks by 20 ps. The move's effect is estimated from the arrival and slew where the subtree joins, the new net's slow-down and the moved buffer's change of delay with its input slew, and aims 50 ps inside the window. Subtrees that straddle the window are left to their children. Last, a buffer whose registers still lie wholly outside the window, and whose nets no move touched, takes the next size up or down where the timing, exact for a size change, shows that this helps. Buffers left without sinks are removed; SRAM taps, the root and the clock gates stay. The next round extracts the routed moves and measures again, and the stage goes on to hold once the spread is at most 0.27 ns and the latest register at most 1.97 ns, 30 ps inside the targets for the final extraction's difference. Moved subtrees no longer pass the same number of cells as the rest: the tree keeps equal depth up to the balance, and the balance trades it for equal latency.
 
 
 Spare cells

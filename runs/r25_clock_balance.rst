@@ -35,7 +35,130 @@ The trials ran rounds of the route stage on R24's databases (R24's tree, built f
 
 Moves came out larger than their estimates, by about half: ``ctree_core_clk_h2_394`` was estimated to move -0.42 ns and moved -0.62 ns (2.178 to 2.275 ns before, 1.552 to 1.633 ns after), ``ctree_core_clk_h5_477`` -0.15 against -0.22 ns. The first estimate took the latest arrival among the new net's sinks; the committed one takes the arrival and slew at the point where the subtree joins, and the moved buffer's change of delay with its input slew (0.3 ns per ns, from the kit's tables). Whether that is nearer was not measured before the build.
 
-Build at c769b96
-----------------
+Build at c769b96 and 97321f7
+----------------------------
 
-Pending.
+The build ran in the main checkout's build folder, from R23's placed database (release 2.0's synthesis, floorplan and placement are unchanged, and the stage checksums kept them):
+
+- ``make r2_0-cts`` (00:57 to 01:00, 8 threads) gave a clock-tree database bit for bit R24's t1 (SHA-256 ``3054f5b8...`` for ``4_cts.odb``, ``09f94445...`` for ``4_cts.sdc``): 1,118 tree cells, height 10.
+- ``make r2_0-final NUM_CORES=8`` at ``c769b96``: global routing 01:39 to 01:44, detailed routing to 01:54, rounds 1 to 5 to 02:28. Round 5 wrote its database and then stopped with ``invalid command name "0"``: ``flow/r2_0/route_round.tcl`` had been edited while the round ran, and OpenSTA reads a script line by line, so the process read on at the old offset in the new text. The edit kept the last three rounds for hold (no effect before round 10). ``97321f7`` added ``FIRST_ROUND`` to ``flow/r2_0/route_stage.sh``, and the stage was taken up again at round 6 (03:01 to 03:22) with the same thread count; each round is a process of its own that reads only the last round's database, so the rounds after the stop are those that an unbroken run of ``97321f7`` gives. The fill, final report and GDS followed (03:25 to 03:29).
+- ``make signoff NUM_CORES=8`` in the same folder (03:30 to 04:28): the cases and release 1.1's RTL (up to date), the base (up to date), the two timing rounds, every own check and the views, then ``signoff run --record`` and ``--release`` on both configurations side by side.
+
+Rounds of the route stage (figures of each round's start; latency at the slow corner without derate, with the clock port's driving cell, which ``make clock-spread-r2_0`` leaves out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``core_clk`` latency (ns)
+     - Setup / hold (ns, flow)
+     - Repair
+   * - 1
+     - 1.637 to 2.276
+     - +0.304 / -0.056
+     - antennas: 18 margin diodes, 6 nets over the rule
+   * - 2
+     - 1.637 to 2.276
+     - +0.304 / -0.056
+     - setup round: one slew miss, its driver sized
+   * - 3
+     - 1.637 to 2.275
+     - +0.297 / -0.056
+     - clock: 2 slow leaves sized, 11 subtrees moved, 3 pad buffers, 2 buffers left without sinks removed
+   * - 4
+     - 1.693 to 2.024
+     - +0.313 / -0.028
+     - clock: 7 subtrees moved, 1 buffer removed
+   * - 5
+     - 1.706 to 2.008
+     - +0.323 / -0.050
+     - clock: 2 subtrees moved, 1 buffer removed
+   * - 6
+     - 1.702 to 1.943 (spread 0.241, balanced)
+     - +0.327 / -0.064
+     - hold
+   * - 7
+     - the same
+     - +0.327 / +0.019
+     - antennas: 1 net
+   * - 8
+     - the same
+     - +0.327 / +0.019
+     - hold
+   * - 9
+     - the same
+     - +0.327 / +0.053
+     - clean
+
+Nine rounds, against five in R23; the route stage took 70 minutes without the stop, against 38 in R23.
+
+Repeat
+~~~~~~
+
+``scripts/route_repeat.sh`` ran the same stage from the same clock-tree database with 4,096 characters of environment padding, address randomization off, 8 threads at nice 5, beside the build (run g25, 01:39 on). It stopped at the same edit after its round 4 and was taken up again at round 5 with ``FIRST_ROUND`` under the same padding and ``setarch -R``. It took the same rounds, and its routed DEF, header aside, has the build's checksum: ``60fadb88167a8a65a97ebee9b0424207cd852f6c3bb960f7de16aca87271997e``. That is now the record in ``runs/r2_0_route.sha256`` (release 2.0's was ``559096a2...e8d5``), and the build's ``make route-repeat-check`` passed against it. These are two runs under one other variation, both taken up after a stop at different rounds; R21's wider set of variations was not run on this stage.
+
+Figures
+~~~~~~~
+
+``make clock-spread-r2_0`` on the base::
+
+    core_clk registers: 6491, latency 1.648 to 1.889 ns, mean 1.778 ns
+    core_clk SRAM clock pins: 16, latency 1.206 to 1.486 ns
+    gates  buffers  registers  min_ns  max_ns
+        1        8        133   1.686   1.767
+        0        9        116   1.652   1.790
+        1        9       3437   1.648   1.889
+        0       10       2610   1.665   1.883
+        0       11        195   1.749   1.845
+    clock nets: 1261, clock-tree cells: 1206 (clock gates aside: 53)
+    core_clk latency 1.648 to 1.889 ns: spread 0.241 (at most 0.30), largest 1.889 (at most 2.00)
+
+The targets are met. The SRAM clock pins are 0.29 to 0.57 ns ahead of the mean register (R23: 0.28 to 0.46 ns).
+
+``make signoff NUM_CORES=8`` then ran from 03:30:04 to 04:28:17 and exited with status 0: every own check passed, among them ``make clock-spread-r2_0`` above, ``make route-repeat-check`` (``PASS route checksum 60fadb88...``), ``make antenna-margin-r2_0`` (0 of 58,101 nets above 0.9, largest 0.897), the frozen-layout checks and their bad inputs, the scan trace and flush, the views and ``make views-check-r2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 128 MHz (``dsc_r2_0``)
+     - 133.3 MHz (``dsc_eco_r2_0``)
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - Setup, slow corner
+     - +0.327 ns at 7.8125 ns
+     - +0.090 ns at 7.5 ns
+   * - Hold, slow / typical / fast (both modes)
+     - +0.173 / +0.119 / +0.034 ns
+     - the same
+   * - ``core_clk`` skew, clock-pin slew (typical)
+     - 0.241 ns, 121.9 ps (``window_b.tap_word[78]``)
+     - the same
+   * - Power on the workload (clock network)
+     - 77.63 mW (19.15 mW)
+     - 77.63 mW (19.15 mW)
+   * - Static IR drop
+     - 0.087%
+     - 0.087%
+   * - Timing rounds (``make eco-check-r2_0``)
+     - 
+     - round 1 resized 2 cells (base at 7.5 ns: +0.014 ns by the round's timing), round 2 added no delay cell; 4 of 58,409 cells changed (2 resized, 2 moved)
+
+``make clock-power-check`` passed on both (19.147 mW against release 1.1's 44.263 mW). The 133.3 MHz revision's +0.090 ns is 10 ps under the aim of +0.10 ns; the base's setup fell from R23's +0.466 ns to +0.327 ns with R24's tree (+0.304 ns before the balance) and the moves. ``signoff run --record`` wrote ``runs/signoff.csv`` from both configurations at once, as in R23; the file as committed is that of this build.
+
+What was not done
+~~~~~~~~~~~~~~~~~
+
+- This is a build in a used folder, not a release run: release 2.0.1's release run from a fresh clone is not made.
+- The route stage was taken up again at round 6 after the stop; no unbroken run of ``97321f7``'s stage was made.
+- The balance's estimate was not measured against the routed moves of the committed flow (the trials showed moves about half again larger than estimated with the first estimate).
+- The route stage's longer run (nine rounds) was timed only in this build; the release run's time is not known.
+
+.. image:: r25/routed.png
+   :width: 600
+
+The picture is the 133.3 MHz revision of the build (``flow/layout_png.tcl`` on ``r2_0_eco2/6_final.odb``).

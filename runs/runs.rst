@@ -256,3 +256,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router)
      -
      - r24_clock_detour_trial.rst
+   * - R25
+     - ``c769b96``, ``97321f7``
+     - Release 2.0.1's build: R24's tree by default, the route stage's balance of ``core_clk`` on each round's extraction, driver sizing for slew, hold last; nine rounds (taken up again at round 6 after a stop); ``core_clk`` 1.648 to 1.889 ns, every own check passed, SIGNOFF PASS on both revisions at ``--record`` and ``--release``; a repeat under padding and no address randomization gave the same routed checksum
+     - +0.327 (sign-off; +0.090 at 7.5 ns)
+     - 0
+     - +0.034 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.953 (sign-off)
+     - r25_clock_balance.rst

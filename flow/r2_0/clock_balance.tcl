@@ -5,7 +5,9 @@
 # routed, some tree nets go round the SRAMs and arrive late, and others early
 # (run records R23 and R24). A round of the route stage then reads each
 # register's latency on its own extraction, at the slow corner without
-# derate as make clock-spread reads it, and moves whole subtrees:
+# derate, and moves whole subtrees. The constraints' driving cell on the
+# clock port stays in, so the figures are about 0.054 ns later than make
+# clock-spread-r2_0's, which leaves it out (R25):
 #
 # - A subtree whose registers all lie after the window is joined to another
 #   net of the same tree that arrives earlier; one whose registers all lie
