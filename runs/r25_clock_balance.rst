@@ -150,6 +150,11 @@ The targets are met. The SRAM clock pins are 0.29 to 0.57 ns ahead of the mean r
 
 ``make clock-power-check`` passed on both (19.147 mW against release 1.1's 44.263 mW). The 133.3 MHz revision's +0.090 ns is 10 ps under the aim of +0.10 ns; the base's setup fell from R23's +0.466 ns to +0.327 ns with R24's tree (+0.304 ns before the balance) and the moves. ``signoff run --record`` wrote ``runs/signoff.csv`` from both configurations at once, as in R23; the file as committed is that of this build.
 
+CI
+~~
+
+``.ci/run``, with only ``PATH`` and an empty ``HOME`` set, on a fresh clone of ``bbbdf93`` (this record's figures and the new route checksum) passed in 773 s.
+
 What was not done
 ~~~~~~~~~~~~~~~~~
 

@@ -10,7 +10,7 @@ Release 2.0.1's 133.3 MHz revision from its build R25: the two window sandwiches
 
 Release 2.0 implements release 1.1's RTL again from synthesis on release 1.0's outline, pins, macro places and power grid, with a clock tree of its own, spare and decap cells, timing-driven placement and a route stage that repeats, and reaches 133.3 MHz by the timing rounds on its routed base (Ilmenite-DSC specification, section Physical design of release 2.0). Its release run R23 gave **SIGNOFF PASS on both revisions**, but the routed clock tree missed its latency targets, so that own check failed.
 
-Release 2.0.1 balances the tree after routing: the route stage moves subtrees of `core_clk` between nets of their clock domain on each round's extraction until the registers' latencies fit a 0.24 ns window, then repairs hold. Its build R25 at `97321f7` (with this record of its route checksum) passed every own check and gave SIGNOFF PASS on both revisions at `--record` and `--release`. **Its release run has not been made**, so release 2.0.1 is not yet signed off.
+Release 2.0.1 balances the tree after routing: the route stage moves subtrees of `core_clk` between nets of their clock domain on each round's extraction until the registers' latencies fit a 0.24 ns window, then repairs hold. Its build R25 (the flow of `97321f7`, run record R25) passed every own check and gave SIGNOFF PASS on both revisions at `--record` and `--release`. **Its release run has not been made**, so release 2.0.1 is not yet signed off.
 
 | Target | Limit | Release 2.0.1, build R25 | Release 2.0, release run R23 |
 | --- | --- | --- | --- |
