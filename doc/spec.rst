@@ -673,7 +673,7 @@ The round holds the clock wires while it routes (``eco::fn_hold`` in ``eco/funct
 Physical design of release 2.0
 ------------------------------
 
-Release 2.0 implements release 1.1's RTL again from synthesis (flow variant ``r2_0``, ``flow/config_r2_0.mk``) on release 1.0's outline, keep-out, macro places and power grid, whose scripts it runs unchanged. What changes is the clock tree, spare and decap cells, placement and the route stage. The 133.3 MHz revision is reached by release 1.0's two timing rounds, run unchanged on release 2.0's routed base (variants ``r2_0_eco1`` and ``r2_0_eco2``).
+Release 2.0 implements release 1.1's RTL again from synthesis (flow variant ``r2_0``, ``flow/config_r2_0.mk``) on release 1.0's outline, keep-out, macro places and power grid, whose scripts it runs unchanged. What changes is the clock tree, spare and decap cells, placement and the route stage. The 133.3 MHz revision is reached by release 1.0's two timing rounds, run unchanged on release 2.0's routed base (variants ``r2_0_eco1`` and ``r2_0_eco2``). Release 2.0.1 is release 2.0 with the tree's wires estimated round the SRAMs and a route stage that balances ``core_clk``'s latencies after routing (section Clock tree); everything else is release 2.0's.
 
 Pins
 ~~~~
