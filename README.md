@@ -23,7 +23,7 @@ Release 2.0.1 balances the tree after routing: the route stage moves subtrees of
 | Power on the workload, typical | clock network's must fall against release 1.1 (44.3 of 103.4 mW) | 77.6 mW, clock 19.1 mW | 77.5 mW, clock 18.9 mW |
 | Spare and decap cells | placed | 45 groups of 12 spare cells; 45,837 decaps, 1.53 nF | the same |
 | Antennas | no net above 0.9 of the limit | 0 (largest 0.897) | 0 (largest 0.891) |
-| Route stage | repeats | one DEF checksum from two runs under other variations (R25) | one under every variation tried (R21, R23) |
+| Route stage | repeats | one DEF checksum in three runs under other variations (R25) | one under every variation tried (R21, R23) |
 | Fabric clock, slew, capacitance, fanout, crossings, structure, constraints, DRC, LVS, IR drop | the specification's limits; the kit's decks | met, clean, 0.09% drop | the same |
 | Size, outline, pins, scan | about 45,000 logic cells; release 1.0's outline and pins; eight chains | 43,949 logic cells; release 1.0's outline and every pin (`make views-check-r2_0`); chains traced and flushed | the same |
 | Bench, coverage, mutants | sign-off bars | bench 16 of 16, lines 99.6%, branches 99.1%, mutants 93.3% and 90% | the same |
