@@ -95,7 +95,7 @@ Nine rounds, against five in R23; the route stage took 70 minutes without the st
 Repeat
 ~~~~~~
 
-``scripts/route_repeat.sh`` ran the same stage from the same clock-tree database with 4,096 characters of environment padding, address randomization off, 8 threads at nice 5, beside the build (run g25, 01:39 on). It stopped at the same edit after its round 4 and was taken up again at round 5 with ``FIRST_ROUND`` under the same padding and ``setarch -R``. It took the same rounds, and its routed DEF, header aside, has the build's checksum: ``60fadb88167a8a65a97ebee9b0424207cd852f6c3bb960f7de16aca87271997e``. That is now the record in ``runs/r2_0_route.sha256`` (release 2.0's was ``559096a2...e8d5``), and the build's ``make route-repeat-check`` passed against it. These two were both taken up after a stop, at different rounds. A third run, g25b (``scripts/route_repeat.sh`` at ``c2f8d51``, 2,048 characters of padding, address randomization on, 8 threads alone, 04:45 to 05:55), ran the whole stage unbroken through the same nine rounds and gave the same checksum ``60fadb88...997e``. R21's wider set of variations was not run on this stage.
+``scripts/route_repeat.sh`` ran the same stage from the same clock-tree database with 4,096 characters of environment padding, address randomization off, 8 threads at nice 5, beside the build (run g25, 01:39 on). It stopped at the same edit after its round 4 and was taken up again at round 5 with ``FIRST_ROUND`` under the same padding and ``setarch -R``. It took the same rounds, and its routed DEF, header aside, has the build's checksum: ``60fadb88167a8a65a97ebee9b0424207cd852f6c3bb960f7de16aca87271997e``. That is now the record in ``runs/r2_0_route.sha256`` (release 2.0's was ``559096a2...e8d5``), and the build's ``make route-repeat-check`` passed against it. These two were both taken up after a stop, at different rounds. A third run, g25b (``scripts/route_repeat.sh`` at ``c2f8d51``, 2,048 characters of padding, address randomization on, 8 threads alone, 04:45 to 05:51), ran the whole stage unbroken through the same nine rounds and gave the same checksum ``60fadb88...997e``. R21's wider set of variations was not run on this stage.
 
 Figures
 ~~~~~~~
