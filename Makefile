@@ -243,7 +243,7 @@ R2_0_REPORTS := build/orfs/reports/ihp-sg13g2/dsc/r2_0
 R2_0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_r2_0.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=r2_0 NUM_CORES=$(NUM_CORES)
 R2_0_ROUNDS ?= 12
-r2_0_synth_INPUTS := $(RTL) eco/vox_format.patch constraints/dsc_func.sdc flow/config.mk flow/config_r2_0.mk
+r2_0_synth_INPUTS := $(RTL) constraints/dsc_func.sdc flow/config.mk flow/config_r2_0.mk
 r2_0_floorplan_INPUTS := $(floorplan_INPUTS) flow/r2_0/pins_r1_0.tcl
 r2_0_place_INPUTS := flow/scan_stitch.tcl flow/r2_0/pins.tcl flow/r2_0/global_place.tcl flow/r2_0/spares.tcl
 r2_0_cts_INPUTS := flow/r2_0/cts.tcl flow/r2_0/clock_tree.tcl flow/r2_0/clock_report.tcl
@@ -252,7 +252,7 @@ r2_0_route_INPUTS := flow/fastroute.tcl flow/r2_0/fastroute.tcl flow/r2_0/post_g
 	flow/r2_0/clock_balance.tcl flow/r2_0/size_for_slew.tcl
 .PHONY: r2_0-synth r2_0-floorplan r2_0-place r2_0-cts r2_0-route r2_0-final
 
-$(R2_0)/1_synth.odb: $(RTL_R1_1)/applied.sha256 $(STAMPS)/r2_0_synth.sha256
+$(R2_0)/1_synth.odb: $(STAMPS)/r2_0_synth.sha256
 	$(R2_0_ORFS) clean_synth
 	$(R2_0_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -943,7 +943,6 @@ R2_0_CHECKS := floorplan-check-r2_0 xcheck-r2_0 xcheck-bad-r2_0 scan-r2_0 scan-b
 
 signoff:
 	$(MAKE) cases
-	$(MAKE) rtl-r1_1
 	status=0; \
 	$(MAKE) r2_0-final || status=1; \
 	$(MAKE) r2_0-eco || status=1; \

@@ -72,7 +72,8 @@
       "+test=back_to_back +axi_ns=5",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ring_edges",
-      "+test=corners"
+      "+test=corners_r1_1",
+      "+test=formats"
     ],
     "timescale": "1ps/1ps"
   },

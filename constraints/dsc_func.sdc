@@ -89,9 +89,11 @@ set_output_delay {*}$axi_ref -min 0.0 $axi_misc_out
 # Crossings
 # The two clocks are asynchronous. Every path between them ends at a synchronizer
 # (meta and held, in each dsc_sync and dsc_reset_sync) or leaves a crossing FIFO's
-# storage. Each is bounded to the shorter period without clock latency, and only
-# those paths lose their hold check.
-set crossing_bound [expr {min($core_period, $axi_period)}]
+# storage. Each is bounded to 5 ns without clock latency (a datapath-only maximum
+# delay), which keeps the skew between crossing paths below a period for the
+# crossing flush (specification, section Flushing the crossings), and only those
+# paths lose their hold check.
+set crossing_bound 5.0
 set other_clock [dict create core_clk axi_clk axi_clk core_clk]
 
 foreach register [get_cells {*.meta* *.held*}] {

@@ -55,9 +55,10 @@ set_output_delay {*}$axi_ref -min 0.0 $axi_out
 # Crossings
 # The two clocks are asynchronous. Every path between them ends at a synchronizer
 # (meta and held, in each dsc_sync and dsc_reset_sync) or leaves a crossing FIFO's
-# storage. Each is bounded to the shift period without clock latency, and only
-# those paths lose their hold check.
-set crossing_bound $shift_period
+# storage. Each is bounded to 5 ns without clock latency, as in functional mode
+# (specification, section Flushing the crossings), and only those paths lose
+# their hold check.
+set crossing_bound 5.0
 set other_clock [dict create core_clk axi_clk axi_clk core_clk]
 
 foreach register [get_cells {*.meta* *.held*}] {

@@ -1,14 +1,10 @@
-# OpenROAD-flow-scripts configuration of release 2.0 (flow variant r2_0)
+# OpenROAD-flow-scripts configuration of the release 2 implementation (flow
+# variant r2_0)
 #
-# Release 1.1's RTL (the frozen RTL with eco/vox_format.patch, made by make
-# rtl-r1_1 under build/rtl_r1_1) implemented again from synthesis, on release
-# 1.0's floorplan, macro and grid scripts, which config.mk names and which are
-# not changed. What differs is set below, after config.mk (Ilmenite-DSC
-# specification, section Physical design of release 2.0).
-
-R2_0_RTL_DIR = $(abspath $(dir $(DESIGN_CONFIG))/..)/build/rtl_r1_1
-export VERILOG_FILES = $(R2_0_RTL_DIR)/dsc_pkg.sv \
-                       $(filter-out %/dsc_pkg.sv,$(sort $(wildcard $(R2_0_RTL_DIR)/*.sv)))
+# The RTL under rtl/ implemented from synthesis on release 1.0's floorplan,
+# macro and grid scripts, which config.mk names and which are not changed. What
+# differs is set below, after config.mk (Ilmenite-DSC specification, section
+# Physical design of release 2.0).
 
 include $(dir $(DESIGN_CONFIG))config.mk
 

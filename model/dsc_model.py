@@ -200,6 +200,15 @@ class Family:
     def floor(self, probe_r_int):
         return min(max(probe_r_int - 1, 0), self.words)
 
+    def plane_floors(self, probe_r_ints):
+        """lo(k) for every plane: the probe's floor, raised to the floor of the
+        plane before, so that the floor never falls within a volume."""
+        floors = []
+        for r_int in probe_r_ints:
+            floor = self.floor(r_int)
+            floors.append(max(floor, floors[-1]) if floors else floor)
+        return floors
+
     def boundary(self, n):
         return min(self.start + n * self.chunk, self.words)
 
@@ -335,10 +344,11 @@ class DscModel:
         offsets = [lateral_offset(volume.x0, volume.x(volume.nx - 1)),
                    lateral_offset(volume.y0, volume.y(volume.ny - 1))]
         for index, family in enumerate(families):
+            probes = []
             for k in range(volume.nz):
                 rho, _ = cordic(offsets[index], volume.z(k) + family.depth, F)
-                r = scale_range(rho, family.range_origin, family.range_recip, F)
-                result.floors[index].append(family.floor(r >> F))
+                probes.append(scale_range(rho, family.range_origin, family.range_recip, F) >> F)
+            result.floors[index] = family.plane_floors(probes)
             family.start = result.floors[index][0]
             result.tops[index] = [family.top_boundary(floor) for floor in result.floors[index]]
 

@@ -5,7 +5,8 @@ import math
 import os
 import random
 
-from .dsc_model import VOX_FORMAT, AmbiguousError, DscModel
+from .dsc_model import (FRACTION_BITS, VOX_FORMAT, AmbiguousError, DscModel, Memory, cordic,
+                        lateral_offset, scale_range)
 from .geometry import BASE_A_B, CLEAR, START, Geometry, default_memory, write
 from .throughput import ENVELOPE_EDGE, sweep_geometry, workload_geometry
 
@@ -265,6 +266,47 @@ def last_boundary_volume():
     entry.note = ("R3: NR 256, D 7, k 3, ring from 101, plane 1 has lo 249 and needs word 254, "
                   "served because the one-word last chunk makes B = W = 255")
     return entry
+
+
+def falling_floor_volume():
+    """A volume whose probe floor falls from one plane to the next.
+
+    Family A lies far off axis (m = 28775 LU) at the finest range pitch
+    (RANGE_RECIP 0xFFFF), where the probe radius comes out one range word lower
+    on plane 6 than on plane 5. The floor holds at plane 5's, so voxel 15 needs
+    word 5 below B = 6 and is served. The commands are register values, as a
+    sequencer writes them.
+    """
+    volume = [0x8F94, 0xFFD2, 0x0074, 0x00202C05, 0x00110001]
+    family_a = [0x12B, 0xFF75, 0x369A, 0x24D6C, 0xFFFF, 0x2E450, 0xFFFF, 0x0000AF88, 0x00071819]
+    family_b = [0x341, 0x8F68, 0xFFFF, 0x3D7E7, 0xFFFF, 0x185C, 0xFFFF, 0xEE3C3168, 0x00160F1C]
+    descriptor = [0x003F1106, 0x00000104, 0x00660814, 0x00000104]
+    commands = ([CLEAR] + write(0x00, volume) + write(0x10, family_a) + write(0x20, family_b)
+                + [START] + descriptor)
+
+    def frame_end(family):
+        size = family[8]
+        return family[7] + (size & 0xFF) * ((size >> 8) & 0xFF) * (size >> 16) * 8
+
+    memory = Memory(0xF10025, valid_low=min(family_a[7], family_b[7]),
+                    valid_end=max(frame_end(family_a), frame_end(family_b)))
+    result = simulate(commands, memory)
+
+    # the probe floors of family A without the hold: 1 on planes 0 to 4, 2 on plane 5, then 1
+    F = FRACTION_BITS
+    x0, dx, nx = volume[0] - 0x10000, volume[3] & 0x3FF, (volume[4] & 0xFF) + 1
+    m = lateral_offset(x0, x0 + (nx - 1) * dx)
+    probes = []
+    for k in range((volume[4] >> 16) + 1):
+        rho, _ = cordic(m, volume[2] + k * (volume[3] >> 20) + family_a[0], F)
+        r_int = scale_range(rho, family_a[5], family_a[6], F) >> F
+        probes.append(min(max(r_int - 1, 0), 6))
+    assert m == 28775 and probes[4:8] == [1, 2, 1, 1], (m, probes)
+    assert result.floors[0][4:8] == [1, 2, 2, 2] and result.tops[0][5:8] == [6, 6, 6]
+    assert not result.error and result.overflow_index is None and len(result.voxels) == 36
+    return Record("R3: family A's probe floor falls from 2 to 1 at plane 6 (m 28775, RANGE_RECIP "
+                  "0xFFFF, D 4, k 1); the floor holds at 2, so voxel 15 needs word 5 below "
+                  "B = 6 and is served", commands, memory, result)
 
 
 def early_chunk_volume():
@@ -567,9 +609,9 @@ def build(directory):
         series(5, 0x2E5E75, [(16, 16, 8), (12, 12, 6)], "small volume %dx%dx%d"))
 
     totals["ring_edges"] = write_case(
-        directory, "ring_edges", "R3 ring rules: plane floor, top word, overflow, last chunk.",
+        directory, "ring_edges", "R3 ring rules: plane floor, top word, overflow, last chunk, a falling probe floor.",
         [find_top_word_volume(), find_overflow_volume(), off_axis_volume(),
-         last_chunk_volume(), last_boundary_volume()])
+         last_chunk_volume(), last_boundary_volume(), falling_floor_volume()])
 
     totals["corners"] = write_case(
         directory, "corners", "R6, R9, read errors and command errors.", corner_records())

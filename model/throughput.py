@@ -41,10 +41,11 @@ def trace_volume(geometry, F=FRACTION_BITS):
     floors = [[], []]
     needs = [[], []]
     for index, family in enumerate(families):
+        probes = []
         for k in range(volume.nz):
             rho, _ = cordic(offsets[index], volume.z(k) + family.depth, F)
-            r = scale_range(rho, family.range_origin, family.range_recip, F)
-            floors[index].append(family.floor(r >> F))
+            probes.append(scale_range(rho, family.range_origin, family.range_recip, F) >> F)
+        floors[index] = family.plane_floors(probes)
         family.start = floors[index][0]
         slices = [volume.y(j) for j in range(volume.ny)] if index == 0 else \
             [volume.x(i) for i in range(volume.nx)]

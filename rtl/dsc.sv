@@ -134,6 +134,7 @@ module dsc #(
   logic [1:0][4:0]    chunk;
   logic [1:0][7:0]    row_size;
   logic [1:0][8:0]    ring_size;
+  logic               vox_format;
 
   dsc_cmd command (
     .clk            (core_clk),
@@ -176,7 +177,8 @@ module dsc #(
     .ring_depth     (ring_depth),
     .chunk          (chunk),
     .row_size       (row_size),
-    .ring_size      (ring_size)
+    .ring_size      (ring_size),
+    .vox_format     (vox_format)
   );
 
   // scan generator
@@ -322,6 +324,7 @@ module dsc #(
   // lookup, rings and fill scheduling
   logic                  no_credit;
   logic                  issue;
+  logic                  issued;
   logic                  issue_last;
   logic                  issue_user;
   logic [1:0]            issue_field;
@@ -382,6 +385,7 @@ module dsc #(
     .no_credit       (no_credit),
     .hold            (hold),
     .issue           (issue),
+    .issued          (issued),
     .issue_last      (issue_last),
     .issue_user      (issue_user),
     .issue_field     (issue_field),
@@ -572,6 +576,8 @@ module dsc #(
     .test_mode   (test_mode),
     .take        (issue),
     .no_credit   (no_credit),
+    .taken       (issued),
+    .format      (vox_format),
     .write_valid (blend_side[2]),
     .write_data  (voxel),
     .write_last  (blend_side[1]),

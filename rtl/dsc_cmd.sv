@@ -4,7 +4,8 @@
 // the descriptor the cycle after its last one, and then waits until the
 // previous volume has retired. cmd_ready is a register, so a header is
 // looked at for one cycle before it is taken whenever a START would have to
-// wait. Every register group has its own clock gate instead of load muxes.
+// wait. Every register group has its own clock gate instead of load muxes,
+// except VOX_FORMAT's shadow, which came in after the clock tree was built.
 module dsc_cmd (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -55,7 +56,10 @@ module dsc_cmd (
   output logic [1:0][4:0]      ring_depth,
   output logic [1:0][4:0]      chunk,
   output logic [1:0][7:0]      row_size,
-  output logic [1:0][8:0]      ring_size
+  output logic [1:0][8:0]      ring_size,
+
+  // active voxel format, 1 for {amplitude, coherence}
+  output logic                 vox_format
 );
 
   typedef enum logic [1:0] {
@@ -161,7 +165,7 @@ module dsc_cmd (
 
   // register index decode
   always_comb begin
-    index_exists   = index <= 8'h04 || (index >= 8'h10 && index <= 8'h1A)
+    index_exists   = index <= 8'h05 || (index >= 8'h10 && index <= 8'h1A)
                   || (index >= 8'h20 && index <= 8'h2A);
     index_reserved = index[3:0] == 4'h9 || index[3:0] == 4'hA;
   end
@@ -360,6 +364,19 @@ module dsc_cmd (
     assign shadow_frame_size[f]   = family_frame_size;
   end
 
+  // VOX_FORMAT shadow
+  // A load enable rather than a clock gate, so that release 1.1 adds no
+  // clock-tree cell to the routed database.
+  logic shadow_format;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_format <= 1'b0;
+    end else if (write_valid && write_index == 8'h05) begin
+      shadow_format <= write_data[0];
+    end
+  end
+
   // active set, copied with the first descriptor word
   logic copy_clk;
 
@@ -388,6 +405,7 @@ module dsc_cmd (
       nr           <= '0;
       nqa          <= '0;
       nqs          <= '0;
+      vox_format   <= 1'b0;
     end else begin
       x0           <= shadow_x0;
       y0           <= shadow_y0;
@@ -402,6 +420,7 @@ module dsc_cmd (
       range_origin <= shadow_range_origin;
       range_recip  <= shadow_range_recip;
       frame_base   <= shadow_frame_base;
+      vox_format   <= shadow_format;
       for (int f = 0; f < 2; f++) begin
         {nr[f], nqa[f], nqs[f]} <= shadow_frame_size[f];
       end

@@ -2,7 +2,8 @@
 // The lookup takes a credit for every voxel it issues and the credit returns
 // when the voxel leaves on the stream. With DEPTH entries and DEPTH credits
 // the back end can always write, so vox_tready never reaches it. Each entry
-// is loaded through its own clock gate.
+// is loaded through its own clock gate. The voxel format is applied at the
+// FIFO's write side, so every voxel enters the FIFO in its own volume's order.
 module dsc_out #(
   parameter int DEPTH = 16
 ) (
@@ -12,6 +13,8 @@ module dsc_out #(
 
   input  logic        take,
   output logic        no_credit,
+  input  logic        taken,
+  input  logic        format,
 
   input  logic        write_valid,
   input  logic [15:0] write_data,
@@ -56,6 +59,26 @@ module dsc_out #(
       no_credit <= credits_next == '0;
     end
   end
+
+  // voxel order
+  // The order register takes the active format in the cycle after each voxel
+  // issues (taken is the lookup's registered issue, which keeps the late issue
+  // net off this register). The active set changes at the earliest four cycles
+  // after a volume's last voxel issues, and the next volume's first voxel
+  // issues long after this volume's last voxel has been written, so the
+  // register holds a volume's own format for all of its voxels.
+  logic        order;
+  logic [15:0] voxel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order <= 1'b0;
+    end else if (taken) begin
+      order <= format;
+    end
+  end
+
+  assign voxel = order ? {write_data[11:0], write_data[15:12]} : write_data;
 
   // FIFO and output register
   // The voxel stream leaves from a register of its own (head), so that no port
@@ -112,7 +135,7 @@ module dsc_out #(
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {write_user, write_last, write_data};
+      value <= {write_user, write_last, voxel};
     end
 
     assign entry[n] = value;
@@ -128,7 +151,7 @@ module dsc_out #(
     end else if (refill) begin
       head <= entry[read_pointer];
     end else if (bypass) begin
-      head <= {write_user, write_last, write_data};
+      head <= {write_user, write_last, voxel};
     end
   end
 

@@ -1,9 +1,10 @@
 // Ring bounds of one family: plane floor, top boundary, written top and the
-// next chunk to fetch. A probe moves the floor and then steps the top
-// boundary one chunk a cycle. The first probe of a volume also fixes the
-// ring start and finds its slot with a ten-cycle remainder. The top boundary
-// and the fetch each hold the boundary after them with its slot, so a step
-// copies those and only works out the one after.
+// next chunk to fetch. A probe raises the floor to its word, never lowering
+// it within a volume, and then steps the top boundary one chunk a cycle. The
+// first probe of a volume also fixes the ring start and finds its slot with a
+// ten-cycle remainder. The top boundary and the fetch each hold the boundary
+// after them with its slot, so a step copies those and only works out the one
+// after.
 module dsc_ring (
   input  logic              clk,
   input  logic              rst_n,
@@ -52,6 +53,7 @@ module dsc_ring (
   logic [3:0]  partial;
   logic [3:0]  start_next_slot;
 
+  logic [9:0]  floor_next;
   logic [10:0] reach;
   logic [9:0]  bound_next;
   logic [3:0]  bound_next_slot;
@@ -76,6 +78,11 @@ module dsc_ring (
   logic        start_clip;
   logic [9:0]  start_after;
   logic [9:0]  top_sum;
+
+  // The probe radius rounds down at every CORDIC shift, so it can come out one
+  // word lower on a later plane. The floor keeps the largest probe word of the
+  // volume, so the top boundary, the fetch test and lo_old never fall.
+  assign floor_next = started && floor > target ? floor : target;
 
   // remainder step for the ring start
   assign partial_in      = {remainder, dividend[9]};
@@ -121,8 +128,8 @@ module dsc_ring (
       case (state)
         IDLE: begin
           if (settle) begin
-            floor <= target;
-            reach <= {1'b0, target} + {6'd0, depth};
+            floor <= floor_next;
+            reach <= {1'b0, floor_next} + {6'd0, depth};
             if (started) begin
               state <= STEP;
             end else begin
@@ -214,8 +221,9 @@ module dsc_ring (
 
   // The fetch test is registered, and the scheduler registers its choice
   // again, so a start acts on the floor of two cycles before. That is safe
-  // because the floor never falls within a volume. The test is cleared in the
-  // cycle of a fetch, since the chunk it passed has just been taken.
+  // because the floor never falls within a volume (floor_next). The test is
+  // cleared in the cycle of a fetch, since the chunk it passed has just been
+  // taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_ready <= 1'b0;

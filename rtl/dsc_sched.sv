@@ -51,6 +51,7 @@ module dsc_sched #(
   input  logic                  no_credit,
   output logic                  hold,
   output logic                  issue,
+  output logic                  issued,
   output logic                  issue_last,
   output logic                  issue_user,
   output logic [1:0]            issue_field,
@@ -243,7 +244,6 @@ module dsc_sched #(
 
   // The oldest floor still in flight: the voxel in the bank address
   // registers, else the plane at the lookup.
-  logic            issued;
   logic            issued_final;
   logic [1:0][9:0] issued_floor;
 

@@ -1,7 +1,7 @@
 # Release 2.0 at 133.3 MHz: timing rounds on release 2.0's routed 128 MHz base
 include = ["signoff/dsc.limits.toml", "signoff/dsc_power.toml", "signoff/dsc_common.toml"]
 patience = 2
-design = "design_r1_1.json"
+design = "design.json"
 
 [vars]
 variant = "r2_0_eco2"            # the last timing round's flow variant

@@ -1,7 +1,7 @@
 # Release 2.0 at 128 MHz: release 1.1's RTL implemented again (flow variant r2_0)
 include = ["signoff/dsc.limits.toml", "signoff/dsc_power.toml", "signoff/dsc_common.toml"]
 patience = 2
-design = "design_r1_1.json"
+design = "design.json"
 
 [vars]
 variant = "r2_0"                 # the routed base of release 2.0
