@@ -19,10 +19,10 @@ VIEWS := build/views
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := flow/config.mk
 
-.PHONY: all synth floorplan place cts route final eco views ci-flow ci-flow-checks signoff-r1_1 \
-	floorplan-check floorplan-check-bad floorplan-check-spares xcheck xcheck-bad scan scan-bad scan-eco eco-check eco-check-bad power-sources wires-check views-check views-check-bad bench survivors deck-probes antenna-trace drc-extra drc-extra-base cases model signoff ci picture routed-picture clean
+.PHONY: all floorplan-check-spares bench survivors cases model size-by-unit deck-probes antenna-trace \
+	drc-extra drc-extra-base routed-picture eco-frozen-check-bad frozen-check-decap-bad signoff ci clean
 
-all: final
+all: r2_0-eco
 
 # Stages
 # A stage restarts when the content of its own inputs changes, or when the stage
@@ -30,12 +30,8 @@ all: final
 # fresh checkout gives every file a new date. ORFS is called through its do-
 # targets only, so that it never judges by dates itself.
 STAMPS := build/stamps/$(FLOW_VARIANT)
-synth_INPUTS := $(RTL) constraints/dsc_func.sdc $(SETTINGS)
 floorplan_INPUTS := flow/layer_rc.tcl flow/make_tracks.tcl flow/floorplan.tcl flow/scan_replace.tcl \
 	flow/macro_place.tcl flow/pdn.tcl flow/pins.tcl
-place_INPUTS := flow/scan_stitch.tcl flow/global_place.tcl
-cts_INPUTS := flow/cts_repair.tcl
-route_INPUTS := flow/fastroute.tcl flow/post_grt.tcl flow/drt_repair.tcl flow/route_eco.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
@@ -44,195 +40,13 @@ $(STAMPS)/%.sha256: FORCE
 
 FORCE:
 
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
-	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
-	$(ORFS) clean_floorplan
-	$(ORFS) do-floorplan
-
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
-	$(ORFS) clean_place
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
-	$(ORFS) clean_cts
-	$(ORFS) do-cts
-
-# The repair on extracted parasitics runs at the end of the routing session
-# (flow/drt_repair.tcl), where the router can take up its own wires again.
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
-	$(ORFS) clean_route
-	$(ORFS) do-route POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/drt_repair.tcl
-
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
-
-# Timing ECO rounds of the 133.3 MHz revision
-# Round N runs eco/roundN.tcl in the flow variant ecoN, from the routed database
-# of the round before (the base for round 1), and ends in its own GDS.
+# Timing rounds of the 133.3 MHz revision
+# Round N runs eco/roundN.tcl from the routed database of the round before.
 ECO_ROUNDS := 1 2
-ECO_LAST := eco$(lastword $(ECO_ROUNDS))
-ECO_RESULTS = build/orfs/results/ihp-sg13g2/dsc/eco$(1)
-ECO_START = $(if $(filter 1,$(1)),$(RESULTS),$(call ECO_RESULTS,$(shell expr $(1) - 1)))
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	FLOW_VARIANT=eco$(1) NUM_CORES=$(NUM_CORES)
+$(foreach round,$(ECO_ROUNDS),$(eval round$(round)_INPUTS := eco/round$(round).tcl eco/procs.tcl flow/route_eco.tcl))
 
-define eco_round
-round$(1)_INPUTS := eco/round$(1).tcl eco/procs.tcl flow/route_eco.tcl
-
-$(call ECO_RESULTS,$(1))/6_final.gds: $(call ECO_START,$(1))/6_final.gds $(STAMPS)/round$(1).sha256
-	mkdir -p $(call ECO_RESULTS,$(1))
-	cp $(call ECO_START,$(1))/6_final.odb $(call ECO_RESULTS,$(1))/eco_start.odb
-	cp $(call ECO_START,$(1))/6_final.sdc $(call ECO_RESULTS,$(1))/eco_start.sdc
-	rm -f $(call ECO_RESULTS,$(1))/6_1_fill.odb
-	$(call ECO_ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/round$(1).tcl RUN_LOG_NAME_STEM=eco_round$(1) \
-		CORNERS="slow typ fast"
-	test -f $(call ECO_RESULTS,$(1))/6_1_fill.odb
-	cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc
-	$(call ECO_ORFS,$(1)) do-6_report do-gds
-endef
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
-
-eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
-
-# Release 1.1
-# The frozen RTL with the voxel-format change applied, and its synthesis with
-# the flow's own settings, which the functional round copies its cones from.
-RTL_R1_1 := build/rtl_r1_1
-RTL_R1_1_FILES := $(addprefix $(RTL_R1_1)/,$(notdir $(RTL)))
-SYNTH_R1_1 := build/orfs/results/ihp-sg13g2/dsc/r1_1_synth
-.PHONY: rtl-r1_1 synth-r1_1
-
-$(RTL_R1_1)/applied.sha256: $(STAMPS)/synth.sha256 eco/vox_format.patch
-	rm -rf $(RTL_R1_1) && mkdir -p $(RTL_R1_1)
-	cp $(RTL) $(RTL_R1_1)/
-	patch -p1 -s -d $(RTL_R1_1) < eco/vox_format.patch
-	sha256sum $(RTL_R1_1_FILES) > $@
-
-rtl-r1_1: $(RTL_R1_1)/applied.sha256
-
-$(SYNTH_R1_1)/1_2_yosys.v: $(RTL_R1_1)/applied.sha256
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) clean_synth
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_synth NUM_CORES=$(NUM_CORES) \
-		VERILOG_FILES="$(CURDIR)/$(RTL_R1_1)/dsc_pkg.sv $(filter-out %/dsc_pkg.sv,$(addprefix $(CURDIR)/,$(RTL_R1_1_FILES)))" \
-		do-yosys-canonicalize do-yosys
-
-synth-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
-
-# Functional round of release 1.1
-# eco/functional.tcl runs unchanged on the routed base (variant r1_1_base, timed
-# at 7.8125 ns) and on the last timing round (variant r1_1_eco, at 7.5 ns).
-# The report and the GDS are made by two flow calls one after the other: under
-# make signoff's -j 2 the flow took both goals of one call side by side, and
-# the GDS step read 6_final.def before the report step had written it (R17).
-R1_1_RESULTS = build/orfs/results/ihp-sg13g2/dsc/r1_1_$(1)
-functional_INPUTS := eco/functional.tcl eco/functional_procs.tcl eco/procs.tcl flow/route_eco.tcl \
-	scripts/eco_patch.py scripts/netlist.py
-.PHONY: functional functional-base functional-eco
-
-define functional_round
-$(call R1_1_RESULTS,$(1))/6_final.gds: $(2)/6_final.gds $(SYNTH_R1_1)/1_2_yosys.v $(STAMPS)/functional.sha256
-	mkdir -p $(call R1_1_RESULTS,$(1))
-	cp $(2)/6_final.odb $(call R1_1_RESULTS,$(1))/eco_start.odb
-	cp $(2)/6_final.sdc $(call R1_1_RESULTS,$(1))/eco_start.sdc
-	rm -f $(call R1_1_RESULTS,$(1))/6_1_fill.odb
-	CORE_PERIOD=$(3) ECO_NEW_NETLIST=$(CURDIR)/$(SYNTH_R1_1)/1_2_yosys.v \
-		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) \
-		run RUN_SCRIPT=$(CURDIR)/eco/functional.tcl RUN_LOG_NAME_STEM=functional CORNERS="slow typ fast"
-	test -f $(call R1_1_RESULTS,$(1))/6_1_fill.odb
-	cp $(call R1_1_RESULTS,$(1))/6_1_fill.sdc $(call R1_1_RESULTS,$(1))/6_final.sdc
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) do-6_report
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-		FLOW_VARIANT=r1_1_$(1) NUM_CORES=$(NUM_CORES) do-gds
-
-functional-$(1): $(call R1_1_RESULTS,$(1))/6_final.gds
-endef
-$(eval $(call functional_round,base,$(RESULTS),7.8125))
-$(eval $(call functional_round,eco,$(call ECO_RESULTS,$(lastword $(ECO_ROUNDS))),7.5))
-
-functional: functional-base functional-eco
-
-# Each functional round against its start: macros, supply wiring, clock-tree
-# cells and clock wires, with only its listed new sinks added on leaf nets
-FUNCTIONAL_VARIANTS := base eco
-FUNCTIONAL_BAD := build/functional_bad
-.PHONY: functional-frozen-check functional-frozen-check-bad functional-netlist-check-bad scan-r1_1 wires-check-r1_1 xcheck-r1_1 eco-check-r1_1
-
-functional-frozen-check:
-	status=0; \
-	for variant in $(FUNCTIONAL_VARIANTS); do \
-		results=$(call R1_1_RESULTS,$$variant); \
-		log=build/orfs/reports/ihp-sg13g2/dsc/r1_1_$$variant/frozen_layout.log; \
-		mkdir -p $$(dirname $$log); \
-		START=$$results/eco_start.odb FINAL=$$results/6_final.odb SINKS=$$results/new_sinks.txt \
-			$(FROZEN_CHECK) > $$log 2>&1; \
-		result=$$?; \
-		echo "== r1_1_$$variant ($$log)"; grep -v '^\[' $$log; \
-		[ $$result -eq 0 ] && grep -q '^frozen layout check: 0 failures' $$log || status=1; \
-	done; \
-	exit $$status
-
-# On the intact copy the clock-tree item must pass with every listed sink
-# allowed; a new sink on a net between clock buffers, and a new sink left out
-# of the list, must fail it. The clock-wire item is judged by
-# functional-frozen-check alone.
-functional-frozen-check-bad:
-	rm -rf $(FUNCTIONAL_BAD) && mkdir -p $(FUNCTIONAL_BAD)
-	openroad -python -no_splash -exit -threads 1 tests/cases/functional_bad/make_bad.py \
-		$(call R1_1_RESULTS,eco)/6_final.odb $(call R1_1_RESULTS,eco)/new_sinks.txt $(FUNCTIONAL_BAD) \
-		> $(FUNCTIONAL_BAD)/make_bad.log 2>&1
-	grep -v '^\[' $(FUNCTIONAL_BAD)/make_bad.log
-	START=$(call R1_1_RESULTS,eco)/eco_start.odb FINAL=$(FUNCTIONAL_BAD)/intact.odb SINKS=$(FUNCTIONAL_BAD)/intact.txt \
-		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/intact.log 2>&1 || true
-	grep -q "^3 clock tree: PASS, .* $$(wc -l < $(FUNCTIONAL_BAD)/intact.txt) new sinks allowed" $(FUNCTIONAL_BAD)/intact.log
-	! START=$(call R1_1_RESULTS,eco)/eco_start.odb FINAL=$(FUNCTIONAL_BAD)/not_leaf.odb SINKS=$(FUNCTIONAL_BAD)/not_leaf.txt \
-		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/not_leaf.log 2>&1
-	grep -q '^FAIL  new sink on a clock net that is not a leaf' $(FUNCTIONAL_BAD)/not_leaf.log
-	! START=$(call R1_1_RESULTS,eco)/eco_start.odb FINAL=$(FUNCTIONAL_BAD)/unlisted.odb SINKS=$(FUNCTIONAL_BAD)/unlisted.txt \
-		$(FROZEN_CHECK) > $(FUNCTIONAL_BAD)/unlisted.log 2>&1
-	grep -q '^FAIL  clock net pins changed: 1 ' $(FUNCTIONAL_BAD)/unlisted.log
-	@echo "functional frozen check: the intact copy's clock tree passed with its new sinks, and both bad copies failed it"
-
-# The functional round's clock-wire hold on the 133.3 MHz revision's final
-# database: every clock wire goes to FIXED and back unchanged, a spoiled
-# encoding is rejected, a probe cell put under a clock wire is found and moved
-# while one put clear is left, a resized cell moved 12 um gets its old size and
-# place back while one left in place keeps its size, and a probe under a clock
-# wire with no free site near stops the round (tests/cases/clock_hold/check.tcl).
-CLOCK_HOLD := build/clock_hold
-.PHONY: clock-hold-check
-clock-hold-check:
-	rm -rf $(CLOCK_HOLD) && mkdir -p $(CLOCK_HOLD)
-	DB=$(call R1_1_RESULTS,eco)/6_final.odb LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		openroad -no_splash -exit -threads 1 tests/cases/clock_hold/check.tcl \
-		> $(CLOCK_HOLD)/check.log 2>&1
-	grep -v '^\[' $(CLOCK_HOLD)/check.log
-	! grep -q '^FAIL' $(CLOCK_HOLD)/check.log
-	grep -q '^clock hold cases: all passed' $(CLOCK_HOLD)/check.log
-
-# The round's netlist check must fail on a copy of its patched netlist in
-# which one new cell reads the neighbouring voxel bit.
-functional-netlist-check-bad:
-	mkdir -p $(FUNCTIONAL_BAD)
-	$(PYTHON) tests/cases/functional_bad/spoil.py $(call R1_1_RESULTS,eco)/fn_patched.v $(FUNCTIONAL_BAD)/spoiled.v
-	! cmp -s $(call R1_1_RESULTS,eco)/fn_patched.v $(FUNCTIONAL_BAD)/spoiled.v
-	! $(PYTHON) scripts/eco_patch.py --new $(SYNTH_R1_1)/1_2_yosys.v --check $(FUNCTIONAL_BAD)/spoiled.v \
-		> $(FUNCTIONAL_BAD)/spoiled.log 2>&1
-	grep 'NOT EQUAL' $(FUNCTIONAL_BAD)/spoiled.log
-
-
-# Release 2.0
-# Release 1.1's RTL implemented again from synthesis in the flow variant r2_0
+# Release 2 implementation
+# The RTL under rtl/ implemented from synthesis in the flow variant r2_0
 # (flow/config_r2_0.mk): release 1.0's floorplan, macro and grid scripts and
 # pin places, a clock tree of its own (flow/r2_0/clock_tree.tcl), spare and
 # decap cells, timing-driven placement, and a route stage that routes once and
@@ -285,9 +99,9 @@ $(R2_0)/6_final.gds: $(R2_0)/5_2_route.odb
 	$(R2_0_ORFS) do-finish
 	$(R2_0_ORFS) do-gds
 
-# Timing rounds of release 2.0's 133.3 MHz revision: release 1.0's round
+# Timing rounds of the 133.3 MHz revision: release 1.0's round
 # scripts, unchanged, in the flow variants r2_0_eco1 and r2_0_eco2, from
-# release 2.0's routed base.
+# the routed base.
 R2_0_ECO_RESULTS = build/orfs/results/ihp-sg13g2/dsc/r2_0_eco$(1)
 R2_0_ECO_START = $(if $(filter 1,$(1)),$(R2_0),$(call R2_0_ECO_RESULTS,$(shell expr $(1) - 1)))
 R2_0_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config_r2_0.mk \
@@ -318,28 +132,10 @@ r2_0-cts: $(R2_0)/4_cts.odb
 r2_0-route: $(R2_0)/5_2_route.odb
 r2_0-final: $(R2_0)/6_final.gds
 
-synth: $(RESULTS)/1_synth.odb
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.gds
-
 # Hand-off views
-# One set a revision: release 1.0's base at 128 MHz in build/views/dsc and its
-# last ECO round at 133.3 MHz in build/views/dsc_eco, and release 1.1's two
-# functional rounds in build/views/dsc_r1_1 and build/views/dsc_eco_r1_1. Each
-# timing view and its clock latencies are written in a session of its own
-# (flow/views.tcl).
-VIEWS_SETS := dsc dsc_eco dsc_r1_1 dsc_eco_r1_1
-VIEWS_VARIANT_dsc ?= $(FLOW_VARIANT)
-VIEWS_PERIOD_dsc ?= 7.8125
-VIEWS_VARIANT_dsc_eco ?= $(ECO_LAST)
-VIEWS_PERIOD_dsc_eco ?= 7.5
-VIEWS_VARIANT_dsc_r1_1 ?= r1_1_base
-VIEWS_PERIOD_dsc_r1_1 ?= 7.8125
-VIEWS_VARIANT_dsc_eco_r1_1 ?= r1_1_eco
-VIEWS_PERIOD_dsc_eco_r1_1 ?= 7.5
+# One set a revision: the routed base at 128 MHz in build/views/dsc_r2_0 and its
+# last timing round at 133.3 MHz in build/views/dsc_eco_r2_0. Each timing view
+# and its clock latencies are written in a session of its own (flow/views.tcl).
 VIEWS_VARIANT_dsc_r2_0 ?= r2_0
 VIEWS_PERIOD_dsc_r2_0 ?= 7.8125
 VIEWS_CONFIG_dsc_r2_0 := flow/config_r2_0.mk
@@ -354,15 +150,12 @@ VIEWS_ORFS = CORE_PERIOD=$(VIEWS_PERIOD_$(1)) VIEWS_DIR=$(CURDIR)/$(VIEWS)/$(1) 
 	FLOW_VARIANT=$(VIEWS_VARIANT_$(1)) NUM_CORES=$(NUM_CORES)
 VIEWS_CLOCKS := $(shell sed -n 's/^create_clock -name \([a-z_]*\) .*/\1/p' constraints/dsc_func.sdc)
 VIEWS_OPEN_KEEPOUT := openroad -python -no_splash -exit -threads 1 scripts/open_keepout.py
-.PHONY: views-latency $(addprefix views-,$(VIEWS_SETS) $(VIEWS_SETS_R2_0))
+.PHONY: $(addprefix views-,$(VIEWS_SETS_R2_0))
 
-views: $(addprefix views-,$(VIEWS_SETS))
-	$(MAKE) views-latency views-check
-
-$(foreach set,$(VIEWS_SETS) $(VIEWS_SETS_R2_0),$(eval views-$(set): $(call VIEWS_RESULTS,$(set))/6_final.gds))
+$(foreach set,$(VIEWS_SETS_R2_0),$(eval views-$(set): $(call VIEWS_RESULTS,$(set))/6_final.gds))
 
 # The functional SDC is handed off at the set's own period.
-$(addprefix views-,$(VIEWS_SETS) $(VIEWS_SETS_R2_0)): views-%:
+$(addprefix views-,$(VIEWS_SETS_R2_0)): views-%:
 	rm -rf $(VIEWS)/$* $(VIEWS)/$*_abstract.lef && mkdir -p $(VIEWS)/$*
 	for corner in slow typ fast; do \
 		$(call VIEWS_ORFS,$*) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; \
@@ -376,11 +169,6 @@ $(addprefix views-,$(VIEWS_SETS) $(VIEWS_SETS_R2_0)): views-%:
 	sed 's/^set core_period .*/set core_period $(VIEWS_PERIOD_$*)/' constraints/dsc_func.sdc > $(VIEWS)/$*/dsc_func.sdc
 	grep -qx 'set core_period $(VIEWS_PERIOD_$*)' $(VIEWS)/$*/dsc_func.sdc
 	cp constraints/dsc_shift.sdc $(VIEWS)/$*/dsc_shift.sdc
-
-# Clock insertion delay of both revisions at every corner
-views-latency:
-	$(PYTHON) scripts/clock_latency.py --clocks $(VIEWS_CLOCKS) --csv $(VIEWS)/dsc_latency.csv \
-		$(foreach set,$(VIEWS_SETS),--revision $(VIEWS_VARIANT_$(set)) $(VIEWS)/$(set))
 
 # Ports, outline, keep-out, pin order and corner order of each set, and the ECO
 # set against the base in ports, pin order and outline. Both sets are judged
@@ -396,95 +184,20 @@ VIEWS_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(1)/dsc.v --lef $(or $(2),$(1)/dsc.lef) --pins $(1)/dsc_pins.csv \
 	--die $(VIEWS_DIE) --keepout $(VIEWS_KEEPOUT) --obs-layers $(VIEWS_OBS_LAYERS) \
 	--slow $(1)/dsc_slow.lib --typ $(1)/dsc_typ.lib
-VIEWS_AGAINST_BASE = --base-netlist $(VIEWS)/dsc/dsc.v --base-lef $(VIEWS)/dsc/dsc.lef --base-pins $(1)
 
-views-check:
-	status=0; \
-	$(call VIEWS_CHECK,$(VIEWS)/dsc) --fast $(VIEWS)/dsc/dsc_fast.lib || status=1; \
-	for set in $(filter-out dsc,$(VIEWS_SETS)); do \
-		$(call VIEWS_CHECK,$(VIEWS)/$$set) --fast $(VIEWS)/$$set/dsc_fast.lib \
-			$(call VIEWS_AGAINST_BASE,$(VIEWS)/dsc/dsc_pins.csv) || status=1; \
-	done; \
-	exit $$status
-
-# Failures on a set whose fast view is the slow one, on a base pin-order file
-# with two pins swapped, on a latency file without one clock, on the abstract
-# before the keep-out is opened, on a LEF with a gap in one layer's OBS and a
-# pin in the keep-out, and of open_keepout.py on a LEF already opened and on a
-# keep-out that holds block shapes
-VIEWS_BAD := build/views_bad
-
-views-check-bad:
-	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco) --fast $(VIEWS)/dsc_eco/dsc_slow.lib > $(VIEWS_BAD)/corners.log
-	grep -q "^FAIL .*nominal voltage" $(VIEWS_BAD)/corners.log
-	grep -q "^FAIL arc .* out of order" $(VIEWS_BAD)/corners.log
-	sed -e 's/^cmd_data\[0\],/swapped,/' -e 's/^cmd_data\[1\],/cmd_data[0],/' -e 's/^swapped,/cmd_data[1],/' \
-		$(VIEWS)/dsc/dsc_pins.csv > $(VIEWS_BAD)/dsc_pins.csv
-	! cmp -s $(VIEWS)/dsc/dsc_pins.csv $(VIEWS_BAD)/dsc_pins.csv
-	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco) --fast $(VIEWS)/dsc_eco/dsc_fast.lib \
-		$(call VIEWS_AGAINST_BASE,$(VIEWS_BAD)/dsc_pins.csv) > $(VIEWS_BAD)/pins.log
-	grep -q '^FAIL pin order: cmd_data\[0\] ' $(VIEWS_BAD)/pins.log
-	cp $(VIEWS)/dsc_eco/dsc_slow.lib $(VIEWS)/dsc_eco/dsc_typ.lib $(VIEWS)/dsc_eco/dsc_fast.lib \
-		$(VIEWS)/dsc_eco/dsc_latency_*.csv $(VIEWS_BAD)/
-	sed -i '/^axi_clk,/d' $(VIEWS_BAD)/dsc_latency_typ.csv
-	! $(PYTHON) scripts/clock_latency.py --clocks $(VIEWS_CLOCKS) --csv $(VIEWS_BAD)/dsc_latency.csv \
-		--revision $(VIEWS_VARIANT_dsc) $(VIEWS)/dsc --revision bad $(VIEWS_BAD) > $(VIEWS_BAD)/latency.log
-	grep -q '^FAIL bad typ: axi_clk registers missing' $(VIEWS_BAD)/latency.log
-	cp $(VIEWS)/dsc_eco_abstract.lef $(VIEWS_BAD)/dsc_abstract.lef
-	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco,$(VIEWS_BAD)/dsc_abstract.lef) --fast $(VIEWS)/dsc_eco/dsc_fast.lib \
-		> $(VIEWS_BAD)/abstract.log
-	grep -q '^FAIL LEF OBS on Metal1 covers the keep-out' $(VIEWS_BAD)/abstract.log
-	sed -e '/^  OBS/,/^  END/{/LAYER Metal3/{n;d}}' \
-		-e '/^  PIN cmd_data\[0\]$$/,/^  END cmd_data\[0\]$$/s/RECT .*/RECT  0 100 0.72 100.2 ;/' \
-		$(VIEWS)/dsc_eco/dsc.lef > $(VIEWS_BAD)/dsc.lef
-	! $(call VIEWS_CHECK,$(VIEWS)/dsc_eco,$(VIEWS_BAD)/dsc.lef) --fast $(VIEWS)/dsc_eco/dsc_fast.lib > $(VIEWS_BAD)/obs.log
-	grep -q '^FAIL LEF OBS on Metal3 leaves .* open' $(VIEWS_BAD)/obs.log
-	grep -q '^FAIL LEF pin cmd_data\[0\] on Metal3 .* lies in the keep-out' $(VIEWS_BAD)/obs.log
-	! $(VIEWS_OPEN_KEEPOUT) --odb $(VIEWS)/dsc_eco/dsc.odb --abstract $(VIEWS)/dsc_eco/dsc.lef \
-		--keepout $(VIEWS_KEEPOUT) --out $(VIEWS_BAD)/reopened.lef > $(VIEWS_BAD)/reopen.log
-	grep -q '^FAIL .*: OBS on Metal1 is .*, not the outline' $(VIEWS_BAD)/reopen.log
-	! $(VIEWS_OPEN_KEEPOUT) --odb $(VIEWS)/dsc_eco/dsc.odb --abstract $(VIEWS_BAD)/dsc_abstract.lef \
-		--keepout 800 500 --out $(VIEWS_BAD)/widened.lef > $(VIEWS_BAD)/widen.log
-	grep -q '^FAIL pin .* lies in the keep-out' $(VIEWS_BAD)/widen.log
-	test ! -e $(VIEWS_BAD)/reopened.lef -a ! -e $(VIEWS_BAD)/widened.lef
-
-picture: $(RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DB=$(RESULTS)/3_place.odb PNG=$(REPORTS)/placement.png SIGNALS=0 \
+# Picture of the 133.3 MHz revision for the run records, reduced to 900 pixels wide
+routed-picture: $(R2_0_FROZEN_SOURCE)
+	QT_QPA_PLATFORM=offscreen DB=$(R2_0_FROZEN_SOURCE) PNG=build/routed_full.png \
 		openroad -gui -no_splash flow/layout_png.tcl
+	convert build/routed_full.png -resize 900x -colors 256 PNG8:build/routed.png
 
-# Picture of the routed block for the run records, reduced to 900 pixels wide
-routed-picture: $(RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen DB=$(RESULTS)/6_final.odb PNG=$(REPORTS)/routed_full.png \
-		openroad -gui -no_splash flow/layout_png.tcl
-	convert $(REPORTS)/routed_full.png -resize 900x -colors 256 PNG8:$(REPORTS)/routed.png
 
-# CI flow
-# Synthesis through global placement, then the checks on the placed database.
-ci-flow: $(RESULTS)/3_3_place_gp.odb
-	DB=3_3_place_gp.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
-	grep -q '^CI checks: 0 failures' $(LOGS)/ci_checks.log
-	! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LOGS)/2_1_floorplan.log $(LOGS)/ci_checks.log
-
-floorplan-check: $(RESULTS)/3_3_place_gp.odb
-	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb \
-		--floorplan $(RESULTS)/2_floorplan.odb --config flow/config.mk | tee $(REPORTS)/floorplan_check.log
-	grep -q '^floorplan check: 0 failures' $(REPORTS)/floorplan_check.log
-
-# The check must fail on settings that break the plan, and for the right reasons.
-floorplan-check-bad: $(RESULTS)/3_3_place_gp.odb
-	! $(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb \
-		--floorplan $(RESULTS)/2_floorplan.odb --config tests/cases/floorplan_bad/config.mk \
-		> $(REPORTS)/floorplan_check_bad.log
-	grep -q '^FAIL  top signal layer' $(REPORTS)/floorplan_check_bad.log
-	grep -q '^FAIL  eight scan chains' $(REPORTS)/floorplan_check_bad.log
-
-# Spare flops of release 2.0, added to a copy of the placed database, are left
+# Spare flops of the release 2 implementation, added to a copy of the placed database, are left
 # out of "every register on a chain"; a functional flop taken off its chain in
 # a second copy must still fail it, by name.
 FLOORPLAN_SPARES ?= build/floorplan_spares
-floorplan-check-spares: DB ?= $(RESULTS)/3_3_place_gp.odb
-floorplan-check-spares: FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+floorplan-check-spares: DB ?= $(R2_0)/3_3_place_gp.odb
+floorplan-check-spares: FLOORPLAN ?= $(R2_0)/2_floorplan.odb
 floorplan-check-spares:
 	rm -rf $(FLOORPLAN_SPARES) && mkdir -p $(FLOORPLAN_SPARES)
 	openroad -python -no_splash -exit -threads 1 tests/cases/floorplan_bad/spare_bad.py $(DB) $(FLOORPLAN_SPARES) \
@@ -511,18 +224,16 @@ define drc_extra_config
 	grep -q '"$(DRC_EXTRA)/dsc_common.toml"' $(DRC_EXTRA)/$(1).toml
 endef
 drc-extra:
-	$(call drc_extra_config,dsc_eco)
-	signoff run $(DRC_EXTRA)/dsc_eco.toml -D variant=$(ECO_LAST) -D base=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
-		--out build/signoff/drc_extra
+	$(call drc_extra_config,dsc_eco_r2_0)
+	signoff run $(DRC_EXTRA)/dsc_eco_r2_0.toml --only drc -j $(NUM_CORES) --out build/signoff/drc_extra
 
-# The same on the base (FLOW_VARIANT names the base's variant)
+# The same on the routed base
 drc-extra-base:
-	$(call drc_extra_config,dsc)
-	signoff run $(DRC_EXTRA)/dsc.toml -D variant=$(FLOW_VARIANT) --only drc -j $(NUM_CORES) \
-		--out build/signoff/drc_extra_base
+	$(call drc_extra_config,dsc_r2_0)
+	signoff run $(DRC_EXTRA)/dsc_r2_0.toml --only drc -j $(NUM_CORES) --out build/signoff/drc_extra_base
 
 # The kit's density deck and a stricter antenna deck on a variant's GDS,
-# outside sign-off (FLOW_VARIANT=eco2 for the ECO revision)
+# outside sign-off (FLOW_VARIANT=r2_0 or r2_0_eco2)
 deck-probes:
 	sh scripts/deck_probes.sh $(RESULTS)/6_final.gds build/probes/$(FLOW_VARIANT)
 
@@ -536,8 +247,15 @@ antenna-trace:
 	cat $(PROBES)/antenna_trace.txt
 
 # Verification
+# The bench's own script runs the runs that design.json lists, one call a run,
+# since its built-in list is release 1.0's (corners in place of corners_r1_1
+# and formats).
 bench:
-	tb/run_bench.sh
+	mkdir -p build; status=0; \
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > build/bench_runs.txt; \
+	test -s build/bench_runs.txt || status=1; \
+	while read -r args; do tb/run_bench.sh $$args +verilator+quiet || status=1; done < build/bench_runs.txt; \
+	exit $$status
 
 # Unit benches that catch the mutants surviving the top-level bench
 survivors:
@@ -565,90 +283,11 @@ size-by-unit:
 	$(ORFS) $(addprefix print-,$(SIZE_SETTINGS)) > $(SIZE_DIR)/flow_settings.txt
 	SETTINGS=$(SIZE_DIR)/flow_settings.txt OUT=$(SIZE_DIR) yosys -q -l $(SIZE_DIR)/yosys.log -c scripts/size_by_unit.tcl
 
-# Four-state netlist check, and its failure on a netlist without resets
-xcheck: $(RESULTS)/1_synth.odb
-	tests/xcheck/run.sh $(RESULTS)/1_2_yosys.v
-
-xcheck-bad: $(RESULTS)/1_synth.odb
-	tests/xcheck/run_bad.sh $(RESULTS)/1_2_yosys.v
-
-xcheck-r1_1: $(SYNTH_R1_1)/1_2_yosys.v
-	XCHECK_BUILD=$(CURDIR)/build/xcheck_r1_1 tests/xcheck/run.sh $(SYNTH_R1_1)/1_2_yosys.v
-
-# Sign-off feed points where the chip's TopMetal2 straps cross the block's pins
-power-sources: $(RESULTS)/6_final.gds
-	DB=$(RESULTS)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
-	git diff --exit-code signoff/dsc_power.toml
-
-# core_clk's latency to the registers by kind of tree path, at the slow corner
-.PHONY: clock-spread
-clock-spread: $(RESULTS)/6_final.gds
-	CORE_PERIOD=7.8125 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-		WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-		run RUN_SCRIPT=$(CURDIR)/flow/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread CORNERS=slow
-
-# Routed wires that a new routing session can read back (no patch dropped, no
-# via-less corner); the check failed on R08's database
-wires-check: $(RESULTS)/6_final.gds
-	DB=$(RESULTS)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
-
-wires-check-r1_1: $(call R1_1_RESULTS,base)/6_final.gds $(call R1_1_RESULTS,eco)/6_final.gds
-	DB=$(call R1_1_RESULTS,base)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
-	DB=$(call R1_1_RESULTS,eco)/6_final.odb openroad -python -no_splash -exit scripts/check_wires.py
-
-# Scan shift simulation through every chain, and its failure on a broken chain
-scan: $(RESULTS)/6_final.gds
-	tests/scan/run.sh $(RESULTS)/6_final.v
-
-scan-eco: $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.gds
-	tests/scan/run.sh $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.v
-
-scan-r1_1: $(call R1_1_RESULTS,base)/6_final.gds $(call R1_1_RESULTS,eco)/6_final.gds
-	tests/scan/run.sh $(call R1_1_RESULTS,base)/6_final.v
-	tests/scan/run.sh $(call R1_1_RESULTS,eco)/6_final.v
-
-scan-bad: $(RESULTS)/6_final.gds
-	tests/scan/run_bad.sh $(RESULTS)/6_final.v
-
-# The ECO's cell changes against the base, from sign-off's figures, and the
-# check's failure on a round that changes too many cells
-eco-check:
-	$(PYTHON) scripts/check_eco.py --eco build/signoff/dsc_eco/report.json --base build/signoff/dsc/report.json
-
-# Each functional round's cell changes against its start, from the sign-off
-# figures of its release 1.1 configuration, counted against its own cells
-R1_1_REPORTS ?= build/signoff/%_release/report.json
-eco-check-r1_1:
-	status=0; \
-	for config in $(R1_1_CONFIGS); do \
-		report=$$(echo '$(R1_1_REPORTS)' | sed "s/%/$$config/"); \
-		echo "== $$config ($$report)"; \
-		$(PYTHON) scripts/check_eco.py --eco $$report --base $$report || status=1; \
-	done; \
-	exit $$status
-
-eco-check-bad:
-	! $(PYTHON) scripts/check_eco.py --eco tests/cases/eco_bad/report.json --base build/signoff/dsc/report.json
-
-# Macros, power grid and clock tree that each ECO round keeps, and the check's
-# failure on copies of the last round with one of them changed
-.PHONY: eco-frozen-check eco-frozen-check-bad frozen-check-decap-bad
+# The frozen-layout check (macros, power grid and clock tree that each timing
+# round keeps) must fail on copies of the last round with one of them changed.
 FROZEN_CHECK = openroad -python -no_splash -exit -threads 1 scripts/check_frozen_layout.py
-FROZEN_SOURCE = $(call ECO_RESULTS,$(lastword $(ECO_ROUNDS)))/6_final.odb
+FROZEN_SOURCE = $(R2_0_FROZEN_SOURCE)
 FROZEN_BAD := build/eco_frozen_bad
-
-eco-frozen-check:
-	status=0; \
-	for round in $(ECO_ROUNDS); do \
-		log=build/orfs/reports/ihp-sg13g2/dsc/eco$$round/frozen_layout.log; \
-		mkdir -p $$(dirname $$log); \
-		START=$(call ECO_RESULTS,$$round)/eco_start.odb FINAL=$(call ECO_RESULTS,$$round)/6_final.odb \
-			$(FROZEN_CHECK) > $$log 2>&1; \
-		result=$$?; \
-		echo "== round $$round ($$log)"; grep -v '^\[' $$log; \
-		[ $$result -eq 0 ] && grep -q '^frozen layout check: 0 failures' $$log || status=1; \
-	done; \
-	exit $$status
 
 # The intact copy and the resized leaf buffer must pass.
 eco-frozen-check-bad:
@@ -697,46 +336,8 @@ frozen-check-decap-bad:
 		> $(FROZEN_DECAP_BAD)/spare_moved.log 2>&1
 	grep '^FAIL  spare cells changed: 1 changed (spare_c99_r99_inv_2_0 ' $(FROZEN_DECAP_BAD)/spare_moved.log
 
-# Release run of release 1.1 from a clean checkout (make signoff-r1_1)
-# The base to GDS and the timing rounds rebuild release 1.0's databases, which
-# the functional rounds start from. Release 1.0's own sign-off runs stand at
-# its commit and are not repeated here. The two functional rounds, and then
-# the sign-off runs of the two release 1.1 configurations, run side by side at
-# R1_1_CORES threads each. Each configuration's figures are first recorded into
-# runs/signoff.csv in a run of its own, since a release run compares them with
-# the record. Every step is judged even when one fails, and the target fails at
-# the end.
-R1_1_CORES ?= 7
-R1_1_CONFIGS := dsc_r1_1 dsc_eco_r1_1
-
-signoff-r1_1:
-	$(MAKE) cases
-	$(MAKE) final eco
-	$(MAKE) rtl-r1_1 synth-r1_1
-	status=0; \
-	$(MAKE) -j 2 -k functional-base functional-eco NUM_CORES=$(R1_1_CORES) || status=1; \
-	$(MAKE) -k floorplan-check floorplan-check-bad xcheck xcheck-bad xcheck-r1_1 scan-r1_1 scan-bad power-sources \
-		wires-check-r1_1 views views-check-bad functional-frozen-check functional-frozen-check-bad \
-		functional-netlist-check-bad clock-hold-check eco-frozen-check eco-frozen-check-bad || status=1; \
-	for step in record release; do \
-		pids=; \
-		for config in $(R1_1_CONFIGS); do \
-			signoff run signoff/$$config.toml --$$step -j $(R1_1_CORES) --out build/signoff/$${config}_$$step \
-				> build/signoff_$${config}_$$step.log 2>&1 & \
-			pids="$$pids $$!"; \
-		done; \
-		for pid in $$pids; do \
-			wait $$pid || status=1; \
-		done; \
-		for config in $(R1_1_CONFIGS); do \
-			echo "== signoff run signoff/$$config.toml --$$step"; tail -3 build/signoff_$${config}_$$step.log; \
-		done; \
-	done; \
-	$(MAKE) eco-check-r1_1 || status=1; \
-	exit $$status
-
-# Release 2.0's own checks
-# The same checks as release 1.0's and 1.1's on release 2.0's databases, with
+# Own checks of the release 2 implementation
+# The checks of releases 1.0 and 1.1 on this implementation's databases, with
 # the views held to release 1.0's pin file, the spare and decap cells held by
 # the timing rounds, and the clock tree, clock power and route stage held to
 # their targets.
@@ -776,7 +377,7 @@ views-check-bad-r2_0:
 	grep -q '^FAIL pin cmd_data\[0\]: LEF has .*, the pin file ' $(VIEWS_BAD)/pin_file.log
 	grep -q '^FAIL pin cmd_data\[1\]: LEF has .*, the pin file ' $(VIEWS_BAD)/pin_file.log
 
-# Release 2.0's placed database with its spares against the floorplan plan, the
+# The placed database with its spares against the floorplan plan, the
 # plan's bad settings, and a functional flop off its chain among the spares
 floorplan-check-r2_0: $(R2_0)/3_3_place_gp.odb
 	$(PYTHON) scripts/check_floorplan.py --db $(R2_0)/3_3_place_gp.odb \
@@ -808,7 +409,7 @@ ci-checks-bad: $(R2_0)/3_3_place_gp.odb
 		build/orfs/logs/ihp-sg13g2/dsc/r2_0_ci_bad/ci_checks.log
 	@echo "CI checks: the open clock pin of $$(tr -d '\\' < $(CI_BAD)/unclocked.txt) failed them, as it must"
 
-# CI flow of release 2.0: synthesis through global placement, then the checks
+# CI flow: synthesis through global placement, then the checks
 # on the placed database
 ci-flow-r2_0: $(R2_0)/3_3_place_gp.odb
 	DB=3_3_place_gp.odb $(R2_0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
@@ -828,7 +429,7 @@ xcheck-r2_0: $(R2_0)/1_synth.odb
 xcheck-bad-r2_0: $(R2_0)/1_synth.odb
 	XCHECK_BUILD=$(CURDIR)/build/xcheck_r2_0 tests/xcheck/run_bad.sh $(R2_0)/1_2_yosys.v
 
-# Release 2.0 keeps release 1.0's grid, so its feed points must come out the same.
+# The implementation keeps release 1.0's grid, so its feed points must come out the same.
 power-sources-r2_0: $(R2_0)/6_final.gds
 	DB=$(R2_0)/6_final.odb OUT=signoff/dsc_power.toml openroad -no_splash -exit flow/power_sources.tcl
 	git diff --exit-code signoff/dsc_power.toml
@@ -929,11 +530,11 @@ eco-check-r2_0:
 	$(PYTHON) scripts/check_eco.py --eco $(subst %,dsc_eco_r2_0,$(R2_0_REPORTS_RELEASE)) \
 		--base $(subst %,dsc_r2_0,$(R2_0_REPORTS_RELEASE))
 
-# Release run of release 2.0 from a clean checkout
-# Release 2.0's base to GDS, its timing rounds, its own checks and views, and
+# Release run from a clean checkout
+# The base to GDS, its timing rounds, its own checks and views, and
 # then the sign-off runs of its two configurations side by side at R2_0_CORES
-# threads each, first --record and then --release. Releases 1.0 and 1.1 are
-# not rebuilt. Every step is judged even when one fails, and the target fails
+# threads each, first --record and then --release. Earlier releases are
+# rebuilt at their own commits. Every step is judged even when one fails, and the target fails
 # at the end.
 R2_0_CORES ?= 7
 R2_0_CONFIGS := dsc_r2_0 dsc_eco_r2_0
@@ -964,11 +565,8 @@ signoff:
 	$(MAKE) eco-check-r2_0 clock-power-check || status=1; \
 	exit $$status
 
-# Release 2.0's bench runs the RTL of release 1.1 (design_r1_1.json), and
-# release 1.0's bench its frozen RTL.
+# The bench, coverage and mutants run on the RTL under rtl/ (design.json).
 ci:
-	signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
-	$(MAKE) rtl-r1_1
 	signoff run signoff/dsc_r2_0.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_r2_0
 	$(MAKE) ci-flow-r2_0 ci-checks-bad
 	signoff run signoff/dsc_r2_0.toml --early $(R2_0)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/ci_early

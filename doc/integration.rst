@@ -3,6 +3,8 @@ Ilmenite-DSC integration notes
 
 The scan converter is one hard block, ``dsc``, placed once in the SoC. It is 2203.2 x 1470.42 um with eight two-port SRAMs, routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 straps and leaves TopMetal2 to the chip. Two clocks enter it, ``core_clk`` and ``axi_clk``, and it talks to the sequencer over the command link, to the frame buffer over an AXI4 read port and to the renderer over the voxel stream (Ilmenite-DSC interface, section Ports). The figures below were read from the routed databases of R09 and R11, their sign-off reports, the constraints and the run records, release 1.1's from run R16 and release 2.0's from R23; each names its run.
 
+Commands that these notes name for releases 1.0 and 1.1 (``make views``, ``make views-check``, ``make clock-spread`` and the like) run at commit ``3c51ec7`` and at those releases' commits; at the head, make has the release 2 implementation's counterparts, whose names end in ``-r2_0``.
+
 Revisions
 ---------
 
@@ -572,7 +574,7 @@ The budgets below are the block's constraints (``constraints/dsc_func.sdc``) and
 
 The setup uncertainty is 0.234 ns on ``core_clk`` in both revisions and 0.3 ns on ``axi_clk``, and the hold uncertainty is 50 ps. In shift mode (``constraints/dsc_shift.sdc``) both clocks run at 40 ns and every port has 40% of it, 16 ns.
 
-Some ports carry exceptions that the chip should keep. Both resets are asynchronous. In functional mode they reach only the reset synchronizers, and their paths are bounded to one period of their own clock, with clock latency ignored and no removal check. ``test_mode`` and ``scan_en`` are held low in functional mode and high in shift mode, so they are static in each mode. Inside the block every path between the two clocks is bounded to one core period without clock latency.
+Some ports carry exceptions that the chip should keep. Both resets are asynchronous. In functional mode they reach only the reset synchronizers, and their paths are bounded to one period of their own clock, with clock latency ignored and no removal check. ``test_mode`` and ``scan_en`` are held low in functional mode and high in shift mode, so they are static in each mode. Inside the block every path into the first stage of a synchronizer and every path from crossing-FIFO storage to the reading side is bounded to 5 ns without clock latency (a datapath-only maximum delay), with no hold check, as the specification's section Flushing the crossings requires; a chip that times the block flat should keep these bounds.
 
 Reset sequence
 --------------
@@ -603,7 +605,7 @@ Both resets are active low, asserted asynchronously and released through a two-s
      - 170.3 ns
      - 167.5 ns
 
-T_c and T_f are the core and fabric periods, and the release times include the port's synchronizer. While ``core_rst_n`` is low and until its synchronizer releases, ``cmd_ready`` and ``vox_tvalid`` are low, and while ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. A command word offered in the first cycle after the core synchronizer releases is accepted at the next rising edge. A START after a core reset waits until the read port has drained the bursts issued before the reset, so the sequencer can send it at once and the block holds ``cmd_ready`` low until then.
+T_c and T_f are the core and fabric periods, and the release times include the port's synchronizer. While ``core_rst_n`` is low and until its synchronizer releases, ``cmd_ready`` and ``vox_tvalid`` are low, and while ``axi_rst_n`` is low, ``m_axi_arvalid`` and ``m_axi_rready`` are low. A command word offered in the first cycle after the core synchronizer releases is accepted at the next rising edge. A START after a core reset waits until the read port has drained the bursts issued before the reset, so the sequencer can send it at once: no volume starts before that; a START offered in the first cycle after the release is accepted and waits. Outside a reset either clock may stop; the block goes on when it runs again.
 
 Scan
 ----

@@ -199,7 +199,7 @@ The command link is a 32-bit valid/ready stream. A word is transferred on a risi
      - N words, written to consecutive registers
    * - 0x2
      - START
-     - none (bits 27:0 are ignored)
+     - none
      - 4 words: FOOTPRINT_A, RING_A, FOOTPRINT_B, RING_B
    * - 0x3
      - CLEAR
@@ -210,7 +210,7 @@ The command link is a 32-bit valid/ready stream. A word is transferred on a risi
      -
      - none; the header is dropped and ``cmd_error`` is set
 
-A WRITE with a count of zero writes nothing and is not an error. The register index of a WRITE counts modulo 256. A data word for an index that has no register (0x06 to 0x0F, 0x1B to 0x1F, 0x2B and above) is dropped and sets ``cmd_error``. Release 1.0 has no register at 0x05 either, so there a word for 0x05 is dropped and sets ``cmd_error`` too. From release 1.1 on it writes VOX_FORMAT and sets no error.
+Bits of a header or descriptor word that no field uses are ignored. A WRITE with a count of zero writes nothing and is not an error. The register index of a WRITE counts modulo 256. A data word for an index that has no register (0x06 to 0x0F, 0x1B to 0x1F, 0x2B and above) is dropped and sets ``cmd_error``. Release 1.0 has no register at 0x05 either, so there a word for 0x05 is dropped and sets ``cmd_error`` too. From release 1.1 on it writes VOX_FORMAT and sets no error.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,7 +348,7 @@ A descriptor is legal for a family when 4 <= D <= 16, 1 <= k <= D, QS x QA x D <
 Volume start and back-to-back descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cmd_ready`` is held low on a START header until the previous volume has retired: its last voxel has passed the window read stage, every burst it requested has returned, and the read master reports idle. The header and its four data words are then accepted, the shadow registers are copied, both rings are emptied and the scan starts. WRITE and CLEAR packets queued behind a START wait for it, because the link is in order. A WRITE or CLEAR during a running volume is accepted at once. The voxels of consecutive volumes leave in descriptor order, and the first voxel of each carries ``vox_tuser``.
+``cmd_ready`` is held low on a START header until the previous volume has retired: its last voxel has passed the window read stage, every burst it requested has returned, and the read master reports idle. The header and its four data words are then accepted, the shadow registers are copied, both rings are emptied and the scan starts. The one exception is a START offered in the first cycle after a core reset: it is accepted and waits (section Resets). WRITE and CLEAR packets queued behind a START wait for it, because the link is in order. A WRITE or CLEAR during a running volume is accepted at once. The voxels of consecutive volumes leave in descriptor order, and the first voxel of each carries ``vox_tuser``.
 
 Voxel stream
 ------------
@@ -399,7 +399,7 @@ The format belongs to a volume like every other register of the active set: the 
 Error flag
 ----------
 
-``cmd_error`` is sticky. It is set by an illegal header or register index, an illegal descriptor, a window overflow, a read response other than OKAY, and a fabric reset while a volume still has voxels to issue (a fabric reset after its last voxel has been issued sets no error). It is cleared by a CLEAR packet and by a core reset. A CLEAR is accepted while a volume runs, so software that needs the flag per volume reads it once the volume has retired (its last voxel sent and the read port quiet) and only then sends the next CLEAR. Read data can still return after the last voxel, and an error response in it sets the flag then. When a CLEAR meets a new error in the same cycle, the error wins and the flag stays set.
+``cmd_error`` is sticky. It is set by an illegal header or register index, an illegal descriptor, a window overflow, a read response other than OKAY, and a fabric reset while a volume still has voxels to issue (a fabric reset after its last voxel has been issued sets no error, and a volume accepted but not yet started is not affected and sets no error). It is cleared by a CLEAR packet and by a core reset. A CLEAR is accepted while a volume runs, so software that needs the flag per volume reads it once the volume has retired (its last voxel sent and the read port quiet) and only then sends the next CLEAR. Read data can still return after the last voxel, and an error response in it sets the flag then. When a CLEAR meets a new error in the same cycle, the error wins and the flag stays set.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +425,7 @@ The read master issues INCR bursts of 8-byte beats. A burst never crosses a 4 KB
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-stage synchronizers in their own domain. In ``test_mode`` the synchronizers are bypassed and the reset ports act directly. Each reset must be held low for at least 16 cycles of each running clock, 160 ns at the functional frequencies. Both clocks must run during a reset.
+Both resets are asserted asynchronously and released through two-stage synchronizers in their own domain. In ``test_mode`` the synchronizers are bypassed and the reset ports act directly. Each reset must be held low for at least 16 cycles of each running clock, 160 ns at the functional frequencies. Both clocks must run during a reset. Outside a reset either clock may stop; the block goes on when it runs again.
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +433,9 @@ Both resets are asserted asynchronously and released through two-stage synchroni
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Clears every core register, the shadow configuration and ``cmd_error``. A volume in progress is abandoned: the voxel stream stops without its remaining voxels. The read master keeps its count of outstanding bursts, completes a presented address, and discards read data and responses until every burst issued before the reset has ended with RLAST. Only then does it report idle, and no START is accepted before that.
+     - Clears every core register, the shadow configuration and ``cmd_error``. A volume in progress is abandoned: the voxel stream stops without its remaining voxels. The read master keeps its count of outstanding bursts, completes a presented address, and discards read data and responses until every burst issued before the reset has ended with RLAST. Only then does it report idle, and no volume starts before that; a START offered in the first cycle after the release is accepted and waits.
    * - ``axi_rst_n`` alone
-     - Clears the read master and both crossings; the interconnect is reset with it. The core side clears its burst queue and ring state. A volume in progress continues with zero voxels and sets ``cmd_error``. Between volumes the burst queue is cleared as well, because the interconnect drops the bursts it held, and no error is set.
+     - Clears the read master and both crossings; the interconnect is reset with it. The core side clears its burst queue and ring state. A volume in progress continues with zero voxels and sets ``cmd_error``. A volume accepted but not yet started is not affected and sets no error. Between volumes the burst queue is cleared as well, because the interconnect drops the bursts it held, and no error is set.
    * - Both
      - As both rows above.
 
@@ -444,7 +444,7 @@ While ``core_rst_n`` is low, and until its synchronizer releases, ``cmd_ready`` 
 Hand-off views
 --------------
 
-``make views`` writes one set of views for each revision of the block: the base (R09, 128 MHz) into ``build/views/dsc/`` and the last ECO round (R11, 133.3 MHz) into ``build/views/dsc_eco/``. The two sets have the same ports, pin order and outline, so a chip can take either one. Each timing model is written from the functional SDC at its set's own period (7.8125 ns or 7.5 ns) with the driving cells taken out, because the model would otherwise count the clock port's driver into every arc. The SPEF is scaled as sign-off scales it at each corner (capacitance times 1.12 at the slow corner and 0.88 at the fast one). Each model is written in an OpenROAD session that holds only its own corner, since with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top.
+``make views-r2_0`` writes one set of views for each revision of the block: the routed base (128 MHz) into ``build/views/dsc_r2_0/`` and the last timing round (133.3 MHz) into ``build/views/dsc_eco_r2_0/``. Releases 1.0 and 1.1 wrote theirs with ``make views`` into ``build/views/dsc/``, ``dsc_eco/``, ``dsc_r1_1/`` and ``dsc_eco_r1_1/``, at their commits. The two sets have the same ports, pin order and outline, so a chip can take either one. Each timing model is written from the functional SDC at its set's own period (7.8125 ns or 7.5 ns) with the driving cells taken out, because the model would otherwise count the clock port's driver into every arc. The SPEF is scaled as sign-off scales it at each corner (capacitance times 1.12 at the slow corner and 0.88 at the fast one). Each model is written in an OpenROAD session that holds only its own corner, since with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +470,8 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline except the kee
 
 The pin-order file has one line for every signal pin, with its port bit, direction, edge, place along the edge, layer and the position of its centre along the edge in um from the die's south-west corner. The place counts from 1 at the west end of the north and south edges and at the south end of the east and west edges. For example, ``cmd_data[0],input,west,30,Metal3,903.420`` is the 30th pin from the south on the west edge, centred 903.42 um above the die's south edge.
 
-The latency files give, for each clock, the smallest and the largest latency from the clock port to the clock pins of the registers and, apart from them, of the SRAMs. They are read in the functional mode on the same scaled SPEF as the models, without the SDC's 5% derates, so the extremes at each corner are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``make views`` gathers both sets into ``build/views/dsc_latency.csv`` and prints their table, which the integration notes give (Ilmenite-DSC integration notes, section Clock latencies). ``axi_clk`` reaches no SRAM. The chip's clock tree must allow for the register latency, while the SRAM pins are internal to the block and need nothing from the chip.
+The latency files give, for each clock, the smallest and the largest latency from the clock port to the clock pins of the registers and, apart from them, of the SRAMs. They are read in the functional mode on the same scaled SPEF as the models, without the SDC's 5% derates, so the extremes at each corner are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``make views-r2_0`` gathers both sets into ``build/views/dsc_r2_0_latency.csv`` and prints their table, which the integration notes give (Ilmenite-DSC integration notes, section Clock latencies). ``axi_clk`` reaches no SRAM. The chip's clock tree must allow for the register latency, while the SRAM pins are internal to the block and need nothing from the chip.
 
-``make views-check`` holds each set to its own netlist (ports, LEF size and pins, the obstructions around the keep-out, the pin-order file, nominal voltages, and every delay arc growing from the fast to the slow model) and fails if the two sets differ in ports, pin order or outline.
+``make views-check-r2_0`` holds each set to its own netlist (ports, LEF size and pins, the obstructions around the keep-out, the pin-order file, nominal voltages, and every delay arc growing from the fast to the slow model) and fails if the two sets differ in ports, pin order or outline. It also holds each set's pins to release 1.0's pin file.
 
 The supply pins are the TopMetal1 straps (VDD and VSS alternating every 50.4 um). The chip's TopMetal2 straps are expected to cross them every 151.2 um, which is where sign-off feeds the static drop analysis.

@@ -3,6 +3,18 @@ Ilmenite-DSC releases
 
 This document holds the released revisions of the block and how each of them is rebuilt. Each release of ``dsc`` consists of two routed revisions, the 128 MHz base and the 133.3 MHz revision, and is named by its commit and by the release run that signed it off.
 
+Release 2.1 (in preparation)
+----------------------------
+
+Release 2.1 mends two faults that every earlier release has, and is implemented again from synthesis by release 2.0.1's flow:
+
+- The plane floor never falls within a volume (Ilmenite-DSC specification, section Ring floor). The computed probe radius is not monotonic in z, so far off axis at the finest range pitch a later plane's probe can give a word one below the plane before. The ring of releases 1.0 to 2.0.1 set the floor to each probe's word but only ever stepped its top boundary up, so the lookup could pass a word that no chunk would bring, and the block hung with ``cmd_ready``, ``vox_tvalid`` and ``cmd_error`` low until a core reset; where the chunk did come in time, a voxel that the overflow test fails could leave with data instead of zero and ``cmd_error``. The ring now keeps the largest probe word of the volume (``rtl/dsc_ring.sv``), and so does the reference model. The ``ring_edges`` bench run has a volume of that kind; it hangs on release 1.1's RTL and passes on release 2.1's.
+- Every path into the first stage of a synchronizer and from crossing-FIFO storage to the reading side is bounded to 5 ns without clock latency, as the specification's section Flushing the crossings requires, in both modes' SDCs and so in the flow, sign-off and the hand-off SDC. Earlier releases bounded them to the shorter period (7.8125 or 7.5 ns), so a flush after a core reset could in principle let the fabric half see req fall before a cleared write pointer.
+
+The RTL under ``rtl/`` is now release 2.1's: release 1.1's voxel-format change (``eco/vox_format.patch``, kept as that release's change) applied, and the ring's floor rule. ``design.json`` and the flow read it. The make targets and sign-off configurations of releases 1.0 and 1.1 are not in this commit; they and the functional round's scripts, which stay in ``eco/``, run at commit ``3c51ec7`` (section How to rebuild).
+
+The released databases of releases 1.0, 1.1, 2.0 and 2.0.1 stay as they are, and all of them carry the hang and the longer crossing bound.
+
 Release 2.0.1 (in preparation)
 ------------------------------
 
@@ -16,7 +28,7 @@ Its build R25 is in run record R25 and the figures below. Its release run, ``mak
 
 The build R25 (``c769b96`` and ``97321f7``, in the main checkout's build folder, not a fresh clone) met the latency targets: ``core_clk`` at 1.648 to 1.889 ns at the slow corner (spread 0.241 ns, largest 1.889 ns), sign-off's skew 0.241 ns and clock-pin slew 121.9 ps. Every own check passed, and both configurations gave ``SIGNOFF PASS`` at ``--record`` and ``--release``. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns after the timing rounds resized two cells, 10 ps under the aim of +0.10 ns; hold is +0.173 / +0.119 / +0.034 ns on both revisions. The clock network takes 19.1 of 77.6 mW on the workload. The route stage took nine rounds (R23: five); its routed checksum, the same in a repeat under environment padding without address randomization, is the new record.
 
-To rebuild release 2.0.1 as it stands, run ``make signoff`` in this checkout.
+To rebuild release 2.0.1, run ``make signoff`` at its commit.
 
 Release 2.0
 -----------
@@ -41,7 +53,7 @@ After the release, the trial R24 built the tree with its wires estimated round t
 Rebuilding release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``make signoff`` at ``b38bc9a``. In this checkout ``make signoff`` builds release 2.0.1; ``CTREE_DETOURS=0 R2_0_DIODE_AT_PIN=0 R2_0_CLOCK_BALANCE=0 make r2_0-final r2_0-eco`` builds release 2.0's tree and route stage again, but the route stage's recorded checksum here is release 2.0.1's, so ``make route-repeat-check`` would fail on that build.
+Run ``make signoff`` at ``b38bc9a``. The options ``CTREE_DETOURS=0 R2_0_DIODE_AT_PIN=0 R2_0_CLOCK_BALANCE=0`` give release 2.0's tree and route stage in later flows, but on later RTL.
 
 Release 1.1
 -----------
@@ -70,7 +82,7 @@ R20's base took the other path through the route stage, the one that the review 
 Rebuilding release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-To rebuild release 1.1, check out ``79d8dac`` and run ``make signoff`` there. In the present checkout, release 1.1's own release run is named ``make signoff-r1_1`` (section Building and testing).
+To rebuild release 1.1, check out ``79d8dac`` and run ``make signoff`` there. Up to commit ``3c51ec7`` the same release run is also named ``make signoff-r1_1`` (section Building and testing).
 
 The earlier release run R17
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,7 +242,7 @@ The block is flat, so the flat-timing check across a hierarchy does not apply. T
 Building and testing
 --------------------
 
-These commands build and check the databases of releases 1.0 and 1.1 in the present checkout.
+These commands build and check the databases of releases 1.0 and 1.1. They run at commit ``3c51ec7`` (check it out beside the lock folder with an empty build folder); from release 2.1 on, ``rtl/`` holds release 2.1's RTL and these targets and the sign-off configurations ``signoff/dsc.toml``, ``dsc_eco.toml``, ``dsc_r1_1.toml`` and ``dsc_eco_r1_1.toml`` are not in the tree. ``make deck-probes``, ``make antenna-trace``, ``make drc-extra`` and ``make size-by-unit`` remain at the head, there on the release 2 implementation (``FLOW_VARIANT=r2_0`` or ``r2_0_eco2`` for the first two).
 
 .. list-table::
    :header-rows: 1

@@ -133,9 +133,12 @@ Every voxel of plane k needs range words at or above the floor lo(k) of its plan
 
 (the smallest abs(x) of the volume, taken as 0 when the rows cross x = 0) and for family B the same in y. The scan generator sends one probe for each plane ahead of its voxels, with lateral offset m and the plane's z. The probe passes the CORDIC and the range scaling like a voxel, and
 
-    lo(k) = min(max(r_i(probe) - 1, 0), W)
+    p(k) = min(max(r_i(probe) - 1, 0), W)
+    lo(0) = p(0),  lo(k) = max(lo(k - 1), p(k))
 
-The subtraction of one covers the CORDIC's rounding. The radius can come out up to about 12 CORDIC units low, and rho(-m) up to 12 units below rho(m), because every shift rounds down. That is less than the smallest range pitch of 16 CORDIC units, so a voxel of the plane never needs a word below lo(k). The clamp at zero keeps the first fill inside the frame buffer for a volume at the array face. lo never falls from one plane to the next, since z never falls. This holds only while no coordinate wraps, so the sequencer must keep VOL_Z0 + (nz - 1) dz below 2^15 and every x and y of the volume inside the 16-bit range. A volume that breaks this is computed as the arithmetic above gives, and its floor can be wrong, which shows as an overflow.
+The subtraction of one covers the CORDIC's rounding. The radius can come out up to about 12 CORDIC units low, and rho(-m) up to 12 units below rho(m), because every shift rounds down. That is less than the smallest range pitch of 16 CORDIC units, so a voxel of the plane never needs a word below p(k). The clamp at zero keeps the first fill inside the frame buffer for a volume at the array face.
+
+The computed radius is not monotonic in z. When m is much larger than z + d, it can fall by up to about 10 CORDIC units while z rises by 1 to 4 LU, so at the finest range pitch p(k + 1) can come out one word below p(k). The floor therefore keeps the largest probe word of the volume, and lo never falls from one plane to the next. A voxel of plane k still never needs a word below lo(k): its distance to the virtual source is at least that of the nearest point of every earlier plane, so the rounding argument above holds against each earlier probe too. The ring's top boundary, the fetch test and lo_old rest on a floor that never falls (sections Hit and overflow and Fill path). This holds only while no coordinate wraps, so the sequencer must keep VOL_Z0 + (nz - 1) dz below 2^15 and every x and y of the volume inside the 16-bit range. A volume that breaks this can give wrong voxels without setting ``cmd_error``.
 
 Chunks and fill
 ~~~~~~~~~~~~~~~
@@ -163,7 +166,7 @@ A voxel of plane k can only be served when its word lies in the ring of its own 
 
 A voxel that fails this for a family in its field is an overflow: its volume's range band is wider than the ring. The block sets ``cmd_error`` and sends this voxel and every later voxel of the volume as zero, with their markers, so the stream stays framed. The test depends only on the voxel's own plane, so the model and the RTL decide it the same way whatever the timing. Note that the last, shorter chunk counts as a boundary, so a voxel near the end of the line is served and does not wait for a chunk that could never be fetched.
 
-There is no deadlock. A voxel that passes the test and misses waits at the lookup. The back end never stalls and the output credits were taken at issue, so older voxels drain and lo_old rises to lo(k). Every boundary up to B(k) then satisfies the fetch test, so the fill reaches the voxel's word.
+There is no deadlock. A voxel that passes the test and misses waits at the lookup. Since lo never falls, neither does B(k), so the ring's top boundary, which only steps up, is B(k) for the plane at the lookup. The back end never stalls and the output credits were taken at issue, so older voxels drain and lo_old rises to lo(k). Every boundary up to B(k) then satisfies the fetch test, so the fill reaches the voxel's word.
 
 Volumes
 ~~~~~~~
@@ -220,7 +223,7 @@ Workload
      - 1.154
      - 1.168
 
-The figures are cycles per voxel as defined for ``FIGURE cycles_per_voxel``. Each plane of the workload needs range words lo(k) to lo(k) + 3, and the floor rises by two words a plane. With D = 7 and k = 3 the chunk that the next plane needs passes the fetch test during the current plane on only two planes in three. On every third plane the front end holds at the first voxel until one chunk of each family (2 x 36 bursts of 4 beats, about 2.9 us) has been read, because the fetch test lets that chunk go only when the last voxel of the previous plane has passed the read stage. These holds cost about 0.15 cycles per voxel. With k = 2 the same workload runs at 1.02.
+The figures are cycles per voxel: the core cycles from the START header's transfer to the transfer of the volume's last voxel, divided by the number of voxels. Each plane of the workload needs range words lo(k) to lo(k) + 3, and the floor rises by two words a plane. With D = 7 and k = 3 the chunk that the next plane needs passes the fetch test during the current plane on only two planes in three. On every third plane the front end holds at the first voxel until one chunk of each family (2 x 36 bursts of 4 beats, about 2.9 us) has been read, because the fetch test lets that chunk go only when the last voxel of the previous plane has passed the read stage. These holds cost about 0.15 cycles per voxel. With k = 2 the same workload runs at 1.02.
 
 Envelope
 ~~~~~~~~
@@ -354,7 +357,7 @@ The lookup slot is the second lookup stage. Its registers and the ring registers
 
 where miss_f is an in-field family with w >= hi, zero is a failed volume or a voxel that fails the overflow test for an in-field family, and settled means that both rings have taken the probe. The compare operands are all registers, so the enable path is a 10-bit compare, a few gates and the gate enables.
 
-A probe in the slot sets the plane floor of both rings in its first cycle. Each ring then steps its top boundary B(k) by one chunk a cycle while the next boundary is at or below lo(k) + D, so a probe stays in the slot for 3 cycles plus one per boundary step. The first probe of a volume also sets S, hi and the first chunk to lo(0), and finds S mod D with a 10-cycle restoring remainder. Every later slot comes from adding chunk lengths, and the slot of a word w in the lookup is (B mod D) - (B - w), plus D if negative, since a served word lies at most D below B(k).
+A probe in the slot sets the plane floor of both rings in its first cycle, to the larger of its own word and the floor of the plane before (section Ring floor). Each ring then steps its top boundary B(k) by one chunk a cycle while the next boundary is at or below lo(k) + D, so a probe stays in the slot for 3 cycles plus one per boundary step. The first probe of a volume also sets S, hi and the first chunk to lo(0), and finds S mod D with a 10-cycle restoring remainder. Every later slot comes from adding chunk lengths, and the slot of a word w in the lookup is (B mod D) - (B - w), plus D if negative, since a served word lies at most D below B(k).
 
 Issue and credits
 ~~~~~~~~~~~~~~~~~
@@ -377,7 +380,7 @@ Fill path
 
 When no chunk is being requested and the chunk queue has room, the scheduler starts the next chunk of a family that passes the fetch test, and of the two it takes the family whose next chunk start b_n leads its lo_old by less, family A on a tie. A started chunk sends one burst per footprint quad in quad order, two cycles a burst, and stops early only for a fabric reset. The burst for quad (qs, qa) starts at FRAME_BASE + (line + b_n) x 8, with line = (qs x NQA + qa) x NR. line starts each chunk at (qs0 x NQA + qa0) x NR and steps by NR along the angle axis and by (NQA - QA + 1) x NR to the next slice row. A shift-add multiplier forms these two products for each family in the 72 cycles after the START's last data word, while the descriptor is checked and the scan begins. Chunks are started only while the volume has voxels left to issue, and never for a failed volume.
 
-The fetch test and the choice between the families are registered one after the other, so a chunk starts two cycles after lo_old has risen far enough at the earliest. A stale lo_old can only be lower than the current one, because lo_old never falls during a volume. Each ring holds the beats of chunk n and the start b_{n+1} of the chunk after it, with its slot, in registers. A start only copies these and works out the next ones, and the same family can start again three cycles later at the earliest, which is no sooner than a one-quad chunk ends anyway. The burst address is kept as two 15-bit halves whose carry is settled in the first of the burst's two cycles.
+The fetch test and the choice between the families are registered one after the other, so a chunk starts two cycles after lo_old has risen far enough at the earliest. A stale lo_old can only be lower than the current one, because lo_old never falls during a volume (section Ring floor). Each ring holds the beats of chunk n and the start b_{n+1} of the chunk after it, with its slot, in registers. A start only copies these and works out the next ones, and the same family can start again three cycles later at the earliest, which is no sooner than a one-quad chunk ends anyway. The burst address is kept as two 15-bit halves whose carry is settled in the first of the burst's two cycles.
 
 Each chunk leaves an entry (family, slot of b_n, beats) in a four-entry chunk queue. The read path returns the bursts in request order, so the fill writer only counts. It keeps the previous beat and, from the second beat of a burst on, writes the word of the previous beat into all four banks of the family at q x D + slot, then steps the slot modulo D. The quad base q x D steps by D per burst, and the burst that brings it to QS x QA x D ends the chunk and pops the queue. The bank write port (enables, address and data) is a register, so a word reaches the banks one cycle after its beat is accepted; the chunk's end moves hi to b_{n+1} through a register of its own, in the same cycle as the chunk's last write reaches the banks. A voxel that hits on the new hi reads the macro two cycles later, so a word is never read in the cycle it is written. The register takes the bank writes off the path from the chunk queue and the fabric reset, which otherwise ran across the die to all eight macros (the worst setup path of the first routed runs).
 
@@ -440,7 +443,7 @@ Either reset flushes both crossings as a whole. The two halves of the handshake 
 4. When the fabric half sees req fall, it drops ack and unblocks. A fabric reset that came during step 3 keeps it blocked with want raised, which starts another flush.
 5. When the core half sees ack fall, it unblocks, unless a core reset or want asks for another flush.
 
-So a side clears its pointers only when the other side is blocked, and neither side runs again before both have cleared. A blocked side neither pushes nor pops. Each half changes its pointers at least one of its own cycles before it changes the level that lets the other half go on, so the other half sees the cleared pointers no later than that level. This needs the skew between crossing paths to stay below one period. Every path into the first stage of a synchronizer, and every path from FIFO storage to the reading side, must therefore be constrained to 5 ns (a datapath-only maximum delay).
+So a side clears its pointers only when the other side is blocked, and neither side runs again before both have cleared. A blocked side neither pushes nor pops. Each half changes its pointers at least one of its own cycles before it changes the level that lets the other half go on, so the other half sees the cleared pointers no later than that level. This needs the skew between crossing paths to stay below one period. Every path into the first stage of a synchronizer, and every path from FIFO storage to the reading side, must therefore be constrained to 5 ns (a datapath-only maximum delay). Both modes' SDCs set that bound (``set_max_delay -ignore_clock_latency 5.0``) with no hold check on these paths, and sign-off times both revisions against it.
 
 The handshake cannot deadlock for any overlap of the two resets, because every wait is either for the next step of the other half or for the end of the half's own reset, and a reset that has been seen is kept in req or want until a flush has covered it. It also does not depend on the reset length. The flops of the crossings (pointers, their synchronizers, the handshake and the count of expected beats) are reset asynchronously only while both resets are asserted, through a reset synchronizer in each domain. Their reset state is a flush in progress, so a flush always follows power-up. A reset of one domain alone never clears a flop that the other domain reads. Note that when one reset ends just as the other is asserted, the crossing reset can be a runt pulse. Both sides are blocked or in reset at that moment, and the flush that follows clears the pointers again. In ``test_mode`` these two synchronizers are bypassed like the port synchronizers.
 
@@ -673,7 +676,7 @@ The round holds the clock wires while it routes (``eco::fn_hold`` in ``eco/funct
 Physical design of release 2.0
 ------------------------------
 
-Release 2.0 implements release 1.1's RTL again from synthesis (flow variant ``r2_0``, ``flow/config_r2_0.mk``) on release 1.0's outline, keep-out, macro places and power grid, whose scripts it runs unchanged. What changes is the clock tree, spare and decap cells, placement and the route stage. The 133.3 MHz revision is reached by release 1.0's two timing rounds, run unchanged on release 2.0's routed base (variants ``r2_0_eco1`` and ``r2_0_eco2``). Release 2.0.1 is release 2.0 with the tree's wires estimated round the SRAMs and a route stage that balances ``core_clk``'s latencies after routing (section Clock tree); everything else is release 2.0's.
+Release 2.0 implements release 1.1's RTL again from synthesis (flow variant ``r2_0``, ``flow/config_r2_0.mk``) on release 1.0's outline, keep-out, macro places and power grid, whose scripts it runs unchanged. What changes is the clock tree, spare and decap cells, placement and the route stage. The 133.3 MHz revision is reached by release 1.0's two timing rounds, run unchanged on release 2.0's routed base (variants ``r2_0_eco1`` and ``r2_0_eco2``). Release 2.0.1 is release 2.0 with the tree's wires estimated round the SRAMs and a route stage that balances ``core_clk``'s latencies after routing (section Clock tree); everything else is release 2.0's. Release 2.1 runs release 2.0.1's flow on the RTL under ``rtl/``, which keeps the floor from falling (section Ring floor), with the crossing paths bounded to 5 ns (section Flushing the crossings).
 
 Pins
 ~~~~

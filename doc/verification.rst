@@ -3,7 +3,9 @@ Ilmenite-DSC verification
 
 The top-level testbench drives the command link, answers the read port from a model of the frame buffer, and compares every voxel, its markers and the error flag with a case file. The case files are written by the reference model (``python3 -m model.make_cases``), which follows the specification bit for bit, so the bench itself needs no arithmetic. Each bench run reads one case file and plays its volumes in order.
 
-The model is set to release 1.0 or 1.1. The two differ only in VOX_FORMAT at register index 0x05, which release 1.1 adds (Ilmenite-DSC interface, sections Configuration registers and Voxel stream). Release 1.1's case files are written by the same command, and the release 1.0 files come out unchanged.
+The model is set to release 1.0 or 1.1. The two differ only in VOX_FORMAT at register index 0x05, which release 1.1 adds (Ilmenite-DSC interface, sections Configuration registers and Voxel stream). Release 1.1's case files are written by the same command, and the release 1.0 files come out unchanged. The model keeps the floor of the RTL under ``rtl/``, which never falls within a volume (specification, section Ring floor); the one case volume whose probe word falls is the last of ``ring_edges``, and no other case changed with that rule.
+
+The RTL under ``rtl/`` is the current release's: release 1.1's voxel-format change applied, and the floor that never falls. Releases 1.0 and 1.1, and the checks that only they have (``make scan``, ``make xcheck``, ``make views``, ``make views-check``, ``make views-check-bad``, ``make eco-frozen-check``, the functional round's checks, ``make rtl-r1_1`` and the sign-off configurations ``signoff/dsc.toml``, ``dsc_eco.toml``, ``dsc_r1_1.toml`` and ``dsc_eco_r1_1.toml``), run at commit ``3c51ec7`` and at their release commits. At this commit make has the release 2 implementation's counterparts, whose names end in ``-r2_0``.
 
 Bench runs
 ----------
@@ -18,7 +20,7 @@ Bench runs
    * - ``workload``
      - 32,768
      - The throughput workload: a centred 32 x 32 x 32 volume over 6 x 6 quads of each family and about 64 ranges, D = 7, k = 3.
-     - ``vox_tready`` held high. Prints ``FIGURE cycles_per_voxel`` and fails above 1.3, at 7.8125 ns and at 7.5 ns.
+     - ``vox_tready`` held high. Prints ``FIGURE cycles_per_voxel``, the core cycles from the START header's transfer to the transfer of the volume's last voxel divided by the number of voxels, and fails above 1.3, at 7.8125 ns and at 7.5 ns.
    * - ``envelope``
      - 32,768
      - A volume at the edge of the full-rate envelope: 7 x 7 quads, D = 5, k = 1, the floor rising one word a plane.
@@ -44,8 +46,8 @@ Bench runs
      - Five small volumes.
      - Fabric resets mid-volume and between volumes, both resets together, resets from random start states, each at minimum length. A volume is replayed after its reset.
    * - ``ring_edges``
-     - 7,808
-     - The ring rules: a plane-boundary voxel that needs the top word of its ring, a real overflow, an off-axis volume with a plane floor above the axis floor, a ring that ends in the shorter last chunk, and a plane whose top boundary is the end of the line.
+     - 7,844
+     - The ring rules: a plane-boundary voxel that needs the top word of its ring, a real overflow, an off-axis volume with a plane floor above the axis floor, a ring that ends in the shorter last chunk, a plane whose top boundary is the end of the line, and a 2 x 1 x 18 volume far off axis at the finest range pitch whose probe word falls from 2 to 1 at plane 6, so the floor must hold at 2 for voxel 15 to be served. On the RTL of releases 1.0 to 2.0.1, whose floor followed the probe, that last volume hangs (watchdog at voxel 14).
      - Random ``vox_tready``.
    * - ``corners``
      - 7,264
@@ -60,7 +62,7 @@ Bench runs
      - Nineteen small volumes in alternating voxel formats, among them four one-voxel volumes, VOX_FORMAT written as 0x80000001 and as 0xFFFFFFFE, and a volume with an illegal descriptor right behind a clean one. One volume writes VOX_FORMAT again behind its START, which must change only the volume after it. Another writes two words from 0x05. VOX_FORMAT takes the first, and the second, for 0x06, must set ``cmd_error``. Volumes without a VOX_FORMAT write follow a core reset, where format 0 is expected, and a fabric reset, where the format before it is kept. Each range line fits a single chunk of the ring, so all bursts of a volume are issued at its start and the next START is taken a few cycles after its last voxel issues.
      - Command words offered without a gap. A START behind a clean volume must be accepted while that volume still has voxels in the block, and ``vox_tready`` is then held low for 100 to 500 cycles, so those voxels wait at the port while the next volume starts behind them. Otherwise ``vox_tready`` is high 80% of the time, with occasional stalls of up to 100 cycles.
 
-Release 1.0 has the first eleven runs (``design.json``). Release 1.1 builds the same bench on the RTL with the voxel-format change applied (``make rtl-r1_1`` writes it into ``build/rtl_r1_1``) and has twelve runs (``design_r1_1.json``). These are the same runs with ``corners_r1_1`` in place of ``corners``, plus ``formats``. Run on release 1.1, ``corners`` fails at its write to 0x05, and ``formats`` fails on release 1.0 in its first volume.
+The current RTL has twelve runs (``design.json``): the first eleven with ``corners_r1_1`` in place of ``corners``, plus ``formats``. Release 1.0 had the first eleven. Release 1.1 and the release 2 implementations up to 2.0.1 had the twelve on the RTL with the voxel-format change applied to a copy (``make rtl-r1_1``, ``design_r1_1.json``). Run on release 1.1, ``corners`` fails at its write to 0x05, and ``formats`` fails on release 1.0 in its first volume.
 
 Every volume's note in its case file says what it covers and whether ``cmd_error`` is expected. The expected voxels of an abandoned or reset volume are a prefix of the listed ones, and after a fabric reset the bench expects zero voxels from a point it cannot predict, so it checks that the split comes after the reset and that the flag is set.
 
@@ -68,7 +70,7 @@ The error flag is sampled after the last voxel of each volume. The next volume's
 
 In ``formats`` the model refuses a voxel whose two orders give the same word (four equal nibbles), so a voxel in the wrong format never passes. The zero voxels of the illegal volume are the exception.
 
-Every run uses a 10 ns fabric clock and the core period that sign-off passes in ``+period_ns``, unless ``+axi_ns`` or ``+core_ns`` gives another. At the stated clocks the core drains the data crossing faster than the read port fills it, so the 5 ns fabric run is the only one in which ``m_axi_rready`` falls for a full crossing.
+Every run uses a 10 ns fabric clock and the core period that sign-off passes in ``+period_ns``, unless ``+axi_ns`` or ``+core_ns`` gives another. At the stated clocks the core drains the data crossing faster than the read port fills it, so the 5 ns fabric run is the only one in which ``m_axi_rready`` falls for a full crossing. No run stops a clock outside a reset, so the interface's statement that either clock may stop outside a reset (Ilmenite-DSC interface, section Resets) is not run by this bench; it follows from the crossings, whose every wait is on a synchronized pointer or handshake level.
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -207,7 +209,7 @@ The pipeline model applies the fetch test to the current lo_old. The RTL registe
 
 The message model (``ring_messages.m``) is one family's ring with the scheduler, the core's burst queue, both crossings, the read master and an interconnect that returns bursts in order. Requests and beats are messages, and a START, a core reset and a fabric reset can happen between any two of them. It uses two quads, so two bursts make up every chunk, and a voxel's plane floor and word are chosen freely among the words that its plane can serve. Every beat carries the volume, quad and range it was really read for, and the fill writer checks them against the head of its burst queue. A beat that arrives with no burst queued, a request that reaches the read master while it discards, and a beat of another volume are errors. The model checks that no slot is rewritten while a voxel at the lookup or in flight still needs its word, that every voxel reads the word of its own volume and quad and is served once and in order, and that no state is stuck before both volumes have retired.
 
-The pipeline model (``ring_pipeline.m``) runs the lookup and the read stage cycle by cycle. It keeps hi, the requested top, lo_old, the plane floor lo(k), the plane bound B(k), three in-flight stages and the ring slots, and lets the fill write one word in any cycle. A new plane holds the lookup while B(k) advances one boundary a cycle. The voxels form a short scan of words with non-decreasing plane floors, in or out of field, and the words reach one past the ring so that real overflows occur. The model checks that a flagged voxel cannot be served by any chunk boundary above its word and within D of its plane floor, that no word is read in the cycle its slot is rewritten, and that the lookup never waits for a word while nothing is in flight, no chunk is outstanding and the fetch test fails. Since the fill can always make progress, that last check is the deadlock check.
+The pipeline model (``ring_pipeline.m``) runs the lookup and the read stage cycle by cycle. It keeps hi, the requested top, lo_old, the plane floor lo(k), the plane bound B(k), three in-flight stages and the ring slots, and lets the fill write one word in any cycle. A new plane holds the lookup while B(k) advances one boundary a cycle. The voxels form a short scan of words with non-decreasing plane floors, as the ring keeps them (specification, section Ring floor), in or out of field, and the words reach one past the ring so that real overflows occur. The model checks that a flagged voxel cannot be served by any chunk boundary above its word and within D of its plane floor, that no word is read in the cycle its slot is rewritten, and that the lookup never waits for a word while nothing is in flight, no chunk is outstanding and the fetch test fails. Since the fill can always make progress, that last check is the deadlock check.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,7 @@
 Release 1.1: the VOX_FORMAT register at index 0x05 and the voxel order at the output FIFO's write side.
-make applies it to a copy of rtl/ in build/rtl_r1_1 (patch -p1).
+It is applied in rtl/ from release 2.1 on and stays here as release 1.1's change. Up to commit
+3c51ec7, make applied it to a copy of rtl/ in build/rtl_r1_1 (patch -p1), which the functional
+round (eco/functional.tcl) and release 2.0 built from.
 
 --- a/dsc.sv
 +++ b/dsc.sv
