@@ -273,7 +273,18 @@ proc ctree::build {prefix nodes pending {top_xy ""} {top_master ""} {min_height 
     if {[llength $current] == 1 && [llength $pending] == 0 && $height >= $min_height} {
       return [lindex $current 0]
     }
+    if {$height >= 16} {
+      error "clock tree $prefix: no single top node after 16 heights"
+    }
     set grouped [ctree::groups $current [expr {$height + 1}]]
+    if {[llength $current] > 1 && [llength $grouped] >= [llength $current]} {
+      # No two nodes of this height fit one buffer's load, so splitting by load
+      # would add a buffer to every node at every height without end. The
+      # height is grouped by count alone, and its buffers take the heavier load.
+      set size [ctree::fanout_at [expr {$height + 1}]]
+      set grouped [ctree::partition $current [expr {([llength $current] + $size - 1) / $size}]]
+      puts "clock tree $prefix: height [expr {$height + 1}] grouped by count alone, [llength $current] nodes in [llength $grouped] groups"
+    }
     set next {}
     set last [expr {[llength $grouped] == 1 && [llength $pending] == 0 && $height + 1 >= $min_height}]
     foreach group $grouped {
