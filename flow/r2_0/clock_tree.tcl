@@ -241,6 +241,19 @@ proc ctree::buffer {name master_name x y children} {
   return $inst
 }
 
+# The point that gives the least Manhattan wire to all the nodes: the median
+# x and the median y (the lower one of an even count)
+proc ctree::median {nodes} {
+  set xs {}
+  set ys {}
+  foreach node $nodes {
+    lappend xs [lindex $node 1]
+    lappend ys [lindex $node 2]
+  }
+  set middle [expr {([llength $nodes] - 1) / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
 proc ctree::centre {nodes} {
   set x 0
   set y 0
@@ -255,7 +268,7 @@ proc ctree::centre {nodes} {
 # Builds a tree over nodes of height 0 and pending nodes of greater heights,
 # until one node is left of at least the given height. The top node is driven
 # by a buffer at (top_x, top_y) if given, else at the centre of its children.
-proc ctree::build {prefix nodes pending {top_xy ""} {top_master ""} {min_height 1}} {
+proc ctree::build {prefix nodes pending {top_xy ""} {top_master ""} {min_height 1} {anchor ""}} {
   set height 0
   set current $nodes
   set counter 0
@@ -290,6 +303,8 @@ proc ctree::build {prefix nodes pending {top_xy ""} {top_master ""} {min_height 
     foreach group $grouped {
       if {$last && $top_xy ne ""} {
         lassign $top_xy x y
+      } elseif {$last && $anchor ne ""} {
+        lassign [ctree::median [concat $group [list [list anchor {*}$anchor]]]] x y
       } else {
         lassign [ctree::centre $group] x y
       }
@@ -406,15 +421,15 @@ proc ctree::build_clock {clock tap_height} {
     lassign [ctree::pin_xy $iterm] x y
     lappend nodes [ctree::node pin $x $y 0 $iterm]
   }
-  set top [ctree::build "ctree_$clock" $nodes $pending]
-
-  # Root beside the port
+  # Root beside the port. The top buffer goes to the median of the root and
+  # its children, which gives the least wire on the two top stages.
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set core [$block getCoreArea]
   set px [expr {max([$core xMin], min([$core xMax] - 20000, $px))}]
   set py [expr {max([$core yMin], min([$core yMax] - 4000, $py))}]
+  set top [ctree::build "ctree_$clock" $nodes $pending "" "" 1 [list $px $py]]
   set root [ctree::buffer "ctree_${clock}_root" $root_master $px $py [list $top]]
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] ne $root} {
