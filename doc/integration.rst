@@ -105,7 +105,9 @@ Release 2.0 is release 1.1's RTL implemented again from synthesis, so its functi
 
 The timing rounds found the base meeting 7.5 ns and changed no cell, so the 133.3 MHz revision is the base with a new GDS and its own sign-off. Both revisions pass sign-off at the release bars. Sign-off's worst clock-pin slew is 97.3 ps at the typical corner, after the route stage's last round sized two slow clock leaves up (the trial build R22, without that round, had 155 ps at two pins).
 
-Release 2.0.1, in preparation (its release run is not made), changes only the clock tree inside the block: the route stage moves subtrees of ``core_clk`` between nets of their clock domain on the extraction until the registers fit a 0.24 ns window (specification, section Clock tree). Its build R25 gives ``core_clk`` 1.648 to 1.889 ns at the slow corner (mean 1.778 ns), sign-off's skew 0.241 ns, clock-pin slew 121.9 ps, and the SRAM clock pins 0.29 to 0.57 ns ahead of the mean register; registers pass 9 to 11 cells from the port (clock gates counted), where the tree before the balance, one level taller than release 2.0's, gave every register 10. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns (two cells resized by the timing rounds), hold +0.173 / +0.119 / +0.034 ns, and the workload draws 77.6 mW with 19.1 mW in the clock network. Ports, pins, outline, spare and decap cells are release 2.0's. The chip's tree balances against the views' latencies as built.
+Release 2.0.1 (commit ``3c51ec7``, release run R26, signed off) changes only the clock tree inside the block: the route stage moves subtrees of ``core_clk`` between nets of their clock domain on the extraction until the registers fit a 0.24 ns window (specification, section Clock tree). Its release run R26, like its build R25, gives ``core_clk`` 1.648 to 1.889 ns at the slow corner (mean 1.778 ns), sign-off's skew 0.241 ns, clock-pin slew 121.9 ps, and the SRAM clock pins 0.29 to 0.57 ns ahead of the mean register; registers pass 9 to 11 cells from the port (clock gates counted), where the tree before the balance, one level taller than release 2.0's, gave every register 10. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns (two cells resized by the timing rounds), hold +0.173 / +0.119 / +0.034 ns, and the workload draws 77.6 mW with 19.1 mW in the clock network. Ports, pins, outline, spare and decap cells are release 2.0's. The chip's tree balances against the views' latencies as built.
+
+Release 2.1, in preparation and not built to sign-off, changes the block's function in one corner case and its constraints. A volume far off axis at a fine range pitch, whose probe word falls from one plane to the next, is computed in full instead of hanging the block (Ilmenite-DSC specification, section Ring floor); every earlier release hangs on such a volume until a core reset, so a chip that uses one of them should keep the sequencer's volumes away from that case or be ready to reset the core. Every path into a synchronizer's first stage and from crossing-FIFO storage to the reading side is bounded to 5 ns (section Port budgets), where earlier releases bounded it to the core period. Ports, pins and outline stay release 1.0's.
 
 The clock tree is the project's own (specification, section Clock tree). ``core_clk`` passes nine cells from the port to every register, gated or not, and ``axi_clk`` five, against 16 to 23 in release 1.1, so the latency that the chip's tree must match is 0.6 to 0.74 ns shorter. Its spread is not narrower, since the branches into the window sandwiches came out of routing late (specification, section Clock tree). The views give each revision's latencies at every corner (``build/views/dsc_r2_0_latency.csv``). The SRAMs are clocked from taps three levels above the registers' leaves, 0.28 to 0.45 ns ahead of the mean register at the slow corner.
 

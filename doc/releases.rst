@@ -15,8 +15,10 @@ The RTL under ``rtl/`` is now release 2.1's: release 1.1's voxel-format change (
 
 The released databases of releases 1.0, 1.1, 2.0 and 2.0.1 stay as they are, and all of them carry the hang and the longer crossing bound.
 
-Release 2.0.1 (in preparation)
-------------------------------
+Release 2.1 is not built to sign-off yet. Its first build R27 mended two faults of the clock-tree script that its new placement brought out (a height at which no two nodes fit one buffer's load, and a top buffer far from the root; commits ``bf05829`` and ``6e76925``), but its route stage's balance left ``core_clk`` at 1.718 to 2.319 ns (spread 0.602 ns) at round 10, so the latency targets are missed in that build (run record R27). Release 2.0.1's recorded route checksum is still in ``runs/r2_0_route.sha256``, so ``make signoff`` at the head fails ``make route-repeat-check`` until a release 2.1 build records its own. The next step is a tree whose chains of single buffers repeat their wires (trial F in R27), a build with it, and then the release run.
+
+Release 2.0.1
+-------------
 
 Release 2.0.1 is release 2.0 with its clock tree balanced after routing, so that ``core_clk`` meets the latency targets that release 2.0 missed (pending row ``r2_0_clock_spread``). The RTL, outline, pins, macro places, power grid, spare and decap cells, the timing rounds and the sign-off configurations are release 2.0's; three options of release 2.0's flow are now set by default (Ilmenite-DSC specification, section Physical design of release 2.0, Clock tree):
 
@@ -24,7 +26,7 @@ Release 2.0.1 is release 2.0 with its clock tree balanced after routing, so that
 - ``R2_0_DIODE_AT_PIN``: the route stage's margin diode for an SRAM input goes beside the pin (trial R24);
 - ``R2_0_CLOCK_BALANCE``: the route stage balances ``core_clk``'s register latencies on each round's extraction (``flow/r2_0/clock_balance.tcl``), mends slew and capacitance misses by sizing the driver, and repairs hold last.
 
-Its build R25 is in run record R25 and the figures below. Its release run, ``make signoff`` from a fresh clone first in a working period, has not been made, so release 2.0.1 is not signed off and release 2.0 stays the released database. The route stage's recorded checksum (``runs/r2_0_route.sha256``) is now release 2.0.1's; release 2.0's was ``559096a2...e8d5``.
+Release 2.0.1 is commit ``3c51ec7``, and its release run is R26: ``make signoff NUM_CORES=8`` in a fresh clone beside the specification's lock folder with an empty build folder, first in a working period, from 17:25 to 22:04 (4 h 39 min, on a machine shared with a build and CI). Every own check passed, among them ``make clock-spread-r2_0`` (``core_clk`` at 1.648 to 1.889 ns at the slow corner, spread 0.241 ns), the route stage ended on the recorded checksum ``60fadb88...997e``, and both revisions gave ``SIGNOFF PASS`` at ``--release`` (30 and 31 checks), with every figure equal to the build R25's. Release 2.0.1 is signed off and is the released database. Release 2.0's route checksum was ``559096a2...e8d5``.
 
 The build R25 (``c769b96`` and ``97321f7``, in the main checkout's build folder, not a fresh clone) met the latency targets: ``core_clk`` at 1.648 to 1.889 ns at the slow corner (spread 0.241 ns, largest 1.889 ns), sign-off's skew 0.241 ns and clock-pin slew 121.9 ps. Every own check passed, and both configurations gave ``SIGNOFF PASS`` at ``--record`` and ``--release``. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns after the timing rounds resized two cells, 10 ps under the aim of +0.10 ns; hold is +0.173 / +0.119 / +0.034 ns on both revisions. The clock network takes 19.1 of 77.6 mW on the workload. The route stage took nine rounds (R23: five); its routed checksum, the same in a repeat under environment padding without address randomization, is the new record.
 

@@ -266,3 +266,23 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 0.953 (sign-off)
      - r25_clock_balance.rst
+   * - R26
+     - ``3c51ec7``
+     - Release run of release 2.0.1: ``make signoff`` in a fresh clone first in a working period, 17:25 to 22:04 on a shared machine; the route stage ended on the recorded checksum, every own check passed (``core_clk`` 1.648 to 1.889 ns), SIGNOFF PASS on both revisions at ``--release``
+     - +0.327 (sign-off; +0.090 at 7.5 ns)
+     - 0
+     - +0.034 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.953 (sign-off)
+     - r26_release_run.rst
+   * - R27
+     - ``85c77cd``, ``bf05829``, ``6e76925``
+     - Release 2.1's first build (floor that never falls, crossings at 5 ns): the tree script ran out of memory at a height where no two nodes fitted a load, then put its top far from the root; both mended; tree trials B to F; the route stage's balance left ``core_clk`` at 1.718 to 2.319 ns at round 10, so the latency targets are missed; not signed off
+     - +0.292 (flow, round 10 start)
+     - 0
+     - -0.092 (flow, round 10 start, before repair)
+     - 0
+     - not run
+     -
+     - r27_release_2_1_build.rst
