@@ -41,6 +41,9 @@ namespace eval ctree {
   # CTREE_DETOURS=0 estimates every wire straight, as release 2.0 did.
   variable detours [expr {![info exists ::env(CTREE_DETOURS)] || $::env(CTREE_DETOURS)}]
   variable obstacles {}
+  # CTREE_CHAIN_SPREAD=1 spreads chains of single buffers along their wires
+  # (trial F of run R27); off by default, so the tree is R27's.
+  variable spread [expr {[info exists ::env(CTREE_CHAIN_SPREAD)] && $::env(CTREE_CHAIN_SPREAD)}]
 }
 
 # Manhattan distance between two points, with the way round an SRAM that
@@ -323,6 +326,62 @@ proc ctree::build {prefix nodes pending {top_xy ""} {top_master ""} {min_height 
   }
 }
 
+# A buffer that drives one other buffer alone stands where its child is, so
+# a chain of them leaves the whole wire from the chain's parent to its last
+# child on the parent. Each chain is spread evenly along that wire instead,
+# the first bend in x, so that its buffers repeat the wire.
+proc ctree::spread_chains {built} {
+  set moved 0
+  foreach inst $built {
+    set out [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    # A chain starts below a buffer that drives more than one load
+    if {[llength $loads] < 2} continue
+    foreach load $loads {
+      set chain {}
+      set member [$load getInst]
+      while {[string match ctree_* [$member getName]] && [$member findITerm X] ne "NULL"} {
+        set below {}
+        foreach iterm [[[$member findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend below $iterm
+          }
+        }
+        if {[llength $below] != 1 || [[[lindex $below 0] getInst] findITerm X] eq "NULL"} break
+        lappend chain $member
+        set member [[lindex $below 0] getInst]
+      }
+      if {![llength $chain]} continue
+      lassign [$inst getLocation] x0 y0
+      lassign [$member getLocation] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set steps [expr {[llength $chain] + 1}]
+      set index 1
+      foreach buffer $chain {
+        set along [expr {$length * $index / $steps}]
+        if {$along <= abs($x1 - $x0)} {
+          set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+          set y $y0
+        } else {
+          set x $x1
+          set rest [expr {$along - abs($x1 - $x0)}]
+          set y [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]
+        }
+        lassign [ctree::on_site $x $y] px py
+        $buffer setLocation $px $py
+        incr moved
+        incr index
+      }
+    }
+  }
+  return $moved
+}
+
 # The tree of one clock, from its port. tap_height is the height at which an
 # SRAM's tap joins the tree.
 proc ctree::build_clock {clock tap_height} {
@@ -437,9 +496,16 @@ proc ctree::build_clock {clock tap_height} {
     }
   }
   [$root findITerm A] connect $net
-  puts [format "clock tree %s: %d registers (%d behind %d gates), %d macros, %d cells, height %d" \
+  set moved 0
+  variable spread
+  if {$spread} {
+    lappend built $root
+    set moved [ctree::spread_chains $built]
+    set built [lrange $built 0 end-1]
+  }
+  puts [format "clock tree %s: %d registers (%d behind %d gates), %d macros, %d cells, height %d, %d chain buffers spread" \
     $clock [expr {[llength $registers] + $gated}] $gated [llength $gates] [dict size $macros] \
-    [expr {[llength $built] + 1}] [expr {[lindex $top 3] + 1}]]
+    [expr {[llength $built] + 1}] [expr {[lindex $top 3] + 1}] $moved]
   return $built
 }
 
