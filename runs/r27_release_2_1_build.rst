@@ -61,7 +61,7 @@ Trials on the placed database of ``bf05829``, each a copy of the tree script run
      - the median top (committed as ``6e76925``)
      - 1.623 to 2.027 ns, mean 1.836
    * - F
-     - E, and each chain of buffers that drive one buffer alone spread evenly along the wire from the chain's parent to its last child (``/tmp`` patch, not committed)
+     - E, and each chain of buffers that drive one buffer alone spread evenly along the wire from the chain's parent to its last child (now ``CTREE_CHAIN_SPREAD=1``, ``906aaf1``, off by default)
      - 1.476 to 1.959 ns, mean 1.767
 
 Route stage of ``6e76925``
@@ -85,7 +85,7 @@ At round 5 the latencies were within both targets at the round's measure, but th
 Trial F at the route stage
 --------------------------
 
-F's tree (``6e76925`` with the chain spread applied in a clone, ``/work/b28``, 6 threads, nice 10) was started from R27's placement at 21:56, to read its latencies after routing. Its tree is the same as trial F's (1.476 to 1.959 ns after the tree, 11 chain buffers spread). See the next section for how far it got.
+F's tree (``6e76925`` with the chain spread applied in a clone, 6 threads, nice 10) was started from R27's placement at 21:56, to read its latencies after routing. Its tree database is bit for bit trial F's (1.476 to 1.959 ns after the tree, 11 chain buffers spread). ``906aaf1`` puts the spread into the tree script as the option ``CTREE_CHAIN_SPREAD`` (off by default). On R27's placed database, the script of ``906aaf1`` gave, at 2 threads, R27's tree bit for bit without the option and trial F's tree bit for bit with it (same SHA-256 of ``4_1_cts.odb``).
 
 Open
 ----
