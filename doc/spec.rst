@@ -707,7 +707,7 @@ The trees are built by ``flow/r2_0/clock_tree.tcl`` in a stage of their own (``f
      - none
      - none
 
-The tree has equal depth, so every register of a clock sees the same number of cells. It is built from the sinks up. The nodes of one height are split by recursive bisection along the wider side of their box into groups of at most eight, the kit's fanout limit, and a group whose estimated load (its children's inputs plus a star of wires from its centre at 0.19 fF/um, less a fifth) is over its height's limit is split again. Each group gets a buffer at its centre, one height up. A height at which no two nodes fit one buffer's load is grouped by count alone, and a tree with no single top node after 16 heights stops with an error. A root buffer beside the port drives the last node, whose buffer stands at the median of the root and its children, which gives the least wire on the two top stages. With ``CTREE_CHAIN_SPREAD=1`` (off by default, run record R27), each chain of buffers that drive one buffer alone is spread evenly along the wire from the chain's parent to its last child, where it otherwise stands on its child.
+The tree has equal depth, so every register of a clock sees the same number of cells. It is built from the sinks up. The nodes of one height are split by recursive bisection along the wider side of their box into groups of at most eight, the kit's fanout limit, and a group whose estimated load (its children's inputs plus a star of wires from its centre at 0.19 fF/um, less a fifth) is over its height's limit is split again. Each group gets a buffer at its centre, one height up. A root buffer beside the port drives the last node. From release 2.1's flow on, a height at which no two nodes fit one buffer's load is grouped by count alone, a tree with no single top node after 16 heights stops with an error, and the last node's buffer stands at the median of the root and its children, which gives the least wire on the two top stages; releases 2.0 and 2.0.1 placed it at the centre of its children, like every other buffer. With ``CTREE_CHAIN_SPREAD=1`` (off by default, run record R27), each chain of buffers that drive one buffer alone is spread evenly along the wire from the chain's parent to its last child, where it otherwise stands on its child.
 
 Buffer sizes come from the kit's slow-corner tables (``scripts/clock_tree_sizes.py``):
 
