@@ -8,7 +8,7 @@ Release 2.0.1's 133.3 MHz revision from its release run R26: the two window sand
 
 ## Status
 
-Figures here come from the runs named, at the commits that the release table gives; this README is that of the commit that adds run records R26 and R27.
+Figures here come from the runs named, at the commits that the release table gives; this README is that of the commit that adds run records R26 and R27. CI (`.ci/run` with an empty home) passed on a fresh clone of `e4f20fa` in 1,188 s at 4 threads; the commits after it change the tree script behind an option that is off by default, and documents.
 
 - **Release 2.0.1 is signed off.** Its release run R26 (`make signoff` in a fresh clone of `3c51ec7`, first in a working period) passed every own check, among them the `core_clk` latency targets that release 2.0 missed, and gave SIGNOFF PASS on both revisions at `--release`.
 - **Release 2.1 is in preparation and not built to sign-off.** It mends two faults that every release up to 2.0.1 has (Ilmenite-DSC releases, section Release 2.1): the plane floor could fall from one plane to the next, which hung the block (the floor now keeps the largest probe word of the volume; the `ring_edges` bench run has the volume that hung), and the crossing paths were bounded to a core period, not the specification's 5 ns (both modes' SDCs now bound them to 5 ns). Its first build R27 missed the `core_clk` latency targets after the route stage's balance (1.718 to 2.319 ns at round 10), so no release run of it can start yet.
