@@ -15,7 +15,7 @@ The RTL under ``rtl/`` is now release 2.1's: release 1.1's voxel-format change (
 
 The released databases of releases 1.0, 1.1, 2.0 and 2.0.1 stay as they are, and all of them carry the hang and the longer crossing bound.
 
-Release 2.1 is not built to sign-off yet. Its first build R27 mended two faults of the clock-tree script that its new placement brought out (a height at which no two nodes fit one buffer's load, and a top buffer far from the root; commits ``bf05829`` and ``6e76925``), but its route stage's balance left ``core_clk`` at 1.718 to 2.319 ns (spread 0.602 ns) at round 10, so the latency targets are missed in that build (run record R27). Release 2.0.1's recorded route checksum is still in ``runs/r2_0_route.sha256``, so ``make signoff`` at the head fails ``make route-repeat-check`` until a release 2.1 build records its own. The next step is a tree whose chains of single buffers repeat their wires (trial F in R27, the option ``CTREE_CHAIN_SPREAD=1`` of ``906aaf1``, off by default), a build with it, and then the release run.
+Release 2.1 is not built to sign-off yet. Its first build R27 mended two faults of the clock-tree script that its new placement brought out (a height at which no two nodes fit one buffer's load, and a top buffer far from the root; commits ``bf05829`` and ``6e76925``), but its route stage's balance left ``core_clk`` at 1.718 to 2.319 ns (spread 0.602 ns) at round 10, so the latency targets are missed in that build (run record R27). Release 2.0.1's recorded route checksum is still in ``runs/r2_0_route.sha256``, so ``make signoff`` at the head fails ``make route-repeat-check`` until a release 2.1 build records its own. A tree whose chains of single buffers repeat their wires (trial F in R27, the option ``CTREE_CHAIN_SPREAD=1`` of ``906aaf1``, off by default) read 1.554 to 2.226 ns once routed, so it is not enough alone; the tree's estimate of long clock wires and the balance's handling of a round that makes the latest register later are the next things to mend, then a build that meets every target, and then the release run.
 
 Release 2.0.1
 -------------

@@ -87,6 +87,13 @@ Trial F at the route stage
 
 F's tree (``6e76925`` with the chain spread applied in a clone, 6 threads, nice 10) was started from R27's placement at 21:56, to read its latencies after routing. Its tree database is bit for bit trial F's (1.476 to 1.959 ns after the tree, 11 chain buffers spread). ``906aaf1`` puts the spread into the tree script as the option ``CTREE_CHAIN_SPREAD`` (off by default). On R27's placed database, the script of ``906aaf1`` gave, at 2 threads, R27's tree bit for bit without the option and trial F's tree bit for bit with it (same SHA-256 of ``4_1_cts.odb``).
 
+Routed (global routing from 21:58, detailed routing to 22:50, under the shared machine), F's tree read at round 1::
+
+    round 1 clock latency: 1.554 to 2.226 ns, spread 0.672 ns, balance needed
+    round 1 start: setup 0.096, hold -0.054, slew 0, capacitance 0, antenna nets 3, over the margin 16, slow clock leaves 1
+
+against R27's 1.607 to 2.347 ns (spread 0.741 ns) and setup +0.241 ns. The spread fell by 0.07 ns and the latest register by 0.12 ns, far less than the tree's estimate promised (largest 1.959 ns after the tree, 0.27 ns under the routed figure), and setup lost 0.145 ns. The trial was stopped after round 1 at the end of the working period. So the chain spread alone does not bring release 2.1 within the targets: the estimate after the tree reads the long clock wires too fast, and the route stage's balance has to do the rest.
+
 Open
 ----
 

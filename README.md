@@ -47,7 +47,7 @@ Every released database (1.0 to 2.0.1) carries the hang at a falling plane floor
 
 ## Open items
 
-- Release 2.1 has no build that meets the `core_clk` latency targets (pending row `r2_0_clock_spread`): on its placement the tree's east corner subtrees hang on long unrepeated wires, and the route stage's balance went from 0.262 ns of spread at round 5 to 0.602 ns at round 10 (R27). A tree that spreads its chains of single buffers along their wires (trial F in R27, now the option `CTREE_CHAIN_SPREAD=1`, off by default) reads 1.476 to 1.959 ns after the tree; no route stage has run on it to its end. Its release run follows a build that meets every target.
+- Release 2.1 has no build that meets the `core_clk` latency targets (pending row `r2_0_clock_spread`): on its placement the tree's east corner subtrees hang on long unrepeated wires, and the route stage's balance went from 0.262 ns of spread at round 5 to 0.602 ns at round 10 (R27). A tree that spreads its chains of single buffers along their wires (trial F in R27, now the option `CTREE_CHAIN_SPREAD=1`, off by default) reads 1.476 to 1.959 ns after the tree but 1.554 to 2.226 ns once routed (R27), so it is not enough alone. Its release run follows a build that meets every target.
 - `runs/r2_0_route.sha256` holds release 2.0.1's routed checksum, so `make route-repeat-check` fails on release 2.1 builds until one is recorded.
 - The 133.3 MHz revision of release 2.0.1 met 7.5 ns with +0.090 ns, 10 ps short of the +0.10 ns aim.
 - The balance's moves came out about half again larger than estimated in the trials (R25), and in R27 one round made the latest register 0.27 ns later, which no later round took back.
