@@ -99,6 +99,15 @@ proc cbal::done {} {
   return [expr {$high - $low <= $spread_done && $high <= $latest_done}]
 }
 
+# How far latencies from low to high lie outside the targets that end the
+# balance: the larger of the spread's and the latest latency's excess (ns,
+# negative within them)
+proc cbal::excess {low high} {
+  variable spread_done
+  variable latest_done
+  return [expr {max($high - $low - $spread_done, $high - $latest_done)}]
+}
+
 proc cbal::is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -545,13 +554,73 @@ proc cbal::timed {iterms} {
   return [list $low $high $slew]
 }
 
+# Occupied stretches of each row: bottom edge -> sorted {x0 x1 instance}
+proc cbal::occupancy {} {
+  set occupied [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  dict for {y spans} $occupied {
+    dict set occupied $y [lsort -integer -index 0 $spans]
+  }
+  return $occupied
+}
+
+# Where a buffer can take the given master without touching its neighbours
+# in the row: its new lower-left corner, on a site of the row, as near its
+# place as the gap allows, or {} if the gap is too narrow
+proc cbal::room {inst master_name occupied} {
+  set block [ord::get_db_block]
+  set width [[[ord::get_db] findMaster $master_name] getWidth]
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set row_box {}
+  foreach row [$block getRows] {
+    set candidate [$row getBBox]
+    if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= $x && [$candidate xMax] > $x} {
+      set row_box $candidate
+      set site [[$row getSite] getWidth]
+      break
+    }
+  }
+  if {![llength $row_box]} {
+    return {}
+  }
+  set left [$row_box xMin]
+  set right [$row_box xMax]
+  foreach span [dict get $occupied [$box yMin]] {
+    lassign $span s0 s1 other
+    if {$other eq $inst} continue
+    if {$s1 <= $x} {
+      set left [expr {max($left, $s1)}]
+    } elseif {$s0 >= [$box xMax]} {
+      set right [expr {min($right, $s0)}]
+    } else {
+      # Another cell overlaps this one: no room
+      return {}
+    }
+  }
+  set origin [$row_box xMin]
+  set want [expr {max($left, min($x, $right - $width))}]
+  set want [expr {$origin + (($want - $origin + $site - 1) / $site) * $site}]
+  if {$want + $width > $right} {
+    return {}
+  }
+  return [list $want $y]
+}
+
 # Fine steps, timed exactly: a size change keeps the extracted wires. A
 # buffer whose registers all lie after the window takes the next larger size,
 # and one whose registers all lie before it the next smaller, where no move
 # of this round touched its nets or those above it; a step is kept only if it
 # brings the range nearer the window without leaving it on the other side
-# and keeps the leaves' slew at the slow corner under 0.200 ns. Bottom up,
-# so that a leaf is judged before the buffers above it.
+# and keeps the leaves' slew at the slow corner under 0.200 ns, and only if
+# no register below the buffer's parent ends later (a larger size) or earlier
+# (a smaller one) than the parent's range before the step. Bottom up, so that
+# a leaf is judged before the buffers above it.
 proc cbal::size {low high touched} {
   variable ladder
   variable slew_limit
@@ -582,12 +651,21 @@ proc cbal::size {low high touched} {
     if {!(($sub_high > $high && $sub_low >= $low) || ($sub_low < $low && $sub_high <= $high))} continue
     set iterms [cbal::registers_below $inst $touched]
     if {$iterms eq "touched" || ![llength $iterms]} continue
-    lappend candidates [list [llength $cells] $inst $iterms]
+    # The registers below the buffer's parent, whose delay the step changes
+    # with its input load: the sizes of R27's round 7 each took 6 ps off
+    # their own registers and, together, made their parent's other registers
+    # later
+    set parent [[[cbal::input_net $inst] getFirstOutput] getInst]
+    set family [cbal::registers_below $parent $touched]
+    if {$family eq "touched"} continue
+    lappend candidates [list [llength $cells] $inst $iterms $family]
   }
+  set occupied [cbal::occupancy]
   set sized 0
   foreach entry [lsort -integer -decreasing -index 0 $candidates] {
-    lassign $entry depth inst iterms
+    lassign $entry depth inst iterms family
     lassign [cbal::timed $iterms] sub_low sub_high
+    lassign [cbal::timed $family] family_low family_high
     if {$sub_high > $high && $sub_low >= $low} {
       set step 1
     } elseif {$sub_low < $low && $sub_high <= $high} {
@@ -599,17 +677,29 @@ proc cbal::size {low high touched} {
     set index [expr {[lsearch -exact $ladder $master] + $step}]
     if {$index < 0 || $index >= [llength $ladder]} continue
     set next [lindex $ladder $index]
+    # Only a size that fits between the buffer's neighbours in its row: the
+    # round's legalizer puts a cell that does not fit into the nearest gap,
+    # which in R27's round 7 was up to 937 um away, and a step is timed with
+    # the buffer in its place
+    set place [cbal::room $inst $next $occupied]
+    if {![llength $place]} continue
+    set location [$inst getLocation]
     $inst swapMaster [[ord::get_db] findMaster $next]
+    $inst setLocation {*}$place
     lassign [cbal::timed $iterms] new_low new_high new_slew
+    lassign [cbal::timed $family] new_family_low new_family_high
     if {$step > 0} {
-      set better [expr {$new_high < $sub_high && $new_low >= $low}]
+      set better [expr {$new_high < $sub_high && $new_low >= $low && $new_family_high <= $family_high}]
     } else {
-      set better [expr {$new_low > $sub_low && $new_high <= $high && $new_slew <= $slew_limit}]
+      set better [expr {$new_low > $sub_low && $new_high <= $high && $new_slew <= $slew_limit
+        && $new_family_low >= $family_low}]
     }
     if {!$better} {
       $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation {*}$location
       continue
     }
+    set occupied [cbal::occupancy]
     puts [format "clock balance: %s %s -> %s, registers %.3f to %.3f ns now %.3f to %.3f ns" \
       [$inst getName] $master $next $sub_low $sub_high $new_low $new_high]
     incr sized

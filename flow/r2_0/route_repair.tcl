@@ -69,8 +69,14 @@ if {$antennas || [llength $margin_pins]} {
   # With the option R2_0_CLOCK_BALANCE, the balance of core_clk's latencies
   # follows in the same round, timed with the leaves' new sizes (a size
   # change keeps the extracted wires)
-  if {$balance && ![cbal::balance $round]} {
-    puts "clock balance: no move found"
+  if {$balance} {
+    # The latencies this balance starts from, which the next round compares
+    set channel [open ${prefix}_balance_start.txt w]
+    puts $channel [cbal::range]
+    close $channel
+    if {![cbal::balance $round]} {
+      puts "clock balance: no move found"
+    }
   }
 } else {
   # With the balance, hold is repaired last, once the clock stays as it is

@@ -67,6 +67,41 @@ if {$balancing} {
   set balance [expr {![cbal::done]}]
   puts [format "round %d clock latency: %.3f to %.3f ns, spread %.3f ns%s" $round $low $high \
     [expr {$high - $low}] [expr {$balance ? ", balance needed" : ""}]]
+  # The balance ends for good at the first round that reads the latencies
+  # within its targets, or after a balance round that left them further from
+  # the targets than it found them: that round is undone (this round writes
+  # no database, and flow/r2_0/route_stage.sh puts the database from before
+  # that round in its place and runs this round again). R27's round 7
+  # ended 0.27 ns later than it began, and no later round brought it back.
+  set ended $::env(RESULTS_DIR)/5_2_route_balance_ended.txt
+  set started $::env(RESULTS_DIR)/5_2_route_round${previous}_balance_start.txt
+  if {[file exists $ended]} {
+    set channel [open $ended]
+    puts "round $round: [string trim [read $channel]]"
+    close $channel
+    set balance 0
+  } elseif {[file exists $started]} {
+    set channel [open $started]
+    lassign [string trim [read $channel]] before_low before_high
+    close $channel
+    set before [cbal::excess $before_low $before_high]
+    set now [cbal::excess $low $high]
+    if {$now > $before} {
+      set channel [open $ended w]
+      puts $channel [format "balance ended at round %d: round %d's balance undone (%.3f to %.3f ns after it, %.3f to %.3f ns before)" \
+        $round $previous $low $high $before_low $before_high]
+      close $channel
+      puts [format "round %d: round %d's balance left the latencies further from the targets (%.3f ns over, %.3f before)" \
+        $round $previous $now $before]
+      puts "round result: balance undone"
+      exit
+    }
+  }
+  if {$balance == 0 && ![file exists $ended]} {
+    set channel [open $ended w]
+    puts $channel [format "balance ended at round %d: %.3f to %.3f ns, within the targets" $round $low $high]
+    close $channel
+  }
   # The last three rounds are kept for hold and the routing that follows it,
   # so a balance that has not converged by then stops, and make
   # clock-spread-r2_0 reads the result
