@@ -784,7 +784,7 @@ Release 2.0.1 adds that balance, and two changes that it needs:
 - The tree estimates each wire that an SRAM lies across round the SRAM's nearer end (``ctree::distance``), so that a group whose wires go round a macro is split as its load demands. On R23's placed database this alone took the registers within 0.35 ns of each other, routed, from 4,889 to 6,312 of 6,491, at one level more (height 10, R24).
 - The route stage's margin diode for an SRAM input goes beside the pin, not at the macro's origin, where it did not mend the pin's ratio (R24), and a slew or capacitance miss in a round is mended by giving the net's driver the next size, timed on the round's extraction, instead of by ``repair_design``, which buffers on a global route that a round's process does not hold (a segmentation fault in R24, and RSZ-0074 with the incremental global route loaded).
 
-The balance (``flow/r2_0/clock_balance.tcl``) runs in the route stage's round for the clock, after the slow leaves are sized. It reads every ``core_clk`` register's latency on the round's extraction at the slow corner without derate (with the clock port's driving cell, which ``make clock-spread-r2_0`` leaves out, so about 0.054 ns later than that check reads, R25), and takes the window of 0.24 ns, ending at 1.95 ns at the latest, that leaves the fewest registers outside (late ones count three times). Top down, a subtree whose registers all lie after the window is joined to another net of the same clock domain (the free tree or one gate's subtree) that arrives earlier, and one whose registers all lie before it to a net that arrives later or behind one to three ``sg13g2_buf_2`` pad buffers. A new net must have fewer than eight sinks, lie within 250 um with no SRAM between, and not be below the subtree, and a round adds it no more load than slows its own sinks by 20 ps. The move's effect is estimated from the arrival and slew where the subtree joins, the new net's slow-down and the moved buffer's change of delay with its input slew, and aims 50 ps inside the window. Subtrees that straddle the window are left to their children. Last, a buffer whose registers still lie wholly outside the window, and whose nets no move touched, takes the next size up or down where the timing, exact for a size change, shows that this helps. Buffers left without sinks are removed; SRAM taps, the root and the clock gates stay. The next round extracts the routed moves and measures again, and the stage goes on to hold once the spread is at most 0.27 ns and the latest register at most 1.97 ns, 30 ps inside the targets for the final extraction's difference. Moved subtrees no longer pass the same number of cells as the rest: the tree keeps equal depth up to the balance, and the balance trades it for equal latency.
+The balance (``flow/r2_0/clock_balance.tcl``) runs in the route stage's round for the clock, after the slow leaves are sized. It reads every ``core_clk`` register's latency on the round's extraction at the slow corner without derate (with the clock port's driving cell, which ``make clock-spread-r2_0`` leaves out, so about 0.054 ns later than that check reads, R25), and takes the window of 0.24 ns, ending at 1.95 ns at the latest, that leaves the fewest registers outside (late ones count three times). Top down, a subtree whose registers all lie after the window is joined to another net of the same clock domain (the free tree or one gate's subtree) that arrives earlier, and one whose registers all lie before it to a net that arrives later or behind one to three ``sg13g2_buf_2`` pad buffers. A new net must have fewer than eight sinks, lie within 250 um with no SRAM between, and not be below the subtree, and a round adds it no more load than slows its own sinks by 20 ps. The move's effect is estimated from the arrival and slew where the subtree joins, the new net's slow-down and the moved buffer's change of delay with its input slew, and aims 50 ps inside the window. Subtrees that straddle the window are left to their children. Last, a buffer whose registers still lie wholly outside the window, and whose nets no move touched, takes the next size up or down where the timing, exact for a size change, shows that this helps: the new size must fit between the buffer's neighbours in its row (the round's legalizer would move a cell that does not fit to the nearest free gap, which can be far away), and no register below the buffer's parent may end later (a larger size, which loads the parent more) or earlier (a smaller one) than before the step. Buffers left without sinks are removed; SRAM taps, the root and the clock gates stay. The next round extracts the routed moves and measures again. The balance ends for good at the first round that finds the spread at most 0.27 ns and the latest register at most 1.97 ns, 30 ps inside the targets for the final extraction's difference, or that finds the previous balance round left the latencies further outside those two figures than it found them (the larger of the two excesses counts). Such a round is undone: it writes no database, the stage puts the database from before the balance round in its place and runs the round again on it (``flow/r2_0/route_stage.sh``). Either way the stage then goes on to hold. Moved subtrees no longer pass the same number of cells as the rest: the tree keeps equal depth up to the balance, and the balance trades it for equal latency.
 
 
 Spare cells

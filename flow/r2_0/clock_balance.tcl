@@ -651,10 +651,8 @@ proc cbal::size {low high touched} {
     if {!(($sub_high > $high && $sub_low >= $low) || ($sub_low < $low && $sub_high <= $high))} continue
     set iterms [cbal::registers_below $inst $touched]
     if {$iterms eq "touched" || ![llength $iterms]} continue
-    # The registers below the buffer's parent, whose delay the step changes
-    # with its input load: the sizes of R27's round 7 each took 6 ps off
-    # their own registers and, together, made their parent's other registers
-    # later
+    # A step changes the parent's load, so it is judged on the parent's
+    # registers too
     set parent [[[cbal::input_net $inst] getFirstOutput] getInst]
     set family [cbal::registers_below $parent $touched]
     if {$family eq "touched"} continue
@@ -677,10 +675,9 @@ proc cbal::size {low high touched} {
     set index [expr {[lsearch -exact $ladder $master] + $step}]
     if {$index < 0 || $index >= [llength $ladder]} continue
     set next [lindex $ladder $index]
-    # Only a size that fits between the buffer's neighbours in its row: the
-    # round's legalizer puts a cell that does not fit into the nearest gap,
-    # which in R27's round 7 was up to 937 um away, and a step is timed with
-    # the buffer in its place
+    # A size that does not fit between the neighbours would be moved by the
+    # legalizer to the nearest free gap, possibly far off, while the step is
+    # timed in place
     set place [cbal::room $inst $next $occupied]
     if {![llength $place]} continue
     set location [$inst getLocation]

@@ -67,12 +67,10 @@ if {$balancing} {
   set balance [expr {![cbal::done]}]
   puts [format "round %d clock latency: %.3f to %.3f ns, spread %.3f ns%s" $round $low $high \
     [expr {$high - $low}] [expr {$balance ? ", balance needed" : ""}]]
-  # The balance ends for good at the first round that reads the latencies
-  # within its targets, or after a balance round that left them further from
-  # the targets than it found them: that round is undone (this round writes
-  # no database, and flow/r2_0/route_stage.sh puts the database from before
-  # that round in its place and runs this round again). R27's round 7
-  # ended 0.27 ns later than it began, and no later round brought it back.
+  # The balance ends for good at the first round within its targets. A
+  # balance round that left the latencies further outside them is undone:
+  # this round writes no database, and route_stage.sh restores the one from
+  # before that round and runs this round again.
   set ended $::env(RESULTS_DIR)/5_2_route_balance_ended.txt
   set started $::env(RESULTS_DIR)/5_2_route_round${previous}_balance_start.txt
   if {[file exists $ended]} {
