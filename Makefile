@@ -476,7 +476,7 @@ clock-power-check:
 		--record runs/r20/power.csv --against dsc_eco_r1_1
 
 # The route stage's DEF checksum, header aside, against the one recorded in
-# runs/r2_0_route.sha256 (release 2.0.1's, from the build and repeat of run R25)
+# runs/r2_0_route.sha256 (release 2.1's, from its build R28 and the trial before it)
 route-repeat-check: $(R2_0)/5_2_route.odb
 	DB=$(R2_0)/5_2_route.odb DEF=$(R2_0)/5_2_route.def openroad -no_splash -exit -threads 1 scripts/write_def.tcl \
 		> $(R2_0_LOGS)/write_def.log 2>&1
