@@ -181,6 +181,7 @@ VIEWS_DIE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/confi
 VIEWS_KEEPOUT := $(shell echo $(VIEWS_DIE) | \
 	awk '{x = int($$1 * 1000 + 0.5); y = int($$2 * 1000 + 0.5); printf "%.3f %.3f", int(x / 5) / 1000, int(y / 4) / 1000}')
 VIEWS_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+VIEWS_BAD := build/views_bad
 VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(1)/dsc.v --lef $(or $(2),$(1)/dsc.lef) --pins $(1)/dsc_pins.csv \
 	--die $(VIEWS_DIE) --keepout $(VIEWS_KEEPOUT) --obs-layers $(VIEWS_OBS_LAYERS) \
 	--slow $(1)/dsc_slow.lib --typ $(1)/dsc_typ.lib
