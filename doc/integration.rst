@@ -107,7 +107,7 @@ The timing rounds found the base meeting 7.5 ns and changed no cell, so the 133.
 
 Release 2.0.1 (commit ``3c51ec7``, release run R26, signed off) changes only the clock tree inside the block: the route stage moves subtrees of ``core_clk`` between nets of their clock domain on the extraction until the registers fit a 0.24 ns window (specification, section Clock tree). Its release run R26, like its build R25, gives ``core_clk`` 1.648 to 1.889 ns at the slow corner (mean 1.778 ns), sign-off's skew 0.241 ns, clock-pin slew 121.9 ps, and the SRAM clock pins 0.29 to 0.57 ns ahead of the mean register; registers pass 9 to 11 cells from the port (clock gates counted), where the tree before the balance, one level taller than release 2.0's, gave every register 10. Setup is +0.327 ns at 7.8125 ns and +0.090 ns at 7.5 ns (two cells resized by the timing rounds), hold +0.173 / +0.119 / +0.034 ns, and the workload draws 77.6 mW with 19.1 mW in the clock network. Ports, pins, outline, spare and decap cells are release 2.0's. The chip's tree balances against the views' latencies as built.
 
-Release 2.1, in preparation and not built to sign-off, changes the block's function in one corner case and its constraints. A volume far off axis at a fine range pitch, whose probe word falls from one plane to the next, is computed in full instead of hanging the block (Ilmenite-DSC specification, section Ring floor); every earlier release hangs on such a volume until a core reset, so a chip that uses one of them should keep the sequencer's volumes away from that case or be ready to reset the core. Every path into a synchronizer's first stage and from crossing-FIFO storage to the reading side is bounded to 5 ns (section Port budgets), where earlier releases bounded it to the core period. Ports, pins and outline stay release 1.0's.
+Release 2.1 (commit ``8db4768``, release run R29, signed off) changes the block's function in one corner case and its constraints. A volume far off axis at a fine range pitch, whose probe word falls from one plane to the next, is computed in full instead of hanging the block (Ilmenite-DSC specification, section Ring floor); every earlier release hangs on such a volume until a core reset, so a chip that uses one of them should keep the sequencer's volumes away from that case or be ready to reset the core. Every path into a synchronizer's first stage and from crossing-FIFO storage to the reading side is bounded to 5 ns (section Port budgets), where earlier releases bounded it to the core period. Ports, pins and outline stay release 1.0's. Its tree is release 2.0.1's, built again on the new placement and balanced after routing: the views place ``core_clk``'s registers at 1.692 to 1.955 ns at the slow corner (1.085 to 1.309 ns typical, 0.725 to 0.959 ns fast) and its SRAM clock pins at 1.141 to 1.440 ns, and ``axi_clk``'s registers at 0.625 to 0.655 ns (``build/views/dsc_r2_0_latency.csv``, the 133.3 MHz revision within 2 ps of these). Sign-off's skew is 0.263 ns and its clock-pin slew 127.5 ps. Setup is +0.221 ns at 7.8125 ns and +0.214 ns at 7.5 ns (four cells resized by the timing rounds), hold +0.225 / +0.111 / +0.032 ns at the slow, typical and fast corners, the crossing paths meet their 5 ns with +1.169 ns at the slow corner, and the workload draws 77.5 mW with 18.9 mW in the clock network. There are 45,620 decap cells (1.52 nF) and release 2.0.1's 45 spare groups. These are the figures of the release run R29, equal to those of the build R28.
 
 The clock tree is the project's own (specification, section Clock tree). ``core_clk`` passes nine cells from the port to every register, gated or not, and ``axi_clk`` five, against 16 to 23 in release 1.1, so the latency that the chip's tree must match is 0.6 to 0.74 ns shorter. Its spread is not narrower, since the branches into the window sandwiches came out of routing late (specification, section Clock tree). The views give each revision's latencies at every corner (``build/views/dsc_r2_0_latency.csv``). The SRAMs are clocked from taps three levels above the registers' leaves, 0.28 to 0.45 ns ahead of the mean register at the slow corner.
 

@@ -3,8 +3,8 @@ Ilmenite-DSC releases
 
 This document holds the released revisions of the block and how each of them is rebuilt. Each release of ``dsc`` consists of two routed revisions, the 128 MHz base and the 133.3 MHz revision, and is named by its commit and by the release run that signed it off.
 
-Release 2.1 (in preparation)
-----------------------------
+Release 2.1
+-----------
 
 Release 2.1 mends two faults that every earlier release has, and is implemented again from synthesis by release 2.0.1's flow:
 
@@ -15,7 +15,13 @@ The RTL under ``rtl/`` is now release 2.1's: release 1.1's voxel-format change (
 
 The released databases of releases 1.0, 1.1, 2.0 and 2.0.1 stay as they are, and all of them carry the hang and the longer crossing bound.
 
-Release 2.1 is not built to sign-off yet. Its first build R27 mended two faults of the clock-tree script that its new placement brought out (a height at which no two nodes fit one buffer's load, and a top buffer far from the root; commits ``bf05829`` and ``6e76925``), but its route stage's balance left ``core_clk`` at 1.718 to 2.319 ns (spread 0.602 ns) at round 10, so the latency targets are missed in that build (run record R27). Release 2.0.1's recorded route checksum is still in ``runs/r2_0_route.sha256``, so ``make signoff`` at the head fails ``make route-repeat-check`` until a release 2.1 build records its own. A tree whose chains of single buffers repeat their wires (trial F in R27, the option ``CTREE_CHAIN_SPREAD=1`` of ``906aaf1``, off by default) read 1.554 to 2.226 ns once routed, so it is not enough alone; the tree's estimate of long clock wires and the balance's handling of a round that makes the latest register later are the next things to mend, then a build that meets every target, and then the release run.
+Release 2.1 is commit ``8db4768``, and its release run is R29. Release 2.0.1's flow is run unchanged but for the route stage's balance of ``core_clk`` (``b512672``; Ilmenite-DSC specification, section Clock tree). Its first build R27 mended two faults of the clock-tree script that the new placement brought out (a height at which no two nodes fit one buffer's load, and a top buffer far from the root; commits ``bf05829`` and ``6e76925``), but its balance left ``core_clk`` at 1.718 to 2.319 ns at round 10: round 7 had sized 18 leaf buffers of one clock gate up, and the legalizer had put the wider cells into free gaps up to 937 um away, which made the latest register 0.27 ns later. The route stage now tries a size step only where the larger cell fits between its neighbours in the row, keeps it only if no register below the buffer's parent ends later, and undoes a balance round that leaves the latencies further from the targets, after which the balance ends and hold is repaired (run record R28). A trial of that stage on R27's rounds 0 to 6 and the build R28 from a fresh clone gave the same routed checksum, ``4fd06676...1fb5``, now the record, and ``core_clk`` at 1.692 to 1.955 ns at the slow corner.
+
+Its release run R29 ran ``make signoff NUM_CORES=8`` in a fresh clone of ``ed35084`` beside the specification's lock folder with an empty build folder, first in a working period, from 14:41 to 19:18 (4 h 36 min, on a machine shared with the sign-off part of R28 and with CI). At 16:00, during the route stage, the clone was brought to ``8db4768``, which adds only the Makefile variable that ``make views-check-bad-r2_0`` needs; no stage input changed. The databases up to the clock tree were bit for bit R28's, the route stage ended on the recorded checksum, every own check passed (``core_clk`` at 1.692 to 1.955 ns, spread 0.263 ns), and both revisions gave ``SIGNOFF PASS`` at ``--release`` (30 and 31 checks), with every sign-off figure equal to R28's. Setup is +0.221 ns at 7.8125 ns and +0.214 ns at 7.5 ns after the timing rounds resized four cells; hold is +0.225 / +0.111 / +0.032 ns at the slow, typical and fast corners (the worse of the two revisions); the crossing paths meet their 5 ns bound with +1.169 ns at the slow corner; sign-off's clock skew is 0.263 ns and its clock-pin slew 127.5 ps; the workload draws 77.5 mW with 18.9 mW in the clock network. Release 2.1 is signed off and is the released database.
+
+A tree whose chains of single buffers repeat their wires (trial F in R27, the option ``CTREE_CHAIN_SPREAD=1`` of ``906aaf1``) is in the flow, off by default, and not part of the release.
+
+To rebuild release 2.1, run ``make signoff`` at its commit.
 
 Release 2.0.1
 -------------

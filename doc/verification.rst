@@ -293,7 +293,7 @@ Release 2.0 runs the same checks on its own databases (``make signoff``'s list),
      - a report with release 1.1's own figure
    * - ``make clock-spread-r2_0``
      - ``core_clk``'s latency spread at most 0.30 ns and its largest latency at most 2.0 ns at the slow corner
-     - none of its own: it fails on R22 and on release 2.0's release run R23 (pending row ``r2_0_clock_spread``), and passes on release 2.0.1's build R25 (1.648 to 1.889 ns)
+     - none of its own: it failed on R22, on release 2.0's release run R23 and on release 2.1's first build R27, and passed on release 2.0.1's build R25 and release run R26 (1.648 to 1.889 ns) and on release 2.1's build R28 and release run R29 (1.692 to 1.955 ns)
    * - ``make ci-flow-r2_0``, ``make ci-checks-bad``
      - the CI checks on the placed database, with the spare flops' tied clock pins left out of the unclocked pins
      - a functional register's clock pin left open

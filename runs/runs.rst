@@ -286,3 +286,23 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - not run
      -
      - r27_release_2_1_build.rst
+   * - R28
+     - ``9d5889a``, ``ed35084``
+     - Release 2.1's build with the balance that ends: R27's rounds traced to resized leaf buffers legalized up to 937 um away; size steps need room in the row and may not make the parent's registers later, and a round that leaves the latencies worse is undone and ends the balance; a trial on R27's rounds and the build from a fresh clone gave the same routed checksum; ``core_clk`` 1.692 to 1.955 ns; SIGNOFF PASS on both revisions at ``--record`` and ``--release``; the views check's bad input stopped on a Makefile variable lost in ``51db350``, mended in ``8db4768``
+     - +0.221 (sign-off; +0.214 at 7.5 ns)
+     - 0
+     - +0.032 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.956 (sign-off)
+     - r28_release_2_1_build.rst
+   * - R29
+     - ``ed35084``, ``8db4768``
+     - Release run of release 2.1: ``make signoff`` in a fresh clone first in a working period, 14:41 to 19:18, brought to ``8db4768`` during the route stage; databases up to the clock tree bit for bit R28's, the route stage on the recorded checksum, every own check passed (``core_clk`` 1.692 to 1.955 ns, crossings +1.169 ns against 5 ns), SIGNOFF PASS on both revisions at ``--release``
+     - +0.221 (sign-off; +0.214 at 7.5 ns)
+     - 0
+     - +0.032 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.956 (sign-off)
+     - r29_release_run.rst

@@ -50,19 +50,19 @@ dsc_eco_r1_1,wire_length_um,2.99827e+06
 dsc_eco_r2_0,bench_cycles_per_voxel,1.1507
 dsc_eco_r2_0,bench_cycles_per_voxel_7p5,1.1567
 dsc_eco_r2_0,bench_envelope_cycles_per_voxel,1.0387
-dsc_eco_r2_0,cell_area_um2,952843
+dsc_eco_r2_0,cell_area_um2,955692
 dsc_eco_r2_0,core_area_um2,3.17838e+06
 dsc_eco_r2_0,die_area_um2,3.23963e+06
 dsc_eco_r2_0,excepted_endpoints,776
 dsc_eco_r2_0,exceptions,17
-dsc_eco_r2_0,hold_slack_ns,0.033553
-dsc_eco_r2_0,max_delays_ns,65.3125
+dsc_eco_r2_0,hold_slack_ns,0.031898
+dsc_eco_r2_0,max_delays_ns,30.3125
 dsc_eco_r2_0,period_ns,7.8125
-dsc_eco_r2_0,power_mw,77.6336
-dsc_eco_r2_0,setup_slack_ns,0.089997
-dsc_eco_r2_0,synth_cells,87486
+dsc_eco_r2_0,power_mw,77.5066
+dsc_eco_r2_0,setup_slack_ns,0.214366
+dsc_eco_r2_0,synth_cells,87635
 dsc_eco_r2_0,timed_endpoints,47775
-dsc_eco_r2_0,wire_length_um,2.69656e+06
+dsc_eco_r2_0,wire_length_um,2.70225e+06
 dsc_r1_1,bench_cycles_per_voxel,1.1507
 dsc_r1_1,bench_cycles_per_voxel_7p5,1.1567
 dsc_r1_1,bench_envelope_cycles_per_voxel,1.0387
@@ -82,16 +82,16 @@ dsc_r1_1,wire_length_um,2.99823e+06
 dsc_r2_0,bench_cycles_per_voxel,1.1507
 dsc_r2_0,bench_cycles_per_voxel_7p5,1.1567
 dsc_r2_0,bench_envelope_cycles_per_voxel,1.0387
-dsc_r2_0,cell_area_um2,952832
+dsc_r2_0,cell_area_um2,955592
 dsc_r2_0,core_area_um2,3.17838e+06
 dsc_r2_0,die_area_um2,3.23963e+06
 dsc_r2_0,excepted_endpoints,510
 dsc_r2_0,exceptions,17
-dsc_r2_0,hold_slack_ns,0.033553
-dsc_r2_0,max_delays_ns,57.8125
+dsc_r2_0,hold_slack_ns,0.03179
+dsc_r2_0,max_delays_ns,22.8125
 dsc_r2_0,period_ns,7.8125
-dsc_r2_0,power_mw,77.633
-dsc_r2_0,setup_slack_ns,0.326943
-dsc_r2_0,synth_cells,87486
+dsc_r2_0,power_mw,77.5091
+dsc_r2_0,setup_slack_ns,0.220574
+dsc_r2_0,synth_cells,87635
 dsc_r2_0,timed_endpoints,31250
-dsc_r2_0,wire_length_um,2.69645e+06
+dsc_r2_0,wire_length_um,2.70269e+06
