@@ -258,7 +258,7 @@ bench:
 	while read -r args; do tb/run_bench.sh $$args +verilator+quiet || status=1; done < build/bench_runs.txt; \
 	exit $$status
 
-# Unit benches that catch the mutants surviving the top-level bench
+# Unit benches that catch the mutants that the top-level bench lets pass
 survivors:
 	sh tests/unit/run_survivors.sh
 
@@ -541,7 +541,8 @@ R2_0_CORES ?= 7
 R2_0_CONFIGS := dsc_r2_0 dsc_eco_r2_0
 R2_0_CHECKS := floorplan-check-r2_0 xcheck-r2_0 xcheck-bad-r2_0 scan-r2_0 scan-bad-r2_0 power-sources-r2_0 \
 	wires-check-r2_0 views-r2_0 views-check-bad-r2_0 frozen-check-r2_0 frozen-check-decap-bad \
-	clock-spread-r2_0 clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check route-repeat-check-bad
+	clock-spread-r2_0 clock-power-check-bad antenna-margin-r2_0 antenna-margin-bad route-repeat-check route-repeat-check-bad \
+	survivors
 
 signoff:
 	$(MAKE) cases

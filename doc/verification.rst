@@ -98,6 +98,8 @@ Each survivor has a unit testbench that catches it (``make survivors``, ``tests/
      - The fabric half leaves a reset of both domains one fabric cycle earlier. The flush handshake does not depend on that, and the specification bounds the flush only from above. The second stage is there against metastability, which an RTL simulation never shows.
      - ``reset_sync_tb`` requires the output to fall with the input, with or without a clock, and to rise exactly on the second rising edge after the input rises, at eight phases and 100 random ones, and checks the ``test_mode`` bypass.
 
+The mutant that ties ``scan_out[0]`` high in the RTL (``assign scan_out = 8'd1`` in ``rtl/dsc.sv``) is not in sign-off's draw, and it passes the top-level bench, which does not look at ``scan_out``. The interface requires the scan outputs to be tied low in the RTL (Ilmenite-DSC interface, section Ports). ``scan_ports_tb`` (``tests/unit/scan_ports_tb.sv``) runs the whole RTL and requires ``scan_out`` to read 0 on both edges of both clocks and at any change, from time zero: with both resets low; in functional operation, first with the throughput workload's configuration and START and random read data, then with random command words and stalls, ``scan_en`` high for a while, and a fabric and a core reset during traffic; in scan shift at 25 MHz with ``test_mode`` high; in capture; and under ``test_mode`` with random resets. It also requires the workload volume to give read bursts and voxels, so that the functional part is known to have traffic. ``make survivors`` runs it on the RTL, where it passes with about 82,000 checks, and on a copy of ``rtl/dsc.sv`` with that mutant, which it catches at time zero. The mutant cannot show in the routed netlist or any hand-off view: the scan stitch connects each chain's last flop to its ``scan_out`` port and removes the tie cell whatever its value. In the synthesized netlist before stitching the port is driven by a tie cell, and the four-state check only requires it to be known.
+
 The ring's bound slot holding through a clear is a property of the ring unit, not of the specification, which only requires both rings to be emptied at a volume's start. The unit bench takes it from the unit's ports. With the seed of ``make survivors`` the run takes under a minute, and 40 seeds of 1,000 clears each passed on the RTL.
 
 On release 1.1 (``signoff run signoff/dsc_r1_1.toml --only bench,coverage,mutants``) the twelve runs catch 28 of 30 mutants and 18 of 20 in control logic. The four survivors are the four above, in units that release 1.1 leaves unchanged, so the unit testbenches answer them as well. Three mutants of the draw fall in the output FIFO's new logic or next to it (the order register's load enable stuck high, one bit of an entry inverted and the bypass condition inverted), and all three are caught. The load enable stuck high can only be caught by ``formats``, since every other run keeps format 0, and it shows only because a START is taken while the previous volume's last voxels are still between the lookup and the output FIFO. The reset values of the order register and of the active VOX_FORMAT bit cannot be seen at the ports, because each is loaded before its first use after a reset.

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Survivor benches on the RTL and on the mutants they must catch
+# Unit benches on the RTL and on the mutants they must catch that the
+# top-level bench lets pass
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -71,11 +72,36 @@ run() {
   grep -E '^(clears|checks|ERROR)' "$log" | head -3 || true
 }
 
+# The whole RTL with a given top-level file, for the scan port bench
+sram=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+build_dsc() {
+  name=$1
+  top_file=$2
+  set -- "$root/rtl/dsc_pkg.sv" "$top_file"
+  for file in "$root"/rtl/*.sv; do
+    case $(basename "$file") in
+      dsc_pkg.sv | dsc.sv) ;;
+      *) set -- "$@" "$file" ;;
+    esac
+  done
+  build "$name" scan_ports_tb +define+FUNCTIONAL "$@" "$root/tb/sg13g2_slgcp_1.v" \
+    "$root/tests/unit/scan_ports_tb.sv" \
+    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+}
+
 # RTL as it is
+build_dsc rtl_scan_ports "$root/rtl/dsc.sv"
+run rtl_scan_ports scan_ports_tb pass
 build rtl_reset_sync reset_sync_tb "$root/rtl/dsc_reset_sync.sv" "$root/tests/unit/reset_sync_tb.sv"
 run rtl_reset_sync reset_sync_tb pass
 build rtl_ring_clear ring_clear_tb "$root/rtl/dsc_ring.sv" "$root/tests/unit/ring_clear_tb.sv"
 run rtl_ring_clear ring_clear_tb pass
+
+# Scan output 0 tied high in place of low
+mutate scan_out_high dsc.sv "s/assign scan_out = 8'd0;/assign scan_out = 8'd1; \/\/ mutant/" \
+  "assign scan_out = 8'd1; // mutant"
+build_dsc scan_out_high "$work/scan_out_high/dsc.sv"
+run scan_out_high scan_ports_tb fail
 
 # Synchronizer first stage stuck at 1
 mutate meta_stuck_1 dsc_reset_sync.sv "s/meta <= 1'b0;/meta <= 1'b1; \/\/ mutant/" \

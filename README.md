@@ -63,12 +63,12 @@ The project needs `signoff` (the sign-off command, which judges every check), Op
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks on the RTL under `rtl/`, the flow through global placement with its checks, sign-off's early run, the floorplan and four-state checks with their bad inputs, and the unit testbenches of the surviving mutants. |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, coverage and mutant checks on the RTL under `rtl/`, the flow through global placement with its checks, sign-off's early run, the floorplan and four-state checks with their bad inputs, and the unit testbenches of the mutants that the top-level bench lets pass. |
 | `make signoff` | Release 2.1's release run from a clean checkout: the base to GDS, the timing rounds, the own checks and views, then `signoff run --record` and `--release` on `signoff/dsc_r2_0.toml` and `signoff/dsc_eco_r2_0.toml` side by side. |
 | `make r2_0-final`, `make r2_0-eco` | Release 2.1's base to GDS (flow variant `r2_0`) and its timing rounds (`r2_0_eco1`, `r2_0_eco2`). |
 | `make views-r2_0` | Release 2.1's hand-off views in `build/views/dsc_r2_0` and `build/views/dsc_eco_r2_0`, checked against release 1.0's pin file. |
 | `make clock-spread-r2_0` | `core_clk`'s register latency at the slow corner against the targets, and the clock-tree cells and nets. |
-| `make bench`, `make survivors`, `make cases`, `make model` | The testbench's runs that `design.json` lists, the unit testbenches of the mutants that survive it, the bench's case files from the reference model, and the Murphi models of the window ring. |
+| `make bench`, `make survivors`, `make cases`, `make model` | The testbench's runs that `design.json` lists, the unit testbenches of the mutants that it lets pass (among them `scan_ports_tb`, which holds `scan_out` low in the RTL), the bench's case files from the reference model, and the Murphi models of the window ring. |
 | `scripts/route_repeat.sh` | The route stage again from one clock-tree database under a given environment size and address randomization (run R21). |
 
 Builds go to `build/`. `NUM_CORES` (default 8) sets the flow's thread count, and results repeat exactly only at a fixed count. The commands of releases 1.0 and 1.1, and the functional round's scripts in `eco/`, run at commit `3c51ec7` (releases document).
