@@ -109,6 +109,8 @@ Release 2.0.1 (commit ``3c51ec7``, release run R26, signed off) changes only the
 
 Release 2.1 (commit ``8db4768``, release run R29, signed off) changes the block's function in one corner case and its constraints. A volume far off axis at a fine range pitch, whose probe word falls from one plane to the next, is computed in full instead of hanging the block (Ilmenite-DSC specification, section Ring floor); every earlier release hangs on such a volume until a core reset, so a chip that uses one of them should keep the sequencer's volumes away from that case or be ready to reset the core. Every path into a synchronizer's first stage and from crossing-FIFO storage to the reading side is bounded to 5 ns (section Port budgets), where earlier releases bounded it to the core period. Ports, pins and outline stay release 1.0's. Its tree is release 2.0.1's, built again on the new placement and balanced after routing: the views place ``core_clk``'s registers at 1.692 to 1.955 ns at the slow corner (1.085 to 1.309 ns typical, 0.725 to 0.959 ns fast) and its SRAM clock pins at 1.141 to 1.440 ns, and ``axi_clk``'s registers at 0.625 to 0.655 ns (``build/views/dsc_r2_0_latency.csv``, the 133.3 MHz revision within 2 ps of these). Sign-off's skew is 0.263 ns and its clock-pin slew 127.5 ps. Setup is +0.221 ns at 7.8125 ns and +0.214 ns at 7.5 ns (four cells resized by the timing rounds), hold +0.225 / +0.111 / +0.032 ns at the slow, typical and fast corners, the crossing paths meet their 5 ns with +1.169 ns at the slow corner, and the workload draws 77.5 mW with 18.9 mW in the clock network. There are 45,620 decap cells (1.52 nF) and release 2.0.1's 45 spare groups. These are the figures of the release run R29, equal to those of the build R28.
 
+Release 2.1.1 (commit ``d31c8ba``, release run R30, signed off) adds a unit testbench of the scan outputs; no design, constraint or flow file differs from release 2.1's, and its release run built the routed base again on release 2.1's route checksum, with the same sign-off figures.
+
 The clock tree is the project's own (specification, section Clock tree). ``core_clk`` passes nine cells from the port to every register, gated or not, and ``axi_clk`` five, against 16 to 23 in release 1.1, so the latency that the chip's tree must match is 0.6 to 0.74 ns shorter. Its spread is not narrower, since the branches into the window sandwiches came out of routing late (specification, section Clock tree). The views give each revision's latencies at every corner (``build/views/dsc_r2_0_latency.csv``). The SRAMs are clocked from taps three levels above the registers' leaves, 0.28 to 0.45 ns ahead of the mean register at the slow corner.
 
 The block carries 45 groups of spare cells for a metal-only change, on a grid over the standard-cell rows (west column, south band and window channels). Each group has two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, and one scan flop ``sg13g2_sdfrbpq_1``, with their inputs tied low by four ``sg13g2_tielo`` cells and their outputs open. The spare flop's clock is tied low too, and a change that uses it connects its clock pin to the nearest leaf net of its domain. They are named ``spare_c<column>_r<row>_<kind>_<k>`` (the ties ``spare_c<column>_r<row>_tie_<k>``), so ``get_cells spare_c03_r05_*`` lists one group, and they are on no scan chain. The scan chains are release 1.1's: 927 or 928 flops on each of the core-clock chains 0 to 6 and 608 on the fabric chain 7.

@@ -3,6 +3,15 @@ Ilmenite-DSC releases
 
 This document holds the released revisions of the block and how each of them is rebuilt. Each release of ``dsc`` consists of two routed revisions, the 128 MHz base and the 133.3 MHz revision, and is named by its commit and by the release run that signed it off.
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1's design with one more unit testbench. ``scan_ports_tb`` runs the whole RTL and requires ``scan_out`` to read 0 on every clock edge and at any change, in reset, functional operation, scan shift, capture and test mode, as the interface requires of the RTL (Ilmenite-DSC interface, section Ports). A mutant that ties ``scan_out[0]`` high passed every test of CI before, since the top-level bench does not look at ``scan_out`` and the scan stitch replaces the tie whatever its value; ``make survivors`` now runs the bench on the RTL and on that mutant, which it catches (Ilmenite-DSC verification, section Mutation check). ``make signoff`` runs ``make survivors`` among the own checks. No RTL, constraint, flow or sign-off configuration file differs from release 2.1's.
+
+Release 2.1.1 is commit ``d31c8ba``, and its release run is R30: ``make signoff NUM_CORES=8`` in a fresh clone beside the specification's lock folder with an empty build folder, first in a working period, from 01:25 to 04:30 (3 h 04 min; CI ran beside it for its first 15 minutes). The route stage ended on release 2.1's recorded checksum, every own check and unit testbench passed, and both revisions gave ``SIGNOFF PASS`` at ``--release`` (30 and 31 checks). ``runs/signoff.csv`` came out byte for byte as R29 wrote it, so every sign-off figure of release 2.1 stands: setup +0.221 ns at 7.8125 ns and +0.214 ns at 7.5 ns, hold +0.225 / +0.111 / +0.032 ns (the worse of the two revisions), crossing paths +1.169 ns against 5 ns, skew 0.263 ns, clock-pin slew 127.5 ps, 77.5 mW with 18.9 mW in the clock network. Release 2.1.1 is signed off, and its databases are release 2.1's.
+
+To rebuild release 2.1.1, run ``make signoff`` at its commit.
+
 Release 2.1
 -----------
 

@@ -77,7 +77,7 @@ Mutation check
 
 The sign-off mutation check draws mutants of the RTL and runs every bench run on each. Four mutants of the standing draw survive the top-level bench (the draw of the frozen RTL, commit ``1ad75c1``; ``signoff run signoff/dsc.toml --only lock,design,bench,coverage,mutants``), and none of them changes what the specification defines at the block's ports. The fifth survivor of the earlier draw (commit ``3cf1624``), the fill writer's previous beat loaded in every cycle, is no longer drawn.
 
-Each survivor has a unit testbench that catches it (``make survivors``, ``tests/unit/run_survivors.sh``, in ``make ci``). The script runs both benches on the RTL, where they must pass, and then on a copy of the RTL file with each mutant applied, where each must fail with an error from the bench's checks. A mutant whose edit does not apply to the copy stops the script. Sign-off's mutation check only runs the top-level bench, so its figure still counts the four as survivors.
+Each survivor has a unit testbench that catches it (``make survivors``, ``tests/unit/run_survivors.sh``, in ``make ci``). The script runs the benches on the RTL, where they must pass, and then on a copy of the RTL file with each mutant applied, where each must fail with an error from the bench's checks. A mutant whose edit does not apply to the copy stops the script. Sign-off's mutation check only runs the top-level bench, so its figure still counts the four as survivors.
 
 .. list-table::
    :header-rows: 1

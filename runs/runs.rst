@@ -306,3 +306,13 @@ One row per run that decided something. Timing is setup and hold at the slow cor
      - 0 (router check and DRC decks, both revisions)
      - 0.956 (sign-off)
      - r29_release_run.rst
+   * - R30
+     - ``d31c8ba``
+     - Release run of release 2.1.1 (release 2.1's design with ``scan_ports_tb``, which catches the scan output mutant): ``make signoff`` in a fresh clone first in a working period, 01:25 to 04:30; the route stage on the recorded checksum, every own check and unit testbench passed, SIGNOFF PASS on both revisions at ``--release``, every figure R29's
+     - +0.221 (sign-off; +0.214 at 7.5 ns)
+     - 0
+     - +0.032 (fast corner, both)
+     - 0
+     - 0 (router check and DRC decks, both revisions)
+     - 0.956 (sign-off)
+     - r30_release_run.rst
